@@ -1,0 +1,290 @@
+Abaya-BF interface
+==================
+
+This is what the chip shows at its pins and through its register ring. It is
+written to verify from: every number that a testbench needs is here once.
+
+Pins
+----
+
+=============  ===  =====  ========  =====================================================
+Pin            Dir  Width  Clock     Function
+=============  ===  =====  ========  =====================================================
+clk_core       in   1      -         core clock, 115 MHz
+clk_adc        in   1      -         ADC board clock, 25 MHz
+clk_ring       in   1      -         register ring clock, 10 MHz
+rst_core_n     in   1      async     core reset, active low
+rst_adc_n      in   1      async     ADC front-end reset, active low
+rst_ring_n     in   1      async     register ring reset, active low
+adc_data       in   16     clk_adc   sample, two's complement
+adc_chan       in   3      clk_adc   channel of the sample
+adc_valid      in   1      clk_adc   sample present
+adc_ovr        in   1      clk_adc   sample is over range
+adc_gain_stb   out  1      clk_adc   gain command present (one cycle)
+adc_gain_ch    out  3      clk_adc   channel of the command
+adc_gain       out  2      clk_adc   new gain code (3 highest gain, 0 lowest)
+ring_sdi       in   1      clk_ring  ring data in
+ring_sfr       in   1      clk_ring  ring frame in (high for every bit of a frame)
+ring_sdo       out  1      clk_ring  ring data out
+ring_sfo       out  1      clk_ring  ring frame out
+ring_irq       out  1      clk_ring  result set ready or aborted (level)
+test_mode      in   1      static    0 in function
+scan_en        in   1      static    0 in function
+scan_in        in   4      -         scan chain inputs
+scan_out       out  4      -         scan chain outputs
+=============  ===  =====  ========  =====================================================
+
+All inputs are sampled and all outputs change on the rising edge of their
+clock. Every clocked pin is registered at the pad in both directions.
+
+ADC port
+--------
+
+The ADC presents one sample per ``adc_valid`` cycle, channels in ascending
+order 0 to 7; eight samples starting with channel 0 form a frame. At 320 kS/s
+per channel a sample arrives on average every 9.77 clk_adc cycles, but
+``adc_valid`` may be high in consecutive cycles.
+
+Gain control keeps a 2-bit code per channel (3 after reset). In automatic
+mode an over-range sample steps its channel down by one code (not below 0):
+the command leaves the chip on ``adc_gain_*`` with ``adc_gain_stb`` high
+exactly four clk_adc edges after the edge that captured the sample (the edge
+of capture is edge 0, the pins change right after edge 4). A channel steps up
+by one code (not above 3) once it has delivered R consecutive samples
+without over-range (R from GAIN_CONFIG, 0 disables stepping up); its counter
+restarts after every step. A step-up leaves only in a cycle in which no
+step-down is due, in the first such cycle. In manual mode the codes are the
+manual codes and over-range is ignored.
+
+After ``rst_adc_n`` ends, the front end waits for the first configuration
+transfer from the core, then sends all eight codes (channel 0 to 7, one per
+cycle on eight consecutive cycles, ``adc_gain_stb`` high), and only then
+accepts samples. It sends all eight codes again, in the same way, after any
+configuration transfer that leaves manual mode on or changes the manual
+codes while in manual mode. The gain pins never change on a reset alone: the
+output registers are reset at a clk_adc edge.
+
+Register ring
+-------------
+
+The ring carries frames bit-serially at clk_ring. A frame enters on
+``ring_sdi`` while ``ring_sfr`` is high and passes six nodes; each node delays
+it by one bit, so it leaves on ``ring_sdo`` and ``ring_sfo`` six clk_ring
+periods later. Between frames ``ring_sfr`` must be low for at least one bit.
+
+Frame, bit 0 first:
+
+=======  =======================================================
+Bits     Field
+=======  =======================================================
+0        1 write, 0 read
+1-3      node, most significant bit first
+4-9      register, most significant bit first
+10-17    gap, sent as 0
+18-49    data, bit 31 first
+50-57    gap, sent as 0
+58       acknowledge, sent as 0
+=======  =======================================================
+
+A frame is 59 bits long. The addressed node performs the access in the core
+domain and sets the acknowledge bit to 1 when it was done, and leaves it 0
+when it was refused. A read replaces the data field with the register value,
+a write passes the data on. A node with no access pending leaves the frame
+unchanged. Nodes 6 and 7 do not exist and their frames come back with the
+acknowledge bit clear.
+
+===  ===========  ==============================
+Node Name         Unit
+===  ===========  ==============================
+0    chip         identification and status
+1    capture      capture and gain control
+2    correlator   lane array and replica memory
+3    peak         search window and peaks
+4    phase        phase and delay
+5    bist         memory self-test
+===  ===========  ==============================
+
+An access is refused (acknowledge clear, nothing changes, read data field
+passed unchanged) when the core is in reset, when the register does not exist
+or is read-only and written, and in the cases the register tables name.
+
+After ``rst_ring_n`` ends, a node acts on a frame only once it has seen
+``ring_sfr`` low, and the first node passes no frame on until then. A frame
+that was already running when the reset ended is dropped: it does not come
+out of ``ring_sfo``. With release before clk_ring edge 0, the earliest frame
+that is accepted has its bit 0 sampled at edge 3.
+
+Registers
+---------
+
+Reset values apply after ``rst_core_n``. Fields not named read as 0 and are
+ignored on writes.
+
+Node 0, chip
+~~~~~~~~~~~~
+
+====  ==========  ====  ===========  ===================================================
+Reg   Name        Type  Reset        Fields
+====  ==========  ====  ===========  ===================================================
+0     ID          RO    0xABAF0401   31:16 0xABAF, 11:8 LANES (4), 7:0 version 1
+1     SCRATCH     RW    0            31:0 free
+2     STATUS      RO    -            0 ready, 1 aborted, 2 replica loaded, 3 capture
+                                     enabled, 4 array enabled, 5 array busy, 6 BIST busy
+3     IRQ_ENABLE  RW    1            0 ``ring_irq`` follows ready or aborted
+====  ==========  ====  ===========  ===================================================
+
+Node 1, capture
+~~~~~~~~~~~~~~~
+
+====  ===============  ====  ==========  ===============================================
+Reg   Name             Type  Reset       Fields
+====  ===============  ====  ==========  ===============================================
+0     CAPTURE_CONTROL  RW    0           0 enable; refused while BIST is busy
+1     GAIN_CONFIG      RW    0x0400FFFF  15:0 manual codes (channel c in 2c+1:2c),
+                                         16 manual mode, 27:20 recovery count R
+2     SAMPLE_INDEX     RO    0           15:0 newest complete sample,
+                                         31:16 stream restarts (wraps)
+3     FILL             RO    0           8:0 lowest fill count, 23:16 full channels
+====  ===============  ====  ==========  ===============================================
+
+Node 2, correlator
+~~~~~~~~~~~~~~~~~~
+
+====  ===============  ====  =====  ================================================
+Reg   Name             Type  Reset  Fields
+====  ===============  ====  =====  ================================================
+0     ARRAY_CONTROL    RW    0      0 enable; setting it is refused while the replica
+                                    is not loaded or BIST is busy
+1     REPLICA_ADDRESS  RW    0      8:0 next tap address
+2     REPLICA_DATA     RW    -      15:0 tap at the address, 31:16 tap at address + 1;
+                                    the address then advances by 2 (modulo 512).
+                                    Refused while the array is enabled or busy, or
+                                    BIST is busy. A write at address 478 sets the
+                                    replica-loaded flag.
+3     ARRAY_STATUS     RO    0      0 enabled, 1 busy, 2 replica loaded,
+                                    31:16 completed passes (wraps)
+4     PASS_CYCLES      RW    0      15:0 last pass, 31:16 longest pass, in clk_core
+                                    cycles from its first tap broadcast to its last,
+                                    both counted; any write clears both
+5     PASS_LAG         RO    0      15:0 newest lag of the last pass
+6     RESULT_ADDRESS   RW    0      8:0 result SRAM address (channel * 64 + lag mod
+                                    64), 9 sweep (0 up, 1 down)
+7     RESULT_I         RO    -      31:0 I of the result at RESULT_ADDRESS; the read
+                                    also latches its Q for RESULT_Q
+8     RESULT_Q         RO    -      31:0 Q latched by the last RESULT_I read
+9     RING_ADDRESS     RW    0      8:0 sample ring address, 11:9 channel
+10    RING_DATA        RO    -      31:0 baseband word at RING_ADDRESS; refused while
+                                    the array is enabled or busy
+====  ===============  ====  =====  ================================================
+
+Tap word: 3:0 up I, 7:4 up Q, 11:8 down I, 15:12 down Q, each a 4-bit two's
+complement number. Tap k holds replica sample r(479 - k), so the host loads
+each replica time-reversed.
+
+Node 3, peak
+~~~~~~~~~~~~
+
+Index i = 2c + s for channel c and sweep s (0 up, 1 down).
+
+=========  ==============  ====  =====  ============================================
+Reg        Name            Type  Reset  Fields
+=========  ==============  ====  =====  ============================================
+0          SEARCH_CONTROL  W     -      0 arm (clears all results, ready and
+                                        aborted, and starts a search), 1 abort
+1          WINDOW_START    RW    0      15:0 first lag of the window
+2          WINDOW_LENGTH   RW    1      15:0 number of lags, 1 or more
+3          THRESHOLD       RW    0      26:0 smallest magnitude that is a peak
+                                        (a peak must exceed it)
+4          SEARCH_STATUS   RO    0      0 armed, 1 ready, 2 aborted,
+                                        31:16 closed, bit 16 + i
+16 + i     PEAK_TIME       RO    0      23:0 peak time in 1/256 lag, 30 no peak,
+                                        31 valid
+32 + i     PEAK_LEVEL      RO    0      26:0 magnitude at the peak lag, 31 valid
+48 + c     ARRIVAL         RO    0      23:0 mean of up and down peak times,
+                                        31 valid
+56 + c     TIME_SCALE      RO    0      23:0 down minus up peak time, 31 valid
+=========  ==============  ====  =====  ============================================
+
+Node 4, phase
+~~~~~~~~~~~~~
+
+=======  =============  ====  =====  ===========================================
+Reg      Name           Type  Reset  Fields
+=======  =============  ====  =====  ===========================================
+0        REFERENCE      RW    0      2:0 reference element
+1        DELAY_SCALE    RW    0      15:0 signed scale from angle to delay
+2        PHASE_PER_LAG  RW    0      15:0 signed angle per lag of peak offset
+3        PHASE_STATUS   RO    0      0 done, 1 busy
+16 + i   PHASE          RO    0      15:0 corrected angle (2^16 is a full turn),
+                                     31 valid
+32 + i   DELAY          RO    0      15:0 signed delay, 31 valid
+=======  =============  ====  =====  ===========================================
+
+Node 5, BIST
+~~~~~~~~~~~~
+
+====  ===========  ====  =====  ==============================================
+Reg   Name         Type  Reset  Fields
+====  ===========  ====  =====  ==============================================
+0     BIST_START   W     -      10:0 engines to start: 7:0 rings, 8 replica,
+                                9 result up, 10 result down. Refused while
+                                capture or the array is enabled, the array is
+                                busy or BIST is busy.
+1     BIST_STATUS  RO    0      10:0 done, 26:16 failed, 31 busy
+====  ===========  ====  =====  ==============================================
+
+Requests that meet
+------------------
+
+=============================================  ===========================================
+Case                                           Outcome
+=============================================  ===========================================
+capture write and correlator read, one ring    read goes first, write follows from the
+                                               one-word buffer in the first free cycle
+result write and peak read, one result SRAM    write goes first, the read waits
+gain step-down and step-up, same output cycle  step-down goes, step-up waits for the next
+                                               cycle with no step-down due
+two step-downs in one cycle                    cannot happen: one sample per cycle
+replica access while the array runs or BIST    refused
+BIST start while capture or array enabled      refused
+capture or array enable while BIST busy        refused
+ring access while the core is in reset         refused, frame passed on unchanged
+arm while a search runs                        the search restarts, earlier results lost
+GAIN_CONFIG written twice quickly              the later value reaches the front end
+                                               last; transfers are never lost
+stream restart while a search is armed         the search is aborted, ready stays clear,
+                                               aborted is set, valid bits clear
+configuration registers written while the      taken at once, the order is free; results
+phase unit runs                                computed before and after the write differ
+=============================================  ===========================================
+
+Resets
+------
+
+The three resets are asserted asynchronously and released through two-flop
+synchronizers in their own domains. Each must be held low for at least:
+
+==========  ========  ==============================================
+Reset       Minimum   What it clears
+==========  ========  ==============================================
+rst_core_n  400 ns    every core register, FIFO read side, ring node
+                      handshake state (through the ring domain), the
+                      front end's configuration handshake
+rst_adc_n   160 ns    front end, gain codes (at a clk_adc edge), FIFO
+                      write side, capture's configuration handshake
+rst_ring_n  400 ns    ring nodes and their handshakes, the ``ring_irq``
+                      synchronizer
+==========  ========  ==============================================
+
+A reset of one domain alone:
+
+* ``rst_adc_n``: the sample stream is lost, so capture restarts all channels
+  at the next frame start and aborts an armed search. Core registers keep
+  their values. When the reset ends the core sends the configuration again
+  and the front end broadcasts the eight gain codes.
+* ``rst_core_n``: every core register returns to its reset value. The front
+  end keeps running and receives the reset configuration when the core
+  comes back. Ring accesses during the reset are refused.
+* ``rst_ring_n``: frames are lost and handshakes cancelled. Core registers
+  keep their values and a register write is either done whole or not at all.
+  ``ring_irq`` follows the ready flag again after the reset.
