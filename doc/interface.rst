@@ -93,16 +93,16 @@ a write passes the data on. A node with no access pending leaves the frame
 unchanged. Nodes 6 and 7 do not exist and their frames come back with the
 acknowledge bit clear.
 
-===  ===========  ==============================
-Node Name         Unit
-===  ===========  ==============================
-0    chip         identification and status
-1    capture      capture and gain control
-2    correlator   lane array and replica memory
-3    peak         search window and peaks
-4    phase        phase and delay
-5    bist         memory self-test
-===  ===========  ==============================
+====  ===========  ==============================
+Node  Name         Unit
+====  ===========  ==============================
+0     chip         identification and status
+1     capture      capture and gain control
+2     correlator   lane array and replica memory
+3     peak         search window and peaks
+4     phase        phase and delay
+5     bist         memory self-test
+====  ===========  ==============================
 
 An access is refused (acknowledge clear, nothing changes, read data field
 passed unchanged) when the core is in reset, when the register does not exist

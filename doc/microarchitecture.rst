@@ -13,26 +13,26 @@ Units and files
 Every module sits in ``rtl/<module>.v``. A unit may add submodules, named with
 its own prefix (for example ``correlator_lane``).
 
-=================  ===========================================  ==========
-Module             Function                                     Clock
-=================  ===========================================  ==========
-abaya_bf           pad ring and ``abaya_core``                  all
-abaya_core         integration only                             all
-reset_control      reset synchronizers and far-side clears      all
-adc_frontend       pad registers, gain control, FIFO writer     clk_adc
-async_fifo         8-deep FIFO, Gray pointers                   both
-capture            mixer, decimator, ring writer, fill counts   clk_core
-sample_ring        one ring: write buffer and ``sram_512x32``   clk_core
-correlator         channel muxes, lanes, replica, result store  clk_core
-peak_unit          running maxima, interpolation, results       clk_core
-phase_unit         conjugate product, CORDIC, delays            clk_core
-bist_control       BIST node registers and engine starts        clk_core
-bist_engine        March C- engine for one SRAM                 clk_core
-register_ring      six ring nodes, handshakes, chip registers   both
-sram_512x32/16/64  macro wrappers (BIST guard, output register) clk_core
-sync_2ff           two-flop synchronizer                        any
-clock_gate         wrapper of ``sg13g2_slgcp_1``                any
-=================  ===========================================  ==========
+==================  ============================================  ==========
+Module              Function                                      Clock
+==================  ============================================  ==========
+abaya_bf            pad ring and ``abaya_core``                   all
+abaya_core          integration only                              all
+reset_control       reset synchronizers and far-side clears       all
+adc_frontend        pad registers, gain control, FIFO writer      clk_adc
+async_fifo          8-deep FIFO, Gray pointers                    both
+capture             mixer, decimator, ring writer, fill counts    clk_core
+sample_ring         one ring: write buffer and ``sram_512x32``    clk_core
+correlator          channel muxes, lanes, replica, result store   clk_core
+peak_unit           running maxima, interpolation, results        clk_core
+phase_unit          conjugate product, CORDIC, delays             clk_core
+bist_control        BIST node registers and engine starts         clk_core
+bist_engine         March C- engine for one SRAM                  clk_core
+register_ring       six ring nodes, handshakes, chip registers    both
+sram_512x32/16/64   macro wrappers (BIST guard, output register)  clk_core
+sync_2ff            two-flop synchronizer                         any
+clock_gate          wrapper of ``sg13g2_slgcp_1``                 any
+==================  ============================================  ==========
 
 Hierarchy names that the floorplan relies on: ``u_core/u_ring_0`` to
 ``u_ring_7`` (each holds ``u_sram/u_macro``), ``u_core/u_correlator/u_replica``,

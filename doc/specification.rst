@@ -9,9 +9,92 @@ time, the Doppler time scale and the phase against a reference element. It
 is one flat block, ``abaya_bf``, on IHP SG13G2 at 115 MHz in the slow corner.
 
 Pins, registers, the ring frame and the reset behaviour seen from outside are
-in the interface description. Unit ports are in the microarchitecture note.
-This document gives the arithmetic, bit for bit, as the reference model
+in the interface description, and unit ports in the microarchitecture note.
+The arithmetic below is given bit for bit, as the reference model
 (``model/``) implements it.
+
+Data flow
+---------
+
+* The ADC front end (clk_adc) registers the ADC bus at the pads, runs the
+  gain loop and writes raw samples with their channel, gain code and flags
+  into an 8-deep asynchronous FIFO.
+* Capture (clk_core) mixes each channel by fs/4, decimates by four to 12-bit
+  complex baseband at 80 kS/s and writes each channel's samples into its own
+  512-word sample ring.
+* The correlator (clk_core) runs a pass over all eight channels whenever
+  LANES new samples exist. Each of the LANES lanes computes one lag against
+  both replicas, and the results go to the up and down result SRAMs, 64 lags
+  per channel.
+* The peak unit finds the up and down peaks per channel inside an armed
+  search window and interpolates them. The phase unit measures each
+  element's phase against the reference element with an iterative CORDIC.
+* Configuration, results and BIST control are reached over the register
+  ring (clk_ring), whose nodes reach the core through four-phase handshakes.
+
+Throughput
+~~~~~~~~~~
+
+A pass takes 8 x 480 tap cycles for LANES input samples, so each input
+sample costs 3,840 / LANES cycles: 960 at four lanes, or 119.8 kS/s of
+capacity per channel at 115 MHz against the 80 kS/s required. The LANES - 1
+preload cycles at the start of a pass and the pipeline drain add about 0.2%.
+An input sample arrives every 1,437.5 clk_core cycles, so the array is busy
+about two thirds of the time.
+
+Memories
+--------
+
+=================  ================================  =====  =========================================
+Instance           Macro                             Count  Use
+=================  ================================  =====  =========================================
+u_ring_0..7        RM_IHPSG13_1P_512x32_c2_bm_bist   8      baseband samples of one channel
+u_replica          RM_IHPSG13_1P_512x16_c2_bm_bist   1      480 taps, both sweeps, 4-bit I and Q
+u_result_up, _dn   RM_IHPSG13_1P_512x64_c2_bm_bist   2      64 lags per channel, 32-bit I and Q
+=================  ================================  =====  =========================================
+
+Every macro sits behind a wrapper. The wrapper ties A_DLY high, clocks both
+ports from clk_core, registers A_DOUT at the macro pins with no logic in
+between, holds A_MEN, A_BIST_MEN and A_BIST_EN low in test mode, and keeps
+both enables low for one cycle on each side of an A_BIST_EN change. The
+slow-corner clock-to-output of the macros is 6.25 to 6.56 ns, about 6.9 ns
+with the 5% derate, which leaves about 1.5 ns of the 8.434 ns budget
+(period less setup uncertainty) for the wire and the register's setup.
+
+Clocks and modes
+----------------
+
+=========  ===============  ========  =====================  =================================
+Clock      Pad              Period    Uncertainty (setup)    Logic
+=========  ===============  ========  =====================  =================================
+clk_core   south edge       8.695 ns  0.261 ns               capture, correlator, peak, phase,
+                                                             BIST, core side of the ring
+clk_adc    west edge, mid   40 ns     1.2 ns                 ADC front end, FIFO write side
+clk_ring   east edge        100 ns    3.0 ns                 ring nodes, ``ring_irq``
+=========  ===============  ========  =====================  =================================
+
+Hold uncertainty is 50 ps for every clock. In the functional mode (``func``,
+test_mode = 0, scan_en = 0, BIST included) the three clocks are
+asynchronous and every crossing goes through a synchronizer, the FIFO or a
+qualified handshake. In scan shift (``shift``, test_mode = 1, scan_en = 1)
+the tester drives all three clock pads from one 40 ns waveform and the
+constraints time them together, so chain links between domains are checked
+through their lockup latches.
+
+Resets
+------
+
+Each domain has one reset pin, asserted asynchronously and released through
+a two-flop synchronizer in its own clock. Every handshake and the FIFO are
+cleared on both sides when either side's reset is asserted. The far side
+sees the reset through a two-flop synchronizer that is synchronous on both
+edges, so a register that survives the reset changes only at its own clock
+edge. Only control flops take the resets; registers that hold crossing data
+and the FIFO storage have none, so a reset can cancel or complete a transfer
+but never corrupt one. The minimum lengths (four periods of the slowest clock
+whose logic the reset clears) and the behaviour of each reset alone are in
+the interface description. In test mode the synchronizers are bypassed and
+the reset pins drive the flops directly.
 
 Capture
 -------
@@ -193,3 +276,91 @@ Correction for the integer lag difference between element and reference:
 
 The result set is ready, and ``ring_irq`` raised when enabled, once every
 channel and sweep is final and the phase unit has written every entry.
+
+Floorplan
+---------
+
+The core is square and sized for 53% utilization, counted as the macro area
+plus every standard cell but filler and decap over the core area on the
+routed database. The outline follows from the first full pass and is fixed
+at RTL freeze.
+
+* Sample rings 0 to 3 lie along the north edge (R0, pins facing south) and
+  rings 4 to 7 along the south edge (MX, pins facing north), 20 um apart. A
+  row of four is 4 x 416.64 + 3 x 20 = 1,726.6 um long. Each ring's read
+  register, write buffer and BIST engine sit in its pin channel.
+* The ADC front end sits at the west edge level with the clk_adc pad, with
+  its pad registers at the pads. The north-west ADC pads reach it through the
+  channel between the north row and the core edge.
+* The FIFO and decimator lie east of the front end. The lane array is at the
+  centre with the replica SRAM north of it (R0, pins toward the lanes).
+* The result SRAMs are in the east half, u_result_up (R0) above u_result_dn
+  (MX), with their pins facing a shared channel that holds the peak and phase
+  units. The ring nodes sit at the east edge, level with the ring pads.
+* Signals route on Metal1 to Metal5. The SRAMs block Metal1 to Metal4 and
+  Metal5 runs horizontally, so nothing crosses a ring row north to south
+  except through the gaps.
+
+Each side of the die adds the core-to-pad margin (40 um or more), the 180 um
+pad, the 70 um bond pad and the 70 um seal-ring offset, so the die is the core
+plus 2 x 360 um or more. The pad ring holds 48 signal pads and 24 supply pads:
+west 21 (clk_adc in the middle, ten either side), north 17 (eleven in the
+west half), east 21 and south 13.
+
+Power grid
+----------
+
+The core ring and straps are on TopMetal1 (vertical) and TopMetal2
+(horizontal), Metal5 straps run over the rows and across every SRAM's Metal4
+supply pins, and Metal1 carries the followpins. The grid is fed only at the
+six VDD and six VSS core pads. TopMetal2 lines wider than 5 um keep 5 um to a
+parallel neighbour that runs beside them for more than 50 um (rule TM2.bR), in
+the ring and straps too.
+
+Static IR drop is linear in current, so the limit of 2% at 1.25 times the
+workload power is 1.6% at the workload power, which is the figure measured.
+A first estimate of 20 to 40 mW gives up to 46 mA at 1.25 times and 1.08 V,
+so each rail has a budget of 0.45 ohm from its six pads to the worst cell.
+The budget is derived again from the first measured workload power.
+
+Test
+----
+
+* Every flop is a scan flop. Four chains, balanced within 10%, are stitched
+  by location after the first global placement. A chain that changes clock
+  domain passes a lockup latch, and no chain ends on a synchronizer's first
+  stage.
+* Clock gates use a wrapper of ``sg13g2_slgcp_1`` whose test enable is
+  scan_en: one per lane, one for the decimator, for the peak and phase units,
+  for each BIST engine and for each ring-node register bank.
+* Every SRAM has its own BIST engine (March C-, solid and checkerboard
+  backgrounds) on the macro's BIST port, started by mask from the BIST node.
+* Spare cell groups (NAND2, NOR2, MUX2, INV, one scan flop, ties) lie on a
+  grid of at most 250 um pitch, in every SRAM pin channel and along the
+  north-edge channel, covering at least 1.5% of the standard-cell area, so
+  that no flop is more than 250 um (Manhattan) from a group.
+* Decap (at least 4% of the core row area) and fill go in after detailed
+  routing. Timing, IR drop and LVS are signed off on that database.
+
+Budgets
+-------
+
+===========================  ================================================
+Item                         Figure
+===========================  ================================================
+cells, first estimate        23,200 + 2,200 per lane, 32,000 at four lanes
+flops                        about 6,500, all scan
+macro area                   983,276 um2
+standard-cell area           about 0.69 mm2 after scan, 0.80 mm2 routed
+ADC output path              window of 14 ns less 1.2 ns uncertainty is
+                             12.8 ns; pad 0.3, tree 1.0, clock-to-output 0.4,
+                             wire 0.5 and a 16 mA pad into 10 pF 4.2, so
+                             6.4 ns
+ADC input hold (fast)        minimum input delay 0, so delay cells are
+                             expected on the ADC inputs
+SRAM read                    6.9 ns of 8.434 ns, register at the pins
+lane                         products and pairwise sums in one stage, the
+                             26-bit accumulate loop in the next
+throughput                   3,840 / LANES cycles per input sample, 960 at
+                             four lanes
+===========================  ================================================

@@ -1,0 +1,95 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and
+were given only the requirements and the plan. They worked concrete cases
+through it and reported faults they could show. A second reading of the plan
+added six cases. The table keeps each case, its severity, the fix (or the
+reason for none) and the testbench run or flow run that covers it. Bench runs
+are the ``+test=`` runs of ``tb/abaya_bf_tb.sv``.
+
+First review
+------------
+
+====  ========  =====================================  ====================================  ==========================
+Case  Severity  Failing case                           Fix                                   Covered by
+====  ========  =====================================  ====================================  ==========================
+O1    serious   Slots needed 480 + L - 1 cycles, so    A second channel mux preloads the     bench ``workload``
+                a pass cost 966 cycles per sample at   next channel into a shadow delay      (``FIGURE sample_cycles``
+                four lanes, not 960.                   line. Slots are exactly 480 cycles.   at most 960, PASS_CYCLES
+                                                                                             checked against 3,840)
+O2    serious   A ring write could not report its      Frame of command, gap, data, gap of   bench ``ring``
+                acknowledge in its own frame.          eight bits and acknowledge bit.
+O3    minor     A capture write could meet a           One-word write buffer per ring; the   bench ``workload`` (ring
+                correlator read on a ring port.        read goes first.                      words read back against
+                                                                                             the model)
+O4    minor     Lane-to-stage wiring reversed lags.    Lane j takes stage L - 1 - j and the  bench ``workload``
+                                                       replica is loaded time-reversed.      (results lag by lag)
+L1    serious   A lost raw sample shifted one          Frame-start mark and resync flag;     bench ``resets``,
+                channel against the others for good.   every loss restarts all channels      ``restart``
+                                                       together.
+L2    serious   rst_adc_n alone left the chip's and    Eight-code broadcast after the        bench ``resets``
+                the ADC's gain codes disagreeing.      reset, configuration resent, output
+                                                       registers reset at a clock edge.
+L3    serious   After reset, re-enable or BIST the     Fill counts, restart from the newest  bench ``restart``,
+                correlator read stale ring entries.    sample on a backlog above 16, array   ``bist``
+                                                       refused until the replica is
+                                                       reloaded after BIST.
+L4    serious   A window that closed before a late     The running maximum is frozen at the  bench ``peak``
+                peak was confirmed lost the peak or    close and declared once lag n + 1 is
+                raised ready early.                    written; ready waits for every entry
+                                                       and the CORDIC.
+L5    serious   A frame starting right after           A node acts only after seeing         bench ``resets``
+                rst_ring_n was decoded shifted.        ``ring_sfr`` low; the first node
+                                                       drops a running frame.
+L6    minor     The A_BIST_EN rule could be broken     The wrappers hold and guard the       bench ``bist``, scan shift
+                in scan shift and by replica writes.   enables; replica writes are refused   simulation
+                                                       during BIST.
+L7    minor     rst_ring_n cleared a pending ready.    Only the receiving synchronizer is    bench ``resets``
+                                                       cleared.
+L8    minor     A reset could corrupt data held in a   Only control flops take the resets.   bench ``resets``
+                crossing.
+B1    serious   The cells limit is twice the           None: the ceiling covers synthesis    first synthesis run in
+                estimate.                              spread; the unit budget and LANES     ``runs/``
+                                                       hold the planned size.
+B2    serious   The throughput goal did not match      As O1; the goal follows LANES.        bench ``workload``
+                3,840 / lanes.
+B3    serious   The IR budget failed at 40 mW.         0.45 ohm per rail, derived again      ``signoff run --only
+                                                       from the first measured power.        power,ir`` on the first
+                                                                                             full pass
+B4    minor     A 350 um spare grid misses flops.      Pitch of 250 um or less and groups    own spare-distance check
+                                                       in every pin channel.                 on the placed design
+B5    minor     The ring row left out gaps and halo.   Explicit halos, end channels          floorplan check
+                                                       checked at freeze.
+B6    minor     A centred clk_adc among 22 west pads   21 west pads, ten either side.        floorplan check
+                did not fit.
+M1    serious   Spare groups on a grid miss the north  Groups along that channel and in      own spare-distance check
+                ADC pad registers.                     every ring pin channel.               on the placed design
+M2    minor     Shift mode left chain links between    The shift SDC times all three clocks  sign-off timing of
+                domains untimed.                       from one 40 ns waveform.              ``shift``
+====  ========  =====================================  ====================================  ==========================
+
+Second review
+-------------
+
+====  =====================================  ============================================  ==========================
+Case  Failing case                           Fix                                           Covered by
+====  =====================================  ============================================  ==========================
+1     An asynchronous clear of the far side  Far-side clears are synchronized on both      bench ``resets``
+      of a handshake could half-write a      edges in the receiving clock, so enables of   (rst_ring_n in every ring
+      core register.                         surviving registers change only at their own  cycle of a write)
+                                             clock edge.
+2     A maximum that stood 32 lags was       The 32-lag event only makes a candidate; a    bench ``peak``
+      declared although a larger one came    larger maximum replaces it and peaks are
+      later in the window.                   final at the close.
+3     Element and reference peaking at       The phase is corrected by the integer lag     bench ``workload`` (an
+      different integer lags gave a phase    difference times PHASE_PER_LAG.               element with a different
+      error of about 15 degrees.                                                           integer peak lag)
+4     A stream restart inside a search gave  A restart aborts an armed search; aborted is  bench ``restart``
+      a valid but wrong time scale.          set and the valid bits stay clear.
+5     After rst_ring_n a later node could    Forwarded frame flops reset low and the       bench ``resets``
+      take a partial frame as a new one.     first node drops a frame that was running.
+6     After rst_core_n alone the front end   The configuration is sent whenever either     bench ``resets``
+      kept a configuration the registers no  reset ends.
+      longer showed.
+====  =====================================  ============================================  ==========================
