@@ -122,9 +122,11 @@ The decimator is a 16-tap linear-phase FIR with the integer coefficients
 
   acc = sum over k = 0..15 of h[k] * mix[4m + 3 - k]   (I and Q alike)
 
-  y = saturate12((acc + 2^14) >> 15)
+  y = (acc + 2^14) >> 15
 
-with an arithmetic shift and saturation to [-2048, 2047]. Outputs m = 0 to 2
+with an arithmetic shift. At most eight taps see a nonzero I or Q input, so
+abs(y) never exceeds 32,768 x 1,060 / 2^15 = 1,060 and fits 12 bits without
+saturation. Outputs m = 0 to 2
 are not produced, so the first baseband sample of a channel comes 16 raw
 samples after a restart.
 
