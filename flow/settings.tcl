@@ -1,0 +1,162 @@
+# DESIGN
+set design_top abaya_bf
+set build_dir build/flow
+
+# VIEWS
+# The layout reads the platform's views, as sign-off does. The SRAM views come from the PDK, since the
+# platform's copy of the 512x64 Liberty states the A_DOUT load limit as 6.4e-14 pF.
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set pad_lefs [list $platform_dir/lef/sg13g2_io.lef $platform_dir/lef/bondpad_70x70.lef]
+
+set sram_masters {
+    RM_IHPSG13_1P_512x32_c2_bm_bist
+    RM_IHPSG13_1P_512x16_c2_bm_bist
+    RM_IHPSG13_1P_512x64_c2_bm_bist
+}
+set sram_lefs [lmap name $sram_masters { file join $sram_dir lef $name.lef }]
+
+foreach corner {slow typ fast} cell_corner {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C} pad_corner {slow_1p08V_3p0V_125C typ_1p2V_3p3V_25C fast_1p32V_3p6V_m40C} sram_corner {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C} {
+    set libs($corner) [list $platform_dir/lib/sg13g2_stdcell_$cell_corner.lib $platform_dir/lib/sg13g2_io_$pad_corner.lib]
+    foreach name $sram_masters {
+        lappend libs($corner) [file join $sram_dir lib ${name}_$sram_corner.lib]
+    }
+}
+
+set rc_rules $platform_dir/setRC.tcl
+
+# SYNTHESIS
+# Pads come only from the top level, the scan flops only from the scan swap, and clock gates only from their wrapper.
+set synthesis_dont_use {
+    sg13g2_IOPad* sg13g2_Corner sg13g2_Filler*
+    sg13g2_sdf* sg13g2_slgcp_1 sg13g2_lgcp_1 sg13g2_sighold
+    sg13g2_dfrbp_2 sg13g2_dlygate* sg13g2_antennanp
+}
+
+# FLOORPLAN
+set core_utilization 0.53
+set placement_growth 0.03           ;# repair buffers added by placement, as a share of cell area
+set core_side ""                    ;# um; empty derives it from the netlist until RTL freeze
+set site_width 0.48
+set row_height 3.78
+set origin_grid 30.24               ;# where sites, rows and the 0.48 and 0.42 um tracks all meet
+set pad_margin 40.0                 ;# least space between core and pads
+set pad_height 180.0
+set bond_pad 70.0
+set seal_offset 70.0
+set pad_width 80.0
+set site CoreSite
+
+set sram_gap 20.0                   ;# between neighbouring sample rings
+set north_channel 30.24             ;# above the north ring row, for the north ADC pad registers
+set ring_channel 100.0              ;# below each row for the ring's read register, write buffer and BIST engine
+set result_channel 250.0            ;# between the result SRAMs, for the peak and phase units
+set result_east_space 90.0          ;# east of the result SRAMs, for the ring nodes
+
+# Halos are left, bottom, right and top in the macro's own frame, where the pins are on the bottom edge.
+set ring_halo {10.0 4.0 10.0 4.0}
+set block_halo {10.0 4.0 10.0 10.0}
+
+# Pads per side, in the order of the row: west and east from south to north, north and south from west to east.
+set pads(west) {
+    u_pad_vss_w0 u_pad_adc_ovr u_pad_adc_valid u_pad_adc_chan_0 u_pad_adc_chan_1 u_pad_adc_chan_2 u_pad_iovss_w0
+    u_pad_adc_gain_0 u_pad_adc_gain_1 u_pad_adc_gain_ch_0 u_pad_clk_adc u_pad_adc_gain_ch_1 u_pad_adc_gain_ch_2
+    u_pad_adc_gain_stb u_pad_iovdd_w0 u_pad_adc_data_15 u_pad_adc_data_14 u_pad_adc_data_13 u_pad_adc_data_12
+    u_pad_adc_data_11 u_pad_vdd_w0
+}
+set pads(north_west) {
+    u_pad_adc_data_10 u_pad_adc_data_9 u_pad_adc_data_8 u_pad_adc_data_7 u_pad_adc_data_6 u_pad_adc_data_5
+    u_pad_adc_data_4 u_pad_adc_data_3 u_pad_adc_data_2 u_pad_adc_data_1 u_pad_adc_data_0
+}
+set pads(north_east) {
+    u_pad_vdd_n0 u_pad_vss_n0 u_pad_iovdd_n0 u_pad_iovss_n0 u_pad_vdd_n1 u_pad_vss_n1
+}
+set pads(east) {
+    u_pad_scan_in_0 u_pad_scan_in_1 u_pad_scan_in_2 u_pad_scan_in_3 u_pad_scan_en u_pad_test_mode
+    u_pad_scan_out_0 u_pad_scan_out_1 u_pad_scan_out_2 u_pad_scan_out_3 u_pad_iovss_e0 u_pad_rst_core_n
+    u_pad_rst_adc_n u_pad_rst_ring_n u_pad_ring_sdi u_pad_ring_sfr u_pad_clk_ring u_pad_ring_sdo u_pad_ring_sfo
+    u_pad_ring_irq u_pad_iovdd_e0
+}
+set pads(south) {
+    u_pad_vdd_s0 u_pad_vss_s0 u_pad_iovdd_s0 u_pad_iovss_s0 u_pad_vdd_s1 u_pad_vss_s1 u_pad_clk_core
+    u_pad_iovdd_s1 u_pad_iovss_s1 u_pad_vdd_s2 u_pad_vss_s2 u_pad_iovdd_s2 u_pad_iovss_s2
+}
+set pad_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+
+# POWER GRID
+set ring_width 10.0                 ;# TopMetal1 and TopMetal2 core ring
+set ring_spacing 5.0                ;# TM2.bR: TopMetal2 wider than 5 um keeps 5 um to a long neighbour
+set ring_offset 6.0
+set top_strap_width 5.0             ;# TopMetal1 and TopMetal2; TopMetal2 at 5 um stays outside TM2.bR
+set top_strap_spacing 5.0
+set top_strap_pitch 100.8
+set sram_strap_width 2.0            ;# Metal5 across the SRAM supply pins on Metal4
+set sram_strap_pitch 15.12
+set followpin_width 0.44
+
+# ROUTING
+set signal_layers Metal2-Metal5
+set top_signal_layer Metal5
+set clock_layers Metal3-Metal5
+
+# PLACEMENT
+set place_threads 8
+set place_density 0.62
+set place_seed 1
+
+# SCAN
+set scan_chains 4
+set scan_balance 0.10               ;# largest share by which a chain may differ from the mean
+set scan_twins {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set lockup_master sg13g2_dllrq_1
+set tie_high_master sg13g2_tiehi
+set core_clock clk_core
+set edge_clocks {clk_adc west clk_ring east}   ;# domains whose flops sit at one edge of the core
+
+# STAGES
+proc read_views {corner} {
+    read_lef $::tech_lef
+    read_lef $::cell_lef
+    foreach lef [concat $::pad_lefs $::sram_lefs] {
+        read_lef $lef
+    }
+    foreach lib $::libs($corner) {
+        read_liberty $lib
+    }
+}
+
+proc load_stage {name} {
+    read_db $::build_dir/$name.odb
+    foreach lib $::libs(slow) {
+        read_liberty $lib
+    }
+}
+
+proc save_stage {name} {
+    write_db $::build_dir/$name.odb
+    write_def $::build_dir/$name.def
+}
+
+# The net on the core side of the pad of a port.
+proc pad_core_net {port} {
+    set block [ord::get_db_block]
+    foreach pin [[[$block findBTerm $port] getNet] getITerms] {
+        set pad [$pin getInst]
+        if {[string match sg13g2_IOPad* [[$pad getMaster] getName]]} {
+            foreach side {p2c c2p} {
+                set core_pin [$pad findITerm $side]
+                if {$core_pin ne "NULL"} {
+                    return [list $core_pin [$core_pin getNet]]
+                }
+            }
+        }
+    }
+    error "no pad on port $port"
+}
