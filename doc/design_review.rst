@@ -16,8 +16,9 @@ Case  Severity  Failing case                           Fix                      
 ====  ========  =====================================  ====================================  ==========================
 O1    serious   Slots needed 480 + L - 1 cycles, so    A second channel mux preloads the     bench ``workload``
                 a pass cost 966 cycles per sample at   next channel into a shadow delay      (``FIGURE sample_cycles``
-                four lanes, not 960.                   line. Slots are exactly 480 cycles.   at most 960, PASS_CYCLES
-                                                                                             checked against 3,840)
+                four lanes, not 960.                   line. Slots are exactly 480 cycles.   equal to 3,840 / LANES,
+                                                                                             PASS_CYCLES checked
+                                                                                             against 3,840)
 O2    serious   A ring write could not report its      Frame of command, gap, data, gap of   bench ``ring``
                 acknowledge in its own frame.          eight bits and acknowledge bit.
 O3    minor     A capture write could meet a           One-word write buffer per ring; the   bench ``workload`` (ring

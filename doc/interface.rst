@@ -126,7 +126,7 @@ Node 0, chip
 ====  ==========  ====  ===========  ===================================================
 Reg   Name        Type  Reset        Fields
 ====  ==========  ====  ===========  ===================================================
-0     ID          RO    0xABAF0401   31:16 0xABAF, 11:8 LANES (4), 7:0 version 1
+0     ID          RO    0xABAF0301   31:16 0xABAF, 11:8 LANES (3), 7:0 version 1
 1     SCRATCH     RW    0            31:0 free
 2     STATUS      RO    -            0 ready, 1 aborted, 2 replica loaded, 3 capture
                                      enabled, 4 array enabled, 5 array busy, 6 BIST busy

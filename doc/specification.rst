@@ -36,11 +36,13 @@ Throughput
 ~~~~~~~~~~
 
 A pass takes 8 x 480 tap cycles for LANES input samples, so each input
-sample costs 3,840 / LANES cycles: 960 at four lanes, or 119.8 kS/s of
-capacity per channel at 115 MHz against the 80 kS/s required. The LANES - 1
+sample costs 3,840 / LANES cycles. The block is built with three lanes
+(LANES = 3, chosen from the first cell count, see the run records): 1,280
+cycles per sample, or 89.8 kS/s of capacity per channel at 115 MHz against
+the 80 kS/s required. Four lanes would give 960 cycles and 119.8 kS/s. The LANES - 1
 preload cycles at the start of a pass and the pipeline drain add about 0.2%.
 An input sample arrives every 1,437.5 clk_core cycles, so the array is busy
-about two thirds of the time.
+about 89% of the time at three lanes.
 
 Memories
 --------
@@ -168,7 +170,7 @@ channel, when:
 
 After a restart, capture discards words up to the next channel 0 word, which
 becomes n = 0. Fill counts are cleared. Each channel's fill count advances
-with every word written and saturates at 480 + LANES - 1 (483 at four lanes).
+with every word written and saturates at 480 + LANES - 1 (482 at three lanes).
 A restart while a search is armed aborts that search (peak unit).
 
 Correlator
@@ -351,6 +353,7 @@ Budgets
 Item                         Figure
 ===========================  ================================================
 cells, first estimate        23,200 + 2,200 per lane, 32,000 at four lanes
+cells, first synthesis       43,886 at four lanes, about 2,650 per lane
 flops                        about 6,500, all scan
 macro area                   983,276 um2
 standard-cell area           about 0.69 mm2 after scan, 0.80 mm2 routed
@@ -363,6 +366,6 @@ ADC input hold (fast)        minimum input delay 0, so delay cells are
 SRAM read                    6.9 ns of 8.434 ns, register at the pins
 lane                         products and pairwise sums in one stage, the
                              26-bit accumulate loop in the next
-throughput                   3,840 / LANES cycles per input sample, 960 at
-                             four lanes
+throughput                   3,840 / LANES cycles per input sample, 1,280
+                             at three lanes
 ===========================  ================================================

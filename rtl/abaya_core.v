@@ -1,6 +1,6 @@
 // Core of the chirp correlator and beamformer, without the pad ring.
 module abaya_core #(
-    parameter LANES = 4
+    parameter LANES = 3
 ) (
     input  wire        clk_core,
     input  wire        clk_adc,

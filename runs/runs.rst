@@ -1,0 +1,11 @@
+Run table
+=========
+
+Each row is one run that reached a stage. Slack is clk_core setup at the slow
+corner with 5% derates; hold is clk_core hold at the stage's own corner.
+
+====  ==========  ==========  =====  =========  =========  ======  ========  ==========  =====================
+Run   Date        Stage       LANES  WNS (ns)   TNS (ns)   Hold    Overflow  DRC         Cells (area um2)
+====  ==========  ==========  =====  =========  =========  ======  ========  ==========  =====================
+r01   2026-12-25  placement   4      +0.997     0          -0.465  -         -           43,886 (746,626)
+====  ==========  ==========  =====  =========  =========  ======  ========  ==========  =====================

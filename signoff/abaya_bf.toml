@@ -1,0 +1,60 @@
+include = "signoff/abaya_bf.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/synth/abaya_bf.v"
+def = "build/flow/6_detail_place.def"
+gds = "build/flow/final/abaya_bf.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+# The flow platform's view of this macro states A_DOUT max_capacitance as 6.4e-14 pF, so the kit's own views are named.
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
+
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# Board-side pins and the scan and test ports; the ADC and ring budgets of the specification bind first.
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_8"
+load_ff = 10000
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.macro_pin]]
+name = ["u_pad_adc_gain_stb/pad", "u_pad_adc_gain_ch_0/pad", "u_pad_adc_gain_ch_1/pad", "u_pad_adc_gain_ch_2/pad", "u_pad_adc_gain_0/pad", "u_pad_adc_gain_1/pad", "u_pad_ring_sdo/pad", "u_pad_ring_sfo/pad", "u_pad_ring_irq/pad", "u_pad_scan_out_0/pad", "u_pad_scan_out_1/pad", "u_pad_scan_out_2/pad", "u_pad_scan_out_3/pad"]
+reason = "the board loads every output with up to 10 pF, beyond the 16 mA pad's Liberty limits of 2.1 pF and 1.2 ns but inside its timing tables, which reach 15 pF"
