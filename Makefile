@@ -1,5 +1,6 @@
 # SETTINGS
-BUILD := build/flow
+BUILD ?= build/flow
+export FLOW_BUILD := $(BUILD)
 RTL := $(sort $(wildcard rtl/*.v))
 STAGE_DEPS := flow/settings.tcl
 
@@ -72,3 +73,33 @@ equivalence: $(BUILD)/6_detail_place.odb
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# TESTBENCH
+# The kit's cell and pad models do not compile in Verilator, so tb/kit_cells.sv stands in for them here;
+# sign-off brings its own models of kit cells.
+TB_RUNS := workload peak ring bist gain resets restart
+SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+TB_SRAMS := $(foreach size,512x16 512x32 512x64,$(SRAM_VERILOG)/RM_IHPSG13_1P_$(size)_c2_bm_bist.v) \
+	$(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+build/tb/obj/Vabaya_bf_tb: tb/abaya_bf_tb.sv tb/kit_cells.sv $(RTL)
+	@mkdir -p build/tb
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-SPECIFYIGN -Wno-ZERODLY \
+		+define+FUNCTIONAL --top-module abaya_bf_tb -Mdir build/tb/obj -j 4 \
+		tb/abaya_bf_tb.sv tb/kit_cells.sv $(RTL) $(TB_SRAMS) > build/tb/build.log 2>&1 || { tail -30 build/tb/build.log; exit 1; }
+
+bench: build/tb/obj/Vabaya_bf_tb
+	@fail=0; for run in $(TB_RUNS); do \
+		build/tb/obj/Vabaya_bf_tb +test=$$run +period_ns=8.695 > build/tb/$$run.log 2>&1; \
+		echo "$$run: $$(grep '^BENCH' build/tb/$$run.log | tail -1)"; \
+		grep -q '^BENCH PASS' build/tb/$$run.log || fail=1; \
+	done; exit $$fail
+
+# MODEL
+cases:
+	python3 model/make_cases.py
+
+model-test:
+	python3 -m pytest -q -p no:cacheprovider tests/model
+
+.PHONY: bench cases model-test

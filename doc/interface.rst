@@ -106,7 +106,8 @@ Node  Name         Unit
 
 An access is refused (acknowledge clear, nothing changes, read data field
 passed unchanged) when the core is in reset, when the register does not exist
-or is read-only and written, and in the cases the register tables name.
+or is read-only and written, and in the cases the register tables name. A
+write-only register (type W) reads as 0 with the acknowledge set.
 
 After ``rst_ring_n`` ends, a node acts on a frame only once it has seen
 ``ring_sfr`` low, and the first node passes no frame on until then. A frame

@@ -28,6 +28,7 @@ module bist_control (
     wire        blocked = capture_enabled | array_enabled | array_busy | bist_busy;
     wire        start_ok = reg_write && (reg_addr == BIST_START) && !blocked;
     wire        status_ok = !reg_write && (reg_addr == BIST_STATUS);
+    wire        start_read_ok = !reg_write && (reg_addr == BIST_START);
     wire        start_now = reg_req && start_ok && (reg_wdata[10:0] != 11'd0);
     wire [31:0] status = {bist_busy, 4'd0, engine_fail, 5'd0, engine_done};
 
@@ -36,7 +37,7 @@ module bist_control (
 
     clock_gate u_clock_gate (
         .clk         (clk),
-        .enable      (reg_req | reg_done),
+        .enable      (reg_req | reg_done | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
     );
@@ -49,7 +50,7 @@ module bist_control (
             engine_start <= 11'd0;
         end else begin
             reg_done <= reg_req;
-            reg_ok <= reg_req & (start_ok | status_ok);
+            reg_ok <= reg_req & (start_ok | status_ok | start_read_ok);
             reg_rdata <= (reg_req & status_ok) ? status : 32'd0;
             engine_start <= (reg_req & start_ok) ? reg_wdata[10:0] : 11'd0;
         end

@@ -29,7 +29,7 @@ module bist_engine #(
 
     clock_gate u_clock_gate (
         .clk         (clk),
-        .enable      (start | busy),
+        .enable      (start | busy | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
     );

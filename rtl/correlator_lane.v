@@ -18,7 +18,7 @@ module correlator_lane (
 
     clock_gate u_clock_gate (
         .clk         (clk),
-        .enable      (enable),
+        .enable      (enable | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (lane_clk)
     );

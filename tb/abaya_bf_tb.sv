@@ -1,0 +1,2359 @@
+// Self-checking top-level testbench of abaya_bf, one scenario per +test run.
+`timescale 1ns / 1ps
+
+module abaya_bf_tb;
+
+    // REGISTER MAP
+    localparam int NODE_CHIP       = 0;
+    localparam int NODE_CAPTURE    = 1;
+    localparam int NODE_CORRELATOR = 2;
+    localparam int NODE_PEAK       = 3;
+    localparam int NODE_PHASE      = 4;
+    localparam int NODE_BIST       = 5;
+
+    localparam int REG_ID         = 0;
+    localparam int REG_SCRATCH    = 1;
+    localparam int REG_STATUS     = 2;
+    localparam int REG_IRQ_ENABLE = 3;
+
+    localparam int REG_CAPTURE_CONTROL = 0;
+    localparam int REG_GAIN_CONFIG     = 1;
+    localparam int REG_SAMPLE_INDEX    = 2;
+    localparam int REG_FILL            = 3;
+
+    localparam int REG_ARRAY_CONTROL   = 0;
+    localparam int REG_REPLICA_ADDRESS = 1;
+    localparam int REG_REPLICA_DATA    = 2;
+    localparam int REG_ARRAY_STATUS    = 3;
+    localparam int REG_PASS_CYCLES     = 4;
+    localparam int REG_PASS_LAG        = 5;
+    localparam int REG_RESULT_ADDRESS  = 6;
+    localparam int REG_RESULT_I        = 7;
+    localparam int REG_RESULT_Q        = 8;
+    localparam int REG_RING_ADDRESS    = 9;
+    localparam int REG_RING_DATA       = 10;
+
+    localparam int REG_SEARCH_CONTROL = 0;
+    localparam int REG_WINDOW_START   = 1;
+    localparam int REG_WINDOW_LENGTH  = 2;
+    localparam int REG_THRESHOLD      = 3;
+    localparam int REG_SEARCH_STATUS  = 4;
+    localparam int REG_PEAK_TIME      = 16;
+    localparam int REG_PEAK_LEVEL     = 32;
+    localparam int REG_ARRIVAL        = 48;
+    localparam int REG_TIME_SCALE     = 56;
+
+    localparam int REG_REFERENCE     = 0;
+    localparam int REG_DELAY_SCALE   = 1;
+    localparam int REG_PHASE_PER_LAG = 2;
+    localparam int REG_PHASE_STATUS  = 3;
+    localparam int REG_PHASE         = 16;
+    localparam int REG_DELAY         = 32;
+
+    localparam int REG_BIST_START  = 0;
+    localparam int REG_BIST_STATUS = 1;
+
+    localparam logic [31:0] ID_VALUE          = 32'hABAF0401;
+    localparam logic [31:0] GAIN_CONFIG_RESET = 32'h0400FFFF;
+
+    // TIMING OF THE BOARD
+    localparam real ADC_PERIOD_NS  = 40.0;
+    localparam real RING_PERIOD_NS = 100.0;
+    localparam real CORE_RESET_NS  = 400.0;
+    localparam real ADC_RESET_NS   = 160.0;
+    localparam real RING_RESET_NS  = 400.0;
+    localparam int  FRAME_BITS     = 59;
+    localparam int  RING_NODES     = 6;
+    localparam int  GAIN_LATENCY   = 5;     // drive negedge to the negedge after capture edge 4
+
+    // PINS
+    logic        clk_core;
+    logic        clk_adc;
+    logic        clk_ring;
+    logic        rst_core_n;
+    logic        rst_adc_n;
+    logic        rst_ring_n;
+    logic        test_mode;
+    logic        scan_en;
+    logic [3:0]  scan_in;
+    wire  [3:0]  scan_out;
+    logic [15:0] adc_data;
+    logic [2:0]  adc_chan;
+    logic        adc_valid;
+    logic        adc_ovr;
+    wire         adc_gain_stb;
+    wire  [2:0]  adc_gain_ch;
+    wire  [1:0]  adc_gain;
+    logic        ring_sdi;
+    logic        ring_sfr;
+    wire         ring_sdo;
+    wire         ring_sfo;
+    wire         ring_irq;
+
+    abaya_bf dut (
+        .clk_core     (clk_core),
+        .clk_adc      (clk_adc),
+        .clk_ring     (clk_ring),
+        .rst_core_n   (rst_core_n),
+        .rst_adc_n    (rst_adc_n),
+        .rst_ring_n   (rst_ring_n),
+        .test_mode    (test_mode),
+        .scan_en      (scan_en),
+        .scan_in      (scan_in),
+        .scan_out     (scan_out),
+        .adc_data     (adc_data),
+        .adc_chan     (adc_chan),
+        .adc_valid    (adc_valid),
+        .adc_ovr      (adc_ovr),
+        .adc_gain_stb (adc_gain_stb),
+        .adc_gain_ch  (adc_gain_ch),
+        .adc_gain     (adc_gain),
+        .ring_sdi     (ring_sdi),
+        .ring_sfr     (ring_sfr),
+        .ring_sdo     (ring_sdo),
+        .ring_sfo     (ring_sfo),
+        .ring_irq     (ring_irq)
+    );
+
+    // RUN CONTROL
+    string test_name;
+    real   core_period_ns;
+    real   watchdog_ns;
+    int    errors;
+    int    lanes;
+
+    task automatic error(input string message);
+        errors++;
+        if (errors <= 40)
+            $display("ERROR at %0d ns: %s", $time, message);
+    endtask
+
+    task automatic finish_run();
+        if (errors == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("%0d errors", errors);
+            $display("BENCH FAIL");
+        end
+        $finish;
+    endtask
+
+    // REGISTER TABLES
+    // Correlator registers that read zero after reset.
+    int correlator_zero_registers [0:6] = '{REG_ARRAY_CONTROL, REG_REPLICA_ADDRESS, REG_ARRAY_STATUS,
+                                            REG_PASS_CYCLES, REG_PASS_LAG, REG_RESULT_ADDRESS,
+                                            REG_RING_ADDRESS};
+
+    // Read-write registers with the bits that hold a value.
+    int          rw_node [0:11] = '{0, 0, 1, 2, 2, 2, 3, 3, 3, 4, 4, 4};
+    int          rw_register [0:11] = '{REG_SCRATCH, REG_IRQ_ENABLE, REG_GAIN_CONFIG, REG_REPLICA_ADDRESS,
+                                        REG_RESULT_ADDRESS, REG_RING_ADDRESS, REG_WINDOW_START,
+                                        REG_WINDOW_LENGTH, REG_THRESHOLD, REG_REFERENCE, REG_DELAY_SCALE,
+                                        REG_PHASE_PER_LAG};
+    logic [31:0] rw_mask [0:11] = '{32'hFFFFFFFF, 32'h1, 32'h0FF1FFFF, 32'h1FF, 32'h3FF, 32'hFFF, 32'hFFFF,
+                                    32'hFFFF, 32'h07FFFFFF, 32'h7, 32'hFFFF, 32'hFFFF};
+
+    // Read-only registers, one of each kind.
+    int ro_node [0:17] = '{0, 0, 1, 1, 2, 2, 2, 2, 2, 3, 3, 3, 3, 3, 4, 4, 4, 5};
+    int ro_register [0:17] = '{REG_ID, REG_STATUS, REG_SAMPLE_INDEX, REG_FILL, REG_ARRAY_STATUS, REG_PASS_LAG,
+                               REG_RESULT_I, REG_RESULT_Q, REG_RING_DATA, REG_SEARCH_STATUS, REG_PEAK_TIME + 5,
+                               REG_PEAK_LEVEL + 15, REG_ARRIVAL + 2, REG_TIME_SCALE + 7, REG_PHASE_STATUS,
+                               REG_PHASE + 9, REG_DELAY + 15, REG_BIST_STATUS};
+
+    // Registers that do not exist.
+    int unmapped_node [0:13] = '{0, 0, 1, 1, 2, 2, 3, 3, 4, 4, 4, 4, 5, 5};
+    int unmapped_register [0:13] = '{4, 63, 4, 63, 11, 63, 5, 15, 4, 15, 48, 63, 2, 63};
+
+    // CLOCKS
+    real adc_rise_ns;                     // last clk_adc rise, for the gain pin check
+
+    initial begin
+        core_period_ns = 8.695;
+        if ($value$plusargs("period_ns=%f", core_period_ns))
+            $display("core clock period %0.3f ns", core_period_ns);
+        clk_core = 1'b0;
+        #1.3;
+        forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+    end
+
+    initial begin
+        clk_adc = 1'b0;
+        adc_rise_ns = 0.0;
+        #5.7;
+        forever begin
+            #(ADC_PERIOD_NS / 2.0);
+            adc_rise_ns = $realtime;
+            clk_adc = 1'b1;
+            #(ADC_PERIOD_NS / 2.0);
+            clk_adc = 1'b0;
+        end
+    end
+
+    initial begin
+        clk_ring = 1'b0;
+        #13.1;
+        forever #(RING_PERIOD_NS / 2.0) clk_ring = ~clk_ring;
+    end
+
+    // Cycle counts advance with nonblocking updates, so every process woken by the
+    // same negedge reads the same value.
+    longint adc_cycle;
+    longint ring_cycle;
+
+    initial begin
+        adc_cycle = 0;
+        ring_cycle = 0;
+    end
+
+    always @(negedge clk_ring)
+        ring_cycle <= ring_cycle + 1;
+
+    // WATCHDOG
+    initial begin
+        watchdog_ns = 1.0e6;
+        forever begin
+            #10000;
+            if ($realtime > watchdog_ns) begin
+                error($sformatf("watchdog: run %s still going at %0d ns", test_name, $time));
+                finish_run();
+            end
+        end
+    end
+
+    // CASE DATA
+    // Every array has one bit above the file's width, set before loading, which marks the
+    // entries that the file did not fill.
+    logic [20:0]  case_adc     [0:65535];
+    logic [16:0]  case_replica [0:511];
+    logic [44:0]  case_setup   [0:255];
+    logic [76:0]  case_expect  [0:1023];
+    logic [88:0]  case_results [0:32767];
+    logic [52:0]  case_samples [0:32767];
+    logic [24:0]  case_gain    [0:1023];
+    int adc_count;
+    int replica_count;
+    int setup_count;
+    int expect_count;
+    int results_count;
+    int samples_count;
+    int gain_expect_count;
+    string case_name;
+
+    task automatic load_case(input string name);
+        string folder;
+        folder = {"tests/cases/", name, "/"};
+        case_name = name;
+        for (int i = 0; i < 65536; i++)
+            case_adc[i] = {1'b1, 20'h0};
+        for (int i = 0; i < 512; i++)
+            case_replica[i] = {1'b1, 16'h0};
+        for (int i = 0; i < 256; i++)
+            case_setup[i] = {1'b1, 44'h0};
+        for (int i = 0; i < 1024; i++)
+            case_expect[i] = {1'b1, 76'h0};
+        for (int i = 0; i < 32768; i++)
+            case_results[i] = {1'b1, 88'h0};
+        for (int i = 0; i < 32768; i++)
+            case_samples[i] = {1'b1, 52'h0};
+
+        $readmemh({folder, "adc.hex"}, case_adc);
+        $readmemh({folder, "setup.hex"}, case_setup);
+        $readmemh({folder, "replica.hex"}, case_replica);
+        $readmemh({folder, "expect.hex"}, case_expect);
+        $readmemh({folder, "results.hex"}, case_results);
+        $readmemh({folder, "samples.hex"}, case_samples);
+
+        adc_count = 0;
+        while (adc_count < 65536 && case_adc[adc_count][20] == 1'b0)
+            adc_count++;
+        replica_count = 0;
+        while (replica_count < 512 && case_replica[replica_count][16] == 1'b0)
+            replica_count++;
+        setup_count = 0;
+        while (setup_count < 256 && case_setup[setup_count][44] == 1'b0)
+            setup_count++;
+        expect_count = 0;
+        while (expect_count < 1024 && case_expect[expect_count][76] == 1'b0)
+            expect_count++;
+        results_count = 0;
+        while (results_count < 32768 && case_results[results_count][88] == 1'b0)
+            results_count++;
+        samples_count = 0;
+        while (samples_count < 32768 && case_samples[samples_count][52] == 1'b0)
+            samples_count++;
+        $display("case %s: %0d ADC words, %0d taps, %0d setup writes, %0d expected reads, %0d results, %0d samples",
+                 name, adc_count, replica_count, setup_count, expect_count, results_count, samples_count);
+
+        if (adc_count == 0 || adc_count % 8 != 0)
+            error($sformatf("case %s: adc.hex holds %0d words, not whole frames", name, adc_count));
+        if (replica_count != 480)
+            error($sformatf("case %s: replica.hex holds %0d taps", name, replica_count));
+    endtask
+
+    task automatic load_gain_expect(input string name);
+        for (int i = 0; i < 1024; i++)
+            case_gain[i] = {1'b1, 24'h0};
+        $readmemh({"tests/cases/", name, "/gain.hex"}, case_gain);
+        gain_expect_count = 0;
+        while (gain_expect_count < 1024 && case_gain[gain_expect_count][24] == 1'b0)
+            gain_expect_count++;
+        $display("case %s: %0d gain commands expected", name, gain_expect_count);
+    endtask
+
+    // Returns the index of a model result, or -1.
+    function automatic int find_result(input int channel, input int sweep, input int lag);
+        for (int i = 0; i < results_count; i++) begin
+            if (case_results[i][87:84] == channel[3:0] && case_results[i][83:80] == sweep[3:0] &&
+                case_results[i][79:64] == lag[15:0])
+                return i;
+        end
+        return -1;
+    endfunction
+
+    function automatic int find_sample(input int index, input int channel);
+        for (int i = 0; i < samples_count; i++) begin
+            if (case_samples[i][51:36] == index[15:0] && case_samples[i][35:32] == channel[3:0])
+                return i;
+        end
+        return -1;
+    endfunction
+
+    // ADC DRIVER
+    // Two sources share the bus: the case stream at its cadence, and a queue of single
+    // words that the gain and restart scenarios schedule by clk_adc cycle.
+    logic   stream_on;
+    logic   stream_fast;
+    int     stream_next;
+    int     stream_first;
+    int     stream_end;
+    longint stream_base;
+
+    longint queue_cycle [0:1023];
+    logic [19:0] queue_word [0:1023];
+    int     queue_head;
+    int     queue_tail;
+
+    logic   drive_log_on;
+    longint drive_cycle [0:16383];
+    logic [19:0] drive_word [0:16383];
+    int     drive_count;
+
+    initial begin
+        stream_on = 1'b0;
+        stream_fast = 1'b0;
+        stream_next = 0;
+        stream_first = 0;
+        stream_end = 0;
+        stream_base = 0;
+        queue_head = 0;
+        queue_tail = 0;
+        drive_log_on = 1'b0;
+        drive_count = 0;
+        adc_data = 16'h0;
+        adc_chan = 3'h0;
+        adc_valid = 1'b0;
+        adc_ovr = 1'b0;
+    end
+
+    function automatic longint stream_offset(input int k);
+        if (stream_fast)
+            return longint'(k);
+        return (longint'(k) * 625) / 64;
+    endfunction
+
+    always @(negedge clk_adc) begin
+        logic [19:0] word;
+        logic        send;
+        send = 1'b0;
+        word = 20'h0;
+        adc_cycle <= adc_cycle + 1;
+        if (stream_on && stream_next < stream_end &&
+            adc_cycle >= stream_base + stream_offset(stream_next - stream_first)) begin
+            word = case_adc[stream_next][19:0];
+            send = 1'b1;
+            stream_next <= stream_next + 1;
+        end else if (queue_head != queue_tail && adc_cycle >= queue_cycle[queue_head % 1024]) begin
+            word = queue_word[queue_head % 1024];
+            send = 1'b1;
+            queue_head <= queue_head + 1;
+        end
+        adc_valid <= send;
+        adc_ovr <= send & word[19];
+        adc_chan <= word[18:16];
+        adc_data <= word[15:0];
+        if (send && drive_log_on && drive_count < 16384) begin
+            drive_cycle[drive_count] = adc_cycle;
+            drive_word[drive_count] = word;
+            drive_count = drive_count + 1;
+        end
+    end
+
+    // Starts the case stream at word first; the word at first + k goes out k * 625 / 64
+    // clk_adc cycles later (or k cycles later in fast mode).
+    task automatic stream_start(input int first, input int last, input logic fast);
+        @(negedge clk_adc);
+        stream_fast = fast;
+        stream_first = first;
+        stream_next = first;
+        stream_end = last;
+        stream_base = adc_cycle + 2;
+        stream_on = 1'b1;
+    endtask
+
+    // Stops the stream after the frame that is being sent.
+    task automatic stream_pause();
+        int stop;
+        if (!stream_on)
+            return;
+        @(negedge clk_adc);
+        stop = ((stream_next + 7) / 8) * 8;
+        if (stop < stream_end)
+            stream_end = stop;
+        wait (stream_next >= stream_end);
+        @(negedge clk_adc);
+        stream_on = 1'b0;
+        @(negedge clk_adc);
+    endtask
+
+    task automatic stream_resume(input int last, input logic fast);
+        stream_start(stream_next, last, fast);
+    endtask
+
+    task automatic stream_wait_end();
+        wait (stream_next >= stream_end);
+        @(negedge clk_adc);
+    endtask
+
+    // Queues one word gap cycles after the previous queued word.
+    longint queue_last;
+
+    task automatic adc_queue(input int gap, input int channel, input logic [15:0] sample, input logic over);
+        longint at;
+        at = queue_last + gap;
+        if (queue_head == queue_tail && at < adc_cycle + 2)
+            at = adc_cycle + 2;
+        queue_cycle[queue_tail % 1024] = at;
+        queue_word[queue_tail % 1024] = {over, channel[2:0], sample};
+        queue_last = at;
+        queue_tail++;
+    endtask
+
+    // One frame, channels 0 to 7 in consecutive cycles, over-range where mask is set.
+    task automatic adc_frame(input int gap, input logic [7:0] over_mask);
+        for (int c = 0; c < 8; c++)
+            adc_queue(c == 0 ? gap : 1, c, 16'(c * 1000 + 100), over_mask[c]);
+    endtask
+
+    task automatic adc_drain();
+        wait (queue_head == queue_tail);
+        repeat (2) @(negedge clk_adc);
+    endtask
+
+    // GAIN MONITOR
+    logic   gain_watch;
+    longint gain_cycle [0:4095];
+    int     gain_channel [0:4095];
+    int     gain_code [0:4095];
+    int     gain_count;
+
+    initial begin
+        gain_watch = 1'b0;
+        gain_count = 0;
+    end
+
+    always @(negedge clk_adc) begin
+        if (gain_watch) begin
+            if (adc_gain_stb === 1'b1) begin
+                if (gain_count < 4096) begin
+                    gain_cycle[gain_count] = adc_cycle;
+                    gain_channel[gain_count] = int'(adc_gain_ch);
+                    gain_code[gain_count] = int'(adc_gain);
+                end
+                gain_count = gain_count + 1;
+            end else if (adc_gain_stb !== 1'b0) begin
+                error("adc_gain_stb is unknown");
+            end
+        end
+    end
+
+    // The gain pads must only change right after a clk_adc rising edge, also when
+    // rst_adc_n is asserted.
+    always @(adc_gain_stb or adc_gain_ch or adc_gain) begin
+        if (gain_watch && $realtime != adc_rise_ns)
+            error($sformatf("adc_gain pins changed %0.3f ns after the clk_adc edge", $realtime - adc_rise_ns));
+    end
+
+    function automatic string gain_entry(input int index);
+        return $sformatf("channel %0d code %0d at cycle %0d", gain_channel[index], gain_code[index], gain_cycle[index]);
+    endfunction
+
+    // Waits for a broadcast that begins at log entry first and checks it against codes.
+    task automatic expect_broadcast(input int first, input logic [15:0] codes, input string what);
+        int waited;
+        waited = 0;
+        while (gain_count < first + 8 && waited < 400) begin
+            @(negedge clk_adc);
+            waited++;
+        end
+        if (gain_count < first + 8) begin
+            error($sformatf("%s: %0d of 8 broadcast codes seen", what, gain_count - first));
+            return;
+        end
+        for (int c = 0; c < 8; c++) begin
+            if (gain_channel[first + c] != c || gain_code[first + c] != int'(codes[2 * c +: 2]) ||
+                gain_cycle[first + c] != gain_cycle[first] + c)
+                error($sformatf("%s: broadcast entry %0d is %s, expected channel %0d code %0d at cycle %0d",
+                                what, c, gain_entry(first + c), c, codes[2 * c +: 2], gain_cycle[first] + c));
+        end
+    endtask
+
+    task automatic dump_gain(input int first, input int last);
+        for (int i = first; i < last && i < first + 12; i++)
+            $display("    gain command %0d: %s", i, gain_entry(i));
+    endtask
+
+    task automatic expect_no_gain(input int first, input string what);
+        if (gain_count != first) begin
+            error($sformatf("%s: %0d unexpected gain commands", what, gain_count - first));
+            dump_gain(first, gain_count);
+        end
+    endtask
+
+    // RING HOST
+    logic [63:0] rx_frame [0:255];
+    int          rx_length [0:255];
+    longint      rx_start [0:255];
+    int          rx_count;
+    logic [63:0] rx_bits;
+    int          rx_bit_count;
+    longint      rx_first_cycle;
+    longint      tx_start;
+    int          ring_latency;
+
+    initial begin
+        rx_count = 0;
+        rx_bits = 64'h0;
+        rx_bit_count = 0;
+        rx_first_cycle = 0;
+        ring_sdi = 1'b0;
+        ring_sfr = 1'b0;
+        ring_latency = -1;
+    end
+
+    always @(negedge clk_ring) begin
+        if (ring_sfo === 1'b1) begin
+            if (rx_bit_count == 0)
+                rx_first_cycle <= ring_cycle;
+            if (rx_bit_count < 64)
+                rx_bits[rx_bit_count] <= ring_sdo;
+            rx_bit_count <= rx_bit_count + 1;
+        end else if (rx_bit_count != 0) begin
+            rx_frame[rx_count % 256] <= rx_bits;
+            rx_length[rx_count % 256] <= rx_bit_count;
+            rx_start[rx_count % 256] <= rx_first_cycle;
+            rx_count <= rx_count + 1;
+            rx_bits <= 64'h0;
+            rx_bit_count <= 0;
+        end
+    end
+
+    function automatic logic [58:0] frame_bits(input logic write, input int node, input int register,
+                                               input logic [31:0] data);
+        logic [58:0] bits;
+        bits = '0;
+        bits[0] = write;
+        for (int i = 0; i < 3; i++)
+            bits[1 + i] = node[2 - i];
+        for (int i = 0; i < 6; i++)
+            bits[4 + i] = register[5 - i];
+        for (int i = 0; i < 32; i++)
+            bits[18 + i] = data[31 - i];
+        return bits;
+    endfunction
+
+    function automatic logic [31:0] frame_data(input logic [63:0] bits);
+        logic [31:0] data;
+        for (int i = 0; i < 32; i++)
+            data[31 - i] = bits[18 + i];
+        return data;
+    endfunction
+
+    // Sends one frame and leaves ring_sfr low for one bit after it. With now set, the
+    // caller is at a negedge and bit 0 goes out at once.
+    task automatic ring_send(input logic [58:0] bits, input logic now);
+        for (int i = 0; i < FRAME_BITS; i++) begin
+            if (i != 0 || !now)
+                @(negedge clk_ring);
+            if (i == 0)
+                tx_start = ring_cycle;
+            ring_sfr = 1'b1;
+            ring_sdi = bits[i];
+        end
+        @(negedge clk_ring);
+        ring_sfr = 1'b0;
+        ring_sdi = 1'b0;
+    endtask
+
+    task automatic ring_idle(input int bits);
+        repeat (bits) @(negedge clk_ring);
+    endtask
+
+    // Waits for the returned frame number index.
+    task automatic ring_receive(input int index, output logic [63:0] bits, output int length,
+                                output logic received);
+        int waited;
+        waited = 0;
+        while (rx_count <= index && waited < 40) begin
+            @(negedge clk_ring);
+            waited++;
+        end
+        received = (rx_count > index);
+        bits = received ? rx_frame[index % 256] : 64'h0;
+        length = received ? rx_length[index % 256] : 0;
+    endtask
+
+    // Checks a returned frame against the one that was sent and gives its acknowledge
+    // and data field.
+    task automatic ring_check_return(input logic [58:0] sent, input logic [63:0] bits, input int length,
+                                     input string what, output logic ack, output logic [31:0] data);
+        ack = bits[58];
+        data = frame_data(bits);
+        if (length != FRAME_BITS)
+            error($sformatf("%s: returned frame has %0d bits", what, length));
+        if (bits[9:0] !== sent[9:0])
+            error($sformatf("%s: command field came back as %b", what, bits[9:0]));
+        if (bits[17:10] !== 8'h0 || bits[57:50] !== 8'h0)
+            error($sformatf("%s: gap bits came back set", what));
+        if ((sent[0] || !ack) && data !== frame_data({5'h0, sent}))
+            error($sformatf("%s: data field changed to %h", what, data));
+        if (^{bits[58:50], bits[17:0]} === 1'bx)
+            error($sformatf("%s: command, gap or acknowledge bits unknown", what));
+    endtask
+
+    task automatic ring_access(input logic write, input int node, input int register, input logic [31:0] data,
+                               input logic now, output logic ack, output logic [31:0] value);
+        logic [58:0] sent;
+        logic [63:0] bits;
+        int          length;
+        int          index;
+        logic        received;
+        string       what;
+        what = $sformatf("%s node %0d register %0d", write ? "write" : "read", node, register);
+        sent = frame_bits(write, node, register, data);
+        index = rx_count;
+        ring_send(sent, now);
+        ring_receive(index, bits, length, received);
+        if (!received) begin
+            error($sformatf("%s: no frame returned", what));
+            ack = 1'b0;
+            value = 32'hx;
+            return;
+        end
+        if (ring_latency < 0)
+            ring_latency = int'(rx_start[index % 256] - tx_start);
+        ring_check_return(sent, bits, length, what, ack, value);
+    endtask
+
+    // Sends count frames from burst_sent with one idle bit between them, then checks them.
+    logic [58:0] burst_sent [0:63];
+    logic        burst_ack [0:63];
+    logic [31:0] burst_value [0:63];
+
+    task automatic ring_burst(input int count, input string what);
+        int first;
+        logic [63:0] bits;
+        int length;
+        logic received;
+        first = rx_count;
+        for (int i = 0; i < count; i++)
+            ring_send(burst_sent[i], 1'b0);
+        for (int i = 0; i < count; i++) begin
+            ring_receive(first + i, bits, length, received);
+            if (!received) begin
+                error($sformatf("%s: frame %0d of the burst did not return", what, i));
+                burst_ack[i] = 1'b0;
+                burst_value[i] = 32'hx;
+            end else begin
+                ring_check_return(burst_sent[i], bits, length, $sformatf("%s, frame %0d", what, i),
+                                  burst_ack[i], burst_value[i]);
+            end
+        end
+    endtask
+
+    // RING SERVER
+    // One process sends and checks every frame, so that the frame code is built once
+    // and the scenarios only post jobs to it.
+    localparam int JOB_ACCESS = 0;
+    localparam int JOB_BURST  = 1;
+    localparam int JOB_SEND   = 2;
+
+    logic        job_pending;
+    int          job_kind;
+    logic        job_write;
+    int          job_node;
+    int          job_register;
+    logic [31:0] job_data;
+    logic        job_now;
+    logic [58:0] job_bits;
+    int          job_count;
+    string       job_what;
+    logic        job_ack;
+    logic [31:0] job_value;
+
+    initial begin
+        job_pending = 1'b0;
+        forever begin
+            wait (job_pending);
+            case (job_kind)
+                JOB_ACCESS: ring_access(job_write, job_node, job_register, job_data, job_now, job_ack, job_value);
+                JOB_BURST:  ring_burst(job_count, job_what);
+                default:    ring_send(job_bits, job_now);
+            endcase
+            job_pending = 1'b0;
+        end
+    end
+
+    task automatic host_access(input logic write, input int node, input int register, input logic [31:0] data,
+                               input logic now, output logic ack, output logic [31:0] value);
+        job_kind = JOB_ACCESS;
+        job_write = write;
+        job_node = node;
+        job_register = register;
+        job_data = data;
+        job_now = now;
+        job_pending = 1'b1;
+        wait (!job_pending);
+        ack = job_ack;
+        value = job_value;
+    endtask
+
+    task automatic host_burst(input int count, input string what);
+        job_kind = JOB_BURST;
+        job_count = count;
+        job_what = what;
+        job_pending = 1'b1;
+        wait (!job_pending);
+    endtask
+
+    // Posts a frame without waiting for it; job_pending falls when the frame is out.
+    task automatic host_send(input logic [58:0] bits, input logic now);
+        job_kind = JOB_SEND;
+        job_bits = bits;
+        job_now = now;
+        job_pending = 1'b1;
+    endtask
+
+    task automatic reg_write(input int node, input int register, input logic [31:0] data);
+        logic ack;
+        logic [31:0] value;
+        host_access(1'b1, node, register, data, 1'b0, ack, value);
+        if (ack !== 1'b1)
+            error($sformatf("write node %0d register %0d = %h was refused", node, register, data));
+    endtask
+
+    task automatic reg_read(input int node, input int register, output logic [31:0] value);
+        logic ack;
+        host_access(1'b0, node, register, 32'h0, 1'b0, ack, value);
+        if (ack !== 1'b1)
+            error($sformatf("read node %0d register %0d was refused", node, register));
+    endtask
+
+    task automatic reg_expect(input int node, input int register, input logic [31:0] expected,
+                              input logic [31:0] mask, input string what);
+        logic [31:0] value;
+        reg_read(node, register, value);
+        if ((value & mask) !== (expected & mask))
+            error($sformatf("%s (node %0d register %0d): read %h, expected %h under mask %h",
+                            what, node, register, value, expected, mask));
+    endtask
+
+    // A refused access keeps its data field and its acknowledge bit clear.
+    task automatic reg_refused(input logic write, input int node, input int register, input logic [31:0] data,
+                               input string what);
+        logic ack;
+        logic [31:0] value;
+        host_access(write, node, register, data, 1'b0, ack, value);
+        if (ack !== 1'b0)
+            error($sformatf("%s: %s node %0d register %0d was accepted", what, write ? "write" : "read",
+                            node, register));
+    endtask
+
+    task automatic wait_irq(input logic level, input int cycles, input string what);
+        int waited;
+        waited = 0;
+        while (ring_irq !== level && waited < cycles) begin
+            @(negedge clk_ring);
+            waited++;
+        end
+        if (ring_irq !== level)
+            error($sformatf("%s: ring_irq still %b after %0d clk_ring cycles", what, ring_irq, cycles));
+    endtask
+
+    // RESETS
+    // The reset pins fall just after power-up, so that every asynchronous reset sees an
+    // edge whatever state the flops start in. Each is held for its minimum length.
+    task automatic power_up();
+        test_mode = 1'b0;
+        scan_en = 1'b0;
+        scan_in = 4'h0;
+        rst_core_n = 1'b1;
+        rst_adc_n = 1'b1;
+        rst_ring_n = 1'b1;
+        #0.5;
+        rst_core_n = 1'b0;
+        rst_adc_n = 1'b0;
+        rst_ring_n = 1'b0;
+        #(ADC_RESET_NS);
+        rst_adc_n = 1'b1;
+        #(CORE_RESET_NS - ADC_RESET_NS);
+        rst_core_n = 1'b1;
+        rst_ring_n = 1'b1;
+        gain_watch = 1'b1;
+        ring_idle(4);
+
+        // Reset broadcast
+        expect_broadcast(0, 16'hFFFF, "broadcast after power-up");
+        if (ring_irq !== 1'b0)
+            error("ring_irq is not low after reset");
+    endtask
+
+    task automatic core_reset_pulse(input real length_ns);
+        rst_core_n = 1'b0;
+        #(length_ns);
+        rst_core_n = 1'b1;
+    endtask
+
+    task automatic adc_reset_pulse(input real length_ns);
+        rst_adc_n = 1'b0;
+        #(length_ns);
+        rst_adc_n = 1'b1;
+    endtask
+
+    // COMMON STEPS
+    task automatic read_lanes();
+        logic [31:0] value;
+        reg_read(NODE_CHIP, REG_ID, value);
+        if ((value & 32'hFFFFF0FF) !== (ID_VALUE & 32'hFFFFF0FF))
+            error($sformatf("ID reads %h", value));
+        lanes = int'(value[11:8]);
+        if (lanes < 3 || lanes > 6) begin
+            error($sformatf("ID gives %0d lanes", lanes));
+            lanes = 4;
+        end
+    endtask
+
+    task automatic load_replica();
+        reg_write(NODE_CORRELATOR, REG_REPLICA_ADDRESS, 32'h0);
+        for (int k = 0; k < 480; k += 2)
+            reg_write(NODE_CORRELATOR, REG_REPLICA_DATA, {case_replica[k + 1][15:0], case_replica[k][15:0]});
+        reg_expect(NODE_CORRELATOR, REG_REPLICA_ADDRESS, 32'd480, 32'h1FF, "replica address after the load");
+        reg_expect(NODE_CORRELATOR, REG_ARRAY_STATUS, 32'h4, 32'h4, "replica loaded");
+    endtask
+
+    // Sets the replica-loaded flag with a single write at address 478, for runs that
+    // need the array running but not its results.
+    task automatic mark_replica_loaded();
+        reg_write(NODE_CORRELATOR, REG_REPLICA_ADDRESS, 32'd478);
+        reg_write(NODE_CORRELATOR, REG_REPLICA_DATA, 32'h0);
+        reg_expect(NODE_CHIP, REG_STATUS, 32'h4, 32'h4, "replica loaded by the write at 478");
+    endtask
+
+    task automatic write_setup();
+        for (int i = 0; i < setup_count; i++)
+            reg_write(int'(case_setup[i][43:40]), int'(case_setup[i][39:32]), case_setup[i][31:0]);
+    endtask
+
+    task automatic check_expect_list();
+        for (int i = 0; i < expect_count; i++)
+            reg_expect(int'(case_expect[i][75:72]), int'(case_expect[i][71:64]), case_expect[i][63:32],
+                       case_expect[i][31:0], $sformatf("%s expect.hex line %0d", case_name, i + 1));
+    endtask
+
+    task automatic sample_index(output int index, output int restarts);
+        logic [31:0] value;
+        reg_read(NODE_CAPTURE, REG_SAMPLE_INDEX, value);
+        index = int'(value[15:0]);
+        restarts = int'(value[31:16]);
+    endtask
+
+    // Compares ring words with samples.hex; offset is the sample index of model sample 0.
+    task automatic check_ring_sample(input int model_index, input int channel, input int offset);
+        logic [31:0] value;
+        int entry;
+        entry = find_sample(model_index, channel);
+        if (entry < 0) begin
+            error($sformatf("samples.hex has no sample %0d of channel %0d", model_index, channel));
+            return;
+        end
+        reg_write(NODE_CORRELATOR, REG_RING_ADDRESS, {20'h0, channel[2:0], 9'((model_index + offset) % 512)});
+        reg_read(NODE_CORRELATOR, REG_RING_DATA, value);
+        if (value !== case_samples[entry][31:0])
+            error($sformatf("ring %0d, sample %0d (model sample %0d): read %h, expected %h", channel,
+                            (model_index + offset) % 65536, model_index, value, case_samples[entry][31:0]));
+    endtask
+
+    task automatic check_result(input int channel, input int sweep, input int lag);
+        logic [31:0] real_part;
+        logic [31:0] imaginary_part;
+        int entry;
+        entry = find_result(channel, sweep, lag);
+        if (entry < 0) begin
+            error($sformatf("results.hex has no lag %0d of channel %0d sweep %0d", lag, channel, sweep));
+            return;
+        end
+        reg_write(NODE_CORRELATOR, REG_RESULT_ADDRESS, {22'h0, sweep[0], 9'(channel * 64 + lag % 64)});
+        reg_read(NODE_CORRELATOR, REG_RESULT_I, real_part);
+        reg_read(NODE_CORRELATOR, REG_RESULT_Q, imaginary_part);
+        if (real_part !== case_results[entry][63:32] || imaginary_part !== case_results[entry][31:0])
+            error($sformatf("result channel %0d sweep %0d lag %0d: read %h %h, expected %h %h", channel, sweep,
+                            lag, real_part, imaginary_part, case_results[entry][63:32], case_results[entry][31:0]));
+    endtask
+
+    task automatic wait_array_idle(input string what);
+        logic [31:0] value;
+        int polls;
+        polls = 0;
+        reg_read(NODE_CORRELATOR, REG_ARRAY_STATUS, value);
+        while (value[1] && polls < 20) begin
+            ring_idle(40);
+            reg_read(NODE_CORRELATOR, REG_ARRAY_STATUS, value);
+            polls++;
+        end
+        if (value[1])
+            error($sformatf("%s: the array stays busy", what));
+    endtask
+
+    // Polls ARRAY_STATUS until the completed pass count reaches target.
+    task automatic wait_passes(input int target, input int polls, input string what);
+        logic [31:0] value;
+        int count;
+        count = 0;
+        reg_read(NODE_CORRELATOR, REG_ARRAY_STATUS, value);
+        while (int'(value[31:16]) < target && count < polls) begin
+            ring_idle(20);
+            reg_read(NODE_CORRELATOR, REG_ARRAY_STATUS, value);
+            count++;
+        end
+        if (int'(value[31:16]) < target)
+            error($sformatf("%s: %0d passes, expected %0d", what, value[31:16], target));
+    endtask
+
+    // PASS_LAG must be first_lag plus LANES for each pass since passes_before. A pass
+    // may end between the reads, so the count is read on both sides of PASS_LAG.
+    task automatic check_pass_lag(input int first_lag, input int passes_before, input string what);
+        logic [31:0] value;
+        int passes_first;
+        int passes_second;
+        int lag;
+        reg_read(NODE_CORRELATOR, REG_ARRAY_STATUS, value);
+        passes_first = int'(value[31:16]) - passes_before;
+        reg_read(NODE_CORRELATOR, REG_PASS_LAG, value);
+        lag = int'(value[15:0]);
+        reg_read(NODE_CORRELATOR, REG_ARRAY_STATUS, value);
+        passes_second = int'(value[31:16]) - passes_before;
+        if (lag != (first_lag + lanes * passes_first) % 65536 && lag != (first_lag + lanes * passes_second) % 65536)
+            error($sformatf("%s: PASS_LAG %0d after %0d or %0d passes from lag %0d with %0d lanes", what, lag,
+                            passes_first, passes_second, first_lag, lanes));
+    endtask
+
+    // Starts a case: setup, capture, stream, replica, array and search, in that order.
+    int enable_index_before;
+    int enable_index_after;
+
+    task automatic start_case();
+        int restarts;
+        write_setup();
+        reg_write(NODE_CAPTURE, REG_CAPTURE_CONTROL, 32'h1);
+        stream_start(0, adc_count, 1'b0);
+        load_replica();
+        sample_index(enable_index_before, restarts);
+        reg_write(NODE_CORRELATOR, REG_ARRAY_CONTROL, 32'h1);
+        sample_index(enable_index_after, restarts);
+        reg_write(NODE_PEAK, REG_SEARCH_CONTROL, 32'h1);
+        reg_expect(NODE_PEAK, REG_SEARCH_STATUS, 32'h1, 32'h7, "search armed");
+        $display("array enabled between samples %0d and %0d, search armed", enable_index_before, enable_index_after);
+    endtask
+
+    task automatic wait_ready(input string what);
+        longint limit;
+        limit = ring_cycle + 200000;
+        while (ring_irq !== 1'b1 && ring_cycle < limit)
+            @(negedge clk_ring);
+        if (ring_irq !== 1'b1) begin
+            error($sformatf("%s: no ring_irq", what));
+            return;
+        end
+        $display("ring_irq at %0d ns", $time);
+        reg_expect(NODE_PEAK, REG_SEARCH_STATUS, 32'h2, 32'h6, $sformatf("%s: ready, not aborted", what));
+        reg_expect(NODE_CHIP, REG_STATUS, 32'h1, 32'h3, $sformatf("%s: STATUS ready", what));
+    endtask
+
+    // RUN: WORKLOAD
+    task automatic run_workload();
+        logic [31:0] value;
+        int longest;
+        int last;
+        int index;
+        int restarts;
+        int passes;
+        int pass_lag;
+        int first_lag;
+        int figure;
+
+        watchdog_ns = 30.0e6;
+        load_case("workload");
+        read_lanes();
+        start_case();
+        wait_ready("workload");
+
+        // Throughput
+        reg_read(NODE_CORRELATOR, REG_PASS_CYCLES, value);
+        longest = int'(value[31:16]);
+        last = int'(value[15:0]);
+        figure = longest / lanes;
+        $display("FIGURE sample_cycles %0d", figure);
+        if (longest != 8 * 480)
+            error($sformatf("longest pass %0d cycles, expected %0d", longest, 8 * 480));
+        if (last != 8 * 480)
+            error($sformatf("last pass %0d cycles, expected %0d", last, 8 * 480));
+        if (figure > 8 * 480 / lanes)
+            error($sformatf("sample_cycles %0d over %0d", figure, 8 * 480 / lanes));
+
+        // PASS_CYCLES clear
+        reg_write(NODE_CORRELATOR, REG_PASS_CYCLES, 32'h0);
+        reg_read(NODE_CORRELATOR, REG_PASS_CYCLES, value);
+        if (value !== 32'h0 && value !== {16'(8 * 480), 16'(8 * 480)})
+            error($sformatf("PASS_CYCLES after the clear reads %h", value));
+
+        // Results, while the stream goes on
+        check_expect_list();
+        reg_read(NODE_CORRELATOR, REG_PASS_CYCLES, value);
+        if (value !== {16'(8 * 480), 16'(8 * 480)})
+            error($sformatf("PASS_CYCLES after further passes reads %h", value));
+
+        // Correlator kept up
+        stream_wait_end();
+        ring_idle(800);
+        sample_index(index, restarts);
+        reg_read(NODE_CORRELATOR, REG_ARRAY_STATUS, value);
+        passes = int'(value[31:16]);
+        reg_read(NODE_CORRELATOR, REG_PASS_LAG, value);
+        pass_lag = int'(value[15:0]);
+        first_lag = pass_lag - lanes * passes;
+        $display("%0d passes up to lag %0d, newest sample %0d", passes, pass_lag, index);
+        if (index - pass_lag < 0 || index - pass_lag >= lanes)
+            error($sformatf("newest lag %0d trails sample %0d by %0d or more", pass_lag, index, lanes));
+        if (first_lag < enable_index_before || first_lag > enable_index_after)
+            error($sformatf("%0d passes end at lag %0d, so the array did not keep up from its enable at %0d to %0d",
+                            passes, pass_lag, enable_index_before, enable_index_after));
+        reg_expect(NODE_CAPTURE, REG_FILL, 32'h00FF0000 | (480 + lanes - 1), 32'h00FF01FF, "fill counts full");
+
+        // Results of the last passes
+        reg_write(NODE_CORRELATOR, REG_ARRAY_CONTROL, 32'h0);
+        wait_array_idle("workload");
+        for (int c = 0; c < 8; c++) begin
+            check_result(c, 0, pass_lag);
+            check_result(c, 1, pass_lag - (c % lanes));
+        end
+        for (int j = 1; j < lanes; j++)
+            check_result(j, j % 2, pass_lag - j);
+        check_result(3, 0, pass_lag - 63);
+        check_result(6, 1, pass_lag - 40);
+        check_result(1, 1, pass_lag - 17);
+
+        // Ring contents
+        for (int c = 0; c < 8; c++)
+            check_ring_sample(index, c, 0);
+        for (int s = 0; s < 8; s++)
+            check_ring_sample(index - 1 - 61 * s, s, 0);
+        check_ring_sample(index - 511, 7, 0);
+    endtask
+
+    // RUN: PEAK
+    task automatic run_peak();
+        watchdog_ns = 30.0e6;
+        load_case("late_peak");
+        read_lanes();
+        start_case();
+        wait_ready("late_peak");
+        check_expect_list();
+    endtask
+
+    // RUN: RING
+    task automatic check_reset_values();
+        int n;
+        n = 0;
+
+        // Chip and capture nodes
+        burst_sent[n++] = frame_bits(1'b0, NODE_CHIP, REG_ID, 32'h0);
+        burst_sent[n++] = frame_bits(1'b0, NODE_CHIP, REG_SCRATCH, 32'h0);
+        burst_sent[n++] = frame_bits(1'b0, NODE_CHIP, REG_STATUS, 32'h0);
+        burst_sent[n++] = frame_bits(1'b0, NODE_CHIP, REG_IRQ_ENABLE, 32'h0);
+        burst_sent[n++] = frame_bits(1'b0, NODE_CAPTURE, REG_CAPTURE_CONTROL, 32'h0);
+        burst_sent[n++] = frame_bits(1'b0, NODE_CAPTURE, REG_GAIN_CONFIG, 32'h0);
+        burst_sent[n++] = frame_bits(1'b0, NODE_CAPTURE, REG_SAMPLE_INDEX, 32'h0);
+        burst_sent[n++] = frame_bits(1'b0, NODE_CAPTURE, REG_FILL, 32'h0);
+        host_burst(n, "reset values of nodes 0 and 1");
+        if ((burst_value[0] & 32'hFFFFF0FF) !== (ID_VALUE & 32'hFFFFF0FF))
+            error($sformatf("ID reads %h", burst_value[0]));
+        if (burst_value[1] !== 32'h0)
+            error($sformatf("SCRATCH reset value %h", burst_value[1]));
+        if (burst_value[2] !== 32'h0)
+            error($sformatf("STATUS reset value %h", burst_value[2]));
+        if (burst_value[3] !== 32'h1)
+            error($sformatf("IRQ_ENABLE reset value %h", burst_value[3]));
+        if (burst_value[4] !== 32'h0)
+            error($sformatf("CAPTURE_CONTROL reset value %h", burst_value[4]));
+        if (burst_value[5] !== GAIN_CONFIG_RESET)
+            error($sformatf("GAIN_CONFIG reset value %h", burst_value[5]));
+        if (burst_value[6] !== 32'h0)
+            error($sformatf("SAMPLE_INDEX reset value %h", burst_value[6]));
+        if (burst_value[7] !== 32'h0)
+            error($sformatf("FILL reset value %h", burst_value[7]));
+        for (int i = 0; i < n; i++)
+            if (burst_ack[i] !== 1'b1)
+                error($sformatf("reset value read %0d refused", i));
+
+        // Correlator node
+        n = 0;
+        foreach (correlator_zero_registers[i])
+            burst_sent[n++] = frame_bits(1'b0, NODE_CORRELATOR, correlator_zero_registers[i], 32'h0);
+        host_burst(n, "reset values of node 2");
+        for (int i = 0; i < n; i++)
+            if (burst_ack[i] !== 1'b1 || burst_value[i] !== 32'h0)
+                error($sformatf("correlator register %0d after reset: ack %b, value %h", correlator_zero_registers[i],
+                                burst_ack[i], burst_value[i]));
+
+        // Peak node
+        for (int group = 0; group < 4; group++) begin
+            n = 0;
+            for (int i = 0; i < 12; i++)
+                burst_sent[n++] = frame_bits(1'b0, NODE_PEAK, 16 + group * 12 + i, 32'h0);
+            host_burst(n, "reset values of node 3");
+            for (int i = 0; i < n; i++)
+                if (burst_ack[i] !== 1'b1 || burst_value[i] !== 32'h0)
+                    error($sformatf("peak register %0d after reset: ack %b, value %h", 16 + group * 12 + i,
+                                    burst_ack[i], burst_value[i]));
+        end
+        reg_expect(NODE_PEAK, REG_WINDOW_START, 32'h0, 32'hFFFFFFFF, "WINDOW_START reset value");
+        reg_expect(NODE_PEAK, REG_WINDOW_LENGTH, 32'h1, 32'hFFFFFFFF, "WINDOW_LENGTH reset value");
+        reg_expect(NODE_PEAK, REG_THRESHOLD, 32'h0, 32'hFFFFFFFF, "THRESHOLD reset value");
+        reg_expect(NODE_PEAK, REG_SEARCH_STATUS, 32'h0, 32'hFFFFFFFF, "SEARCH_STATUS reset value");
+
+        // Phase and BIST nodes
+        for (int group = 0; group < 3; group++) begin
+            n = 0;
+            for (int i = 0; i < 12; i++) begin
+                int register;
+                register = group * 12 + i;
+                register = register < 4 ? register : register + 12;
+                burst_sent[n++] = frame_bits(1'b0, NODE_PHASE, register, 32'h0);
+            end
+            host_burst(n, "reset values of node 4");
+            for (int i = 0; i < n; i++)
+                if (burst_ack[i] !== 1'b1 || burst_value[i] !== 32'h0)
+                    error($sformatf("phase register %0d after reset: ack %b, value %h", group * 12 + i,
+                                    burst_ack[i], burst_value[i]));
+        end
+        reg_expect(NODE_BIST, REG_BIST_STATUS, 32'h0, 32'hFFFFFFFF, "BIST_STATUS reset value");
+    endtask
+
+    task automatic run_ring();
+        logic [31:0] value;
+        logic [31:0] pattern;
+        int n;
+
+        watchdog_ns = 20.0e6;
+        read_lanes();
+        if (ring_latency != RING_NODES)
+            error($sformatf("a frame leaves the ring %0d clk_ring periods after it enters, expected %0d",
+                            ring_latency, RING_NODES));
+        check_reset_values();
+
+        // Scratch patterns, back to back
+        n = 0;
+        for (int i = 0; i < 68; i++) begin
+            case (i)
+                0: pattern = 32'h00000000;
+                1: pattern = 32'hFFFFFFFF;
+                2: pattern = 32'hAAAAAAAA;
+                3: pattern = 32'h55555555;
+                default: pattern = i < 36 ? (32'h1 << (i - 4)) : ~(32'h1 << (i - 36));
+            endcase
+            burst_sent[n++] = frame_bits(1'b1, NODE_CHIP, REG_SCRATCH, pattern);
+            burst_sent[n++] = frame_bits(1'b0, NODE_CHIP, REG_SCRATCH, 32'h0);
+            if (n == 32 || i == 67) begin
+                host_burst(n, "SCRATCH patterns");
+                for (int j = 0; j < n; j += 2) begin
+                    if (burst_ack[j] !== 1'b1 || burst_ack[j + 1] !== 1'b1)
+                        error($sformatf("SCRATCH pattern %h refused", frame_data({5'h0, burst_sent[j]})));
+                    if (burst_value[j + 1] !== frame_data({5'h0, burst_sent[j]}))
+                        error($sformatf("SCRATCH wrote %h, read %h", frame_data({5'h0, burst_sent[j]}),
+                                        burst_value[j + 1]));
+                end
+                n = 0;
+            end
+        end
+
+        // Read-write registers
+        for (int i = 0; i < 12; i++) begin
+            logic [31:0] original;
+            reg_read(rw_node[i], rw_register[i], original);
+            n = 0;
+            burst_sent[n++] = frame_bits(1'b1, rw_node[i], rw_register[i], 32'hFFFFFFFF);
+            burst_sent[n++] = frame_bits(1'b0, rw_node[i], rw_register[i], 32'h0);
+            burst_sent[n++] = frame_bits(1'b1, rw_node[i], rw_register[i], 32'h5A5A5A5A);
+            burst_sent[n++] = frame_bits(1'b0, rw_node[i], rw_register[i], 32'h0);
+            burst_sent[n++] = frame_bits(1'b1, rw_node[i], rw_register[i], original);
+            burst_sent[n++] = frame_bits(1'b0, rw_node[i], rw_register[i], 32'h0);
+            host_burst(n, $sformatf("node %0d register %0d", rw_node[i], rw_register[i]));
+            for (int j = 0; j < n; j++)
+                if (burst_ack[j] !== 1'b1)
+                    error($sformatf("node %0d register %0d: access %0d refused", rw_node[i], rw_register[i], j));
+            if (burst_value[1] !== rw_mask[i])
+                error($sformatf("node %0d register %0d: wrote ones, read %h", rw_node[i], rw_register[i],
+                                burst_value[1]));
+            if (burst_value[3] !== (32'h5A5A5A5A & rw_mask[i]))
+                error($sformatf("node %0d register %0d: wrote 5a5a5a5a, read %h", rw_node[i], rw_register[i],
+                                burst_value[3]));
+            if (burst_value[5] !== original)
+                error($sformatf("node %0d register %0d: restored %h, read %h", rw_node[i], rw_register[i],
+                                original, burst_value[5]));
+        end
+        reg_write(NODE_CAPTURE, REG_CAPTURE_CONTROL, 32'hFFFFFFFF);
+        reg_expect(NODE_CAPTURE, REG_CAPTURE_CONTROL, 32'h1, 32'hFFFFFFFF, "CAPTURE_CONTROL enable");
+        reg_expect(NODE_CHIP, REG_STATUS, 32'h8, 32'h7F, "STATUS capture enabled");
+        reg_write(NODE_CAPTURE, REG_CAPTURE_CONTROL, 32'h0);
+        reg_expect(NODE_CAPTURE, REG_CAPTURE_CONTROL, 32'h0, 32'hFFFFFFFF, "CAPTURE_CONTROL disable");
+        reg_refused(1'b1, NODE_CORRELATOR, REG_ARRAY_CONTROL, 32'h1, "array enable without a replica");
+        reg_expect(NODE_CORRELATOR, REG_ARRAY_CONTROL, 32'h0, 32'hFFFFFFFF, "ARRAY_CONTROL after the refusal");
+        reg_write(NODE_CORRELATOR, REG_PASS_CYCLES, 32'hFFFFFFFF);
+        reg_expect(NODE_CORRELATOR, REG_PASS_CYCLES, 32'h0, 32'hFFFFFFFF, "PASS_CYCLES after a write");
+
+        // Write-only registers read as zero
+        reg_expect(NODE_PEAK, REG_SEARCH_CONTROL, 32'h0, 32'hFFFFFFFF, "SEARCH_CONTROL read");
+        reg_expect(NODE_BIST, REG_BIST_START, 32'h0, 32'hFFFFFFFF, "BIST_START read");
+
+        // Search control and ring_irq
+        reg_write(NODE_PEAK, REG_SEARCH_CONTROL, 32'h1);
+        reg_expect(NODE_PEAK, REG_SEARCH_STATUS, 32'h1, 32'h7, "armed");
+        if (ring_irq !== 1'b0)
+            error("ring_irq high while armed");
+        reg_write(NODE_PEAK, REG_SEARCH_CONTROL, 32'h2);
+        reg_expect(NODE_PEAK, REG_SEARCH_STATUS, 32'h4, 32'h7, "aborted");
+        reg_expect(NODE_CHIP, REG_STATUS, 32'h2, 32'h3, "STATUS aborted");
+        wait_irq(1'b1, 8, "abort");
+        reg_write(NODE_CHIP, REG_IRQ_ENABLE, 32'h0);
+        wait_irq(1'b0, 8, "IRQ_ENABLE cleared");
+        reg_write(NODE_CHIP, REG_IRQ_ENABLE, 32'h1);
+        wait_irq(1'b1, 8, "IRQ_ENABLE set");
+        reg_write(NODE_PEAK, REG_SEARCH_CONTROL, 32'h1);
+        wait_irq(1'b0, 8, "arm after abort");
+        reg_expect(NODE_PEAK, REG_SEARCH_STATUS, 32'h1, 32'h7, "armed again");
+        reg_write(NODE_PEAK, REG_SEARCH_CONTROL, 32'h2);
+        wait_irq(1'b1, 8, "second abort");
+
+        // Read-only registers refuse writes
+        for (int i = 0; i < 18; i++) begin
+            logic [31:0] first_read;
+            logic [31:0] second_read;
+            reg_read(ro_node[i], ro_register[i], first_read);
+            reg_refused(1'b1, ro_node[i], ro_register[i], ~first_read,
+                        $sformatf("read-only node %0d register %0d", ro_node[i], ro_register[i]));
+            reg_read(ro_node[i], ro_register[i], second_read);
+            if (second_read !== first_read)
+                error($sformatf("read-only node %0d register %0d changed from %h to %h", ro_node[i],
+                                ro_register[i], first_read, second_read));
+        end
+
+        // Registers that do not exist
+        reg_write(NODE_CHIP, REG_SCRATCH, 32'h0);
+        for (int i = 0; i < 14; i++) begin
+            reg_refused(1'b0, unmapped_node[i], unmapped_register[i], 32'hC3A5965A, "unmapped read");
+            reg_refused(1'b1, unmapped_node[i], unmapped_register[i], 32'h3C5A69A5, "unmapped write");
+        end
+        reg_expect(NODE_CHIP, REG_SCRATCH, 32'h0, 32'hFFFFFFFF, "SCRATCH after unmapped writes");
+
+        // Nodes 6 and 7
+        for (int node = 6; node < 8; node++) begin
+            reg_refused(1'b0, node, 0, 32'h12345678, "missing node");
+            reg_refused(1'b1, node, 1, 32'h9ABCDEF0, "missing node");
+            reg_refused(1'b0, node, 63, 32'hFFFFFFFF, "missing node");
+        end
+        reg_expect(NODE_CHIP, REG_SCRATCH, 32'h0, 32'hFFFFFFFF, "SCRATCH after writes to node 6 and 7");
+
+        // Mixed nodes back to back
+        n = 0;
+        burst_sent[n++] = frame_bits(1'b1, NODE_CHIP, REG_SCRATCH, 32'hCAFE0001);
+        burst_sent[n++] = frame_bits(1'b1, NODE_PEAK, REG_WINDOW_START, 32'h00001234);
+        burst_sent[n++] = frame_bits(1'b0, NODE_CHIP, REG_SCRATCH, 32'h0);
+        burst_sent[n++] = frame_bits(1'b1, NODE_PHASE, REG_DELAY_SCALE, 32'h0000BEEF);
+        burst_sent[n++] = frame_bits(1'b0, NODE_PEAK, REG_WINDOW_START, 32'h0);
+        burst_sent[n++] = frame_bits(1'b0, 7, 2, 32'h0F0F0F0F);
+        burst_sent[n++] = frame_bits(1'b0, NODE_PHASE, REG_DELAY_SCALE, 32'h0);
+        burst_sent[n++] = frame_bits(1'b1, NODE_CHIP, REG_ID, 32'h0);
+        burst_sent[n++] = frame_bits(1'b0, NODE_CHIP, REG_SCRATCH, 32'h0);
+        burst_sent[n++] = frame_bits(1'b0, NODE_CAPTURE, REG_GAIN_CONFIG, 32'h0);
+        host_burst(n, "mixed burst");
+        if (burst_value[2] !== 32'hCAFE0001 || burst_value[4] !== 32'h1234 || burst_value[6] !== 32'hBEEF ||
+            burst_value[8] !== 32'hCAFE0001 || burst_value[9] !== GAIN_CONFIG_RESET)
+            error($sformatf("mixed burst read %h %h %h %h %h", burst_value[2], burst_value[4], burst_value[6],
+                            burst_value[8], burst_value[9]));
+        if (burst_ack[5] !== 1'b0 || burst_ack[7] !== 1'b0)
+            error("mixed burst: a refused access was acknowledged");
+        for (int i = 0; i < n; i++)
+            if (i != 5 && i != 7 && burst_ack[i] !== 1'b1)
+                error($sformatf("mixed burst: access %0d refused", i));
+    endtask
+
+    // RUN: BIST
+    task automatic run_bist();
+        logic [31:0] value;
+        int polls;
+
+        watchdog_ns = 20.0e6;
+        load_case("workload");
+        read_lanes();
+
+        // Starts that are refused
+        reg_write(NODE_CAPTURE, REG_CAPTURE_CONTROL, 32'h1);
+        reg_refused(1'b1, NODE_BIST, REG_BIST_START, 32'h7FF, "BIST start with capture enabled");
+        reg_expect(NODE_BIST, REG_BIST_STATUS, 32'h0, 32'hFFFFFFFF, "BIST_STATUS after the refused start");
+        reg_write(NODE_CAPTURE, REG_CAPTURE_CONTROL, 32'h0);
+        mark_replica_loaded();
+        reg_write(NODE_CORRELATOR, REG_ARRAY_CONTROL, 32'h1);
+        reg_refused(1'b1, NODE_BIST, REG_BIST_START, 32'h7FF, "BIST start with the array enabled");
+        reg_write(NODE_CORRELATOR, REG_ARRAY_CONTROL, 32'h0);
+        wait_array_idle("before BIST");
+        reg_expect(NODE_BIST, REG_BIST_STATUS, 32'h0, 32'hFFFFFFFF, "BIST_STATUS after the second refusal");
+
+        // All engines
+        reg_write(NODE_BIST, REG_BIST_START, 32'h7FF);
+        reg_expect(NODE_BIST, REG_BIST_STATUS, 32'h80000000, 32'h80000000, "BIST busy");
+        reg_expect(NODE_CHIP, REG_STATUS, 32'h40, 32'h40, "STATUS BIST busy");
+        reg_refused(1'b1, NODE_CORRELATOR, REG_REPLICA_DATA, 32'h12345678, "replica write during BIST");
+        reg_refused(1'b0, NODE_CORRELATOR, REG_REPLICA_DATA, 32'h0, "replica read during BIST");
+        reg_refused(1'b1, NODE_CAPTURE, REG_CAPTURE_CONTROL, 32'h1, "capture enable during BIST");
+        reg_refused(1'b1, NODE_CORRELATOR, REG_ARRAY_CONTROL, 32'h1, "array enable during BIST");
+        reg_refused(1'b1, NODE_BIST, REG_BIST_START, 32'h7FF, "BIST start during BIST");
+        reg_expect(NODE_CAPTURE, REG_CAPTURE_CONTROL, 32'h0, 32'h1, "capture after the refused enable");
+        polls = 0;
+        reg_read(NODE_BIST, REG_BIST_STATUS, value);
+        while (value[31] && polls < 400) begin
+            ring_idle(40);
+            reg_read(NODE_BIST, REG_BIST_STATUS, value);
+            polls++;
+        end
+        $display("BIST finished after about %0d us", (polls + 1) * 10);
+        if (value !== 32'h000007FF)
+            error($sformatf("BIST_STATUS after the run %h, expected 000007ff (all done, none failed)", value));
+        reg_expect(NODE_CHIP, REG_STATUS, 32'h0, 32'h7F, "STATUS after BIST");
+
+        // State cleared by BIST
+        reg_expect(NODE_CORRELATOR, REG_ARRAY_STATUS, 32'h0, 32'h7, "replica no longer loaded");
+        reg_expect(NODE_CAPTURE, REG_FILL, 32'h0, 32'hFFFFFFFF, "fill after BIST");
+        reg_expect(NODE_PEAK, REG_SEARCH_STATUS, 32'h0, 32'h6, "no result after BIST");
+        reg_refused(1'b1, NODE_CORRELATOR, REG_ARRAY_CONTROL, 32'h1, "array enable after BIST");
+
+        // A single engine
+        reg_write(NODE_BIST, REG_BIST_START, 32'h100);
+        polls = 0;
+        reg_read(NODE_BIST, REG_BIST_STATUS, value);
+        while (value[31] && polls < 400) begin
+            ring_idle(40);
+            reg_read(NODE_BIST, REG_BIST_STATUS, value);
+            polls++;
+        end
+        if (value !== 32'h000007FF)
+            error($sformatf("BIST_STATUS after the replica engine %h", value));
+
+        // Reload, the flag set only by the write at 478
+        reg_write(NODE_CORRELATOR, REG_REPLICA_ADDRESS, 32'h0);
+        for (int k = 0; k < 8; k += 2)
+            reg_write(NODE_CORRELATOR, REG_REPLICA_DATA, {case_replica[k + 1][15:0], case_replica[k][15:0]});
+        reg_write(NODE_CORRELATOR, REG_REPLICA_ADDRESS, 32'd476);
+        reg_write(NODE_CORRELATOR, REG_REPLICA_DATA, {case_replica[477][15:0], case_replica[476][15:0]});
+        reg_refused(1'b1, NODE_CORRELATOR, REG_ARRAY_CONTROL, 32'h1, "array enable before tap 478");
+        reg_write(NODE_CORRELATOR, REG_REPLICA_DATA, {case_replica[479][15:0], case_replica[478][15:0]});
+        reg_expect(NODE_CORRELATOR, REG_ARRAY_STATUS, 32'h4, 32'h7, "replica loaded again");
+        for (int k = 0; k < 8; k += 2) begin
+            reg_write(NODE_CORRELATOR, REG_REPLICA_ADDRESS, 32'(k));
+            reg_expect(NODE_CORRELATOR, REG_REPLICA_DATA, {case_replica[k + 1][15:0], case_replica[k][15:0]},
+                       32'hFFFFFFFF, $sformatf("replica taps %0d and %0d after BIST", k, k + 1));
+        end
+        for (int k = 476; k < 480; k += 2) begin
+            reg_write(NODE_CORRELATOR, REG_REPLICA_ADDRESS, 32'(k));
+            reg_expect(NODE_CORRELATOR, REG_REPLICA_DATA, {case_replica[k + 1][15:0], case_replica[k][15:0]},
+                       32'hFFFFFFFF, $sformatf("replica taps %0d and %0d after BIST", k, k + 1));
+        end
+        reg_write(NODE_CORRELATOR, REG_ARRAY_CONTROL, 32'h1);
+        reg_expect(NODE_CHIP, REG_STATUS, 32'h14, 32'h14, "array enabled after the reload");
+        reg_write(NODE_CORRELATOR, REG_ARRAY_CONTROL, 32'h0);
+        wait_array_idle("after BIST");
+
+        // Rings work after BIST
+        begin
+            int index;
+            int restarts;
+            reg_write(NODE_CAPTURE, REG_CAPTURE_CONTROL, 32'h1);
+            sample_index(index, restarts);
+            stream_start(0, 8 * 4 * 12, 1'b0);
+            stream_wait_end();
+            ring_idle(20);
+            for (int c = 0; c < 8; c++)
+                check_ring_sample(1 + c, c, index);
+            check_ring_sample(9, 0, index);
+            check_ring_sample(9, 7, index);
+        end
+    endtask
+
+    // GAIN MODEL
+    // Predicts the commands of automatic mode from the words the bench drove. A
+    // step-down leaves GAIN_LATENCY negedges after the word was driven. The step-up
+    // latency is not stated, so it is measured once and then held constant.
+    int     model_code [0:7];
+    int     model_count [0:7];
+    int     model_recovery;
+    int     up_latency;
+    longint expect_cycle [0:4095];
+    int     expect_channel [0:4095];
+    int     expect_code [0:4095];
+    logic   expect_up [0:4095];
+    int     expect_count_total;
+
+    task automatic model_reset(input int recovery);
+        for (int c = 0; c < 8; c++) begin
+            model_code[c] = 3;
+            model_count[c] = 0;
+        end
+        model_recovery = recovery;
+        expect_count_total = 0;
+    endtask
+
+    task automatic model_words(input int first, input int last);
+        for (int i = first; i < last; i++) begin
+            int channel;
+            channel = int'(drive_word[i][18:16]);
+            if (drive_word[i][19]) begin
+                model_count[channel] = 0;
+                if (model_code[channel] > 0) begin
+                    model_code[channel]--;
+                    expect_cycle[expect_count_total] = drive_cycle[i] + GAIN_LATENCY;
+                    expect_channel[expect_count_total] = channel;
+                    expect_code[expect_count_total] = model_code[channel];
+                    expect_up[expect_count_total] = 1'b0;
+                    expect_count_total++;
+                end
+            end else if (model_recovery != 0) begin
+                model_count[channel]++;
+                if (model_count[channel] >= model_recovery) begin
+                    model_count[channel] = 0;
+                    if (model_code[channel] < 3) begin
+                        model_code[channel]++;
+                        expect_cycle[expect_count_total] = drive_cycle[i] + up_latency;
+                        expect_channel[expect_count_total] = channel;
+                        expect_code[expect_count_total] = model_code[channel];
+                        expect_up[expect_count_total] = 1'b1;
+                        expect_count_total++;
+                    end
+                end
+            end
+        end
+    endtask
+
+    // Moves each step-up to the first cycle at or after its due cycle that holds no
+    // step-down and no earlier step-up, then compares with the log in cycle order.
+    task automatic model_compare(input int log_first, input int log_last, input string what);
+        longint slot [0:4095];
+        int order [0:4095];
+        int count;
+        count = expect_count_total;
+        for (int i = 0; i < count; i++)
+            slot[i] = expect_cycle[i];
+        for (int i = 0; i < count; i++) begin
+            if (expect_up[i]) begin
+                logic taken;
+                do begin
+                    taken = 1'b0;
+                    for (int j = 0; j < count; j++)
+                        if (j != i && slot[j] == slot[i] && (!expect_up[j] || j < i))
+                            taken = 1'b1;
+                    if (taken)
+                        slot[i]++;
+                end while (taken);
+            end
+        end
+        for (int i = 0; i < count; i++)
+            order[i] = i;
+        for (int i = 1; i < count; i++)
+            for (int j = i; j > 0 && slot[order[j]] < slot[order[j - 1]]; j--) begin
+                int swap;
+                swap = order[j];
+                order[j] = order[j - 1];
+                order[j - 1] = swap;
+            end
+        if (log_last - log_first != count) begin
+            error($sformatf("%s: %0d gain commands, expected %0d", what, log_last - log_first, count));
+            dump_gain(log_first, log_last);
+        end
+        for (int i = 0; i < count && log_first + i < log_last; i++) begin
+            int e;
+            e = order[i];
+            if (gain_cycle[log_first + i] != slot[e] || gain_channel[log_first + i] != expect_channel[e] ||
+                gain_code[log_first + i] != expect_code[e])
+                error($sformatf("%s: command %0d is %s, expected channel %0d code %0d at cycle %0d (%s)", what, i,
+                                gain_entry(log_first + i), expect_channel[e], expect_code[e], slot[e],
+                                expect_up[e] ? "step-up" : "step-down"));
+        end
+        expect_count_total = 0;
+    endtask
+
+    task automatic gain_config(input logic [31:0] value);
+        reg_write(NODE_CAPTURE, REG_GAIN_CONFIG, value);
+        ring_idle(30);
+    endtask
+
+    // RUN: GAIN
+    // All three resets at their minimum lengths, released at a clk_ring negedge.
+    task automatic reset_all();
+        @(negedge clk_ring);
+        rst_core_n = 1'b0;
+        rst_adc_n = 1'b0;
+        rst_ring_n = 1'b0;
+        fork
+            begin
+                #(ADC_RESET_NS);
+                rst_adc_n = 1'b1;
+            end
+        join_none
+        repeat (4) @(negedge clk_ring);
+        rst_core_n = 1'b1;
+        rst_ring_n = 1'b1;
+        repeat (4) @(negedge clk_ring);
+    endtask
+
+    // Plays a gain case from a fresh start and compares every command since the end of
+    // the reset, broadcast included, with gain.hex.
+    task automatic play_gain_case(input string name, input int log_first, output int case_drive_first,
+                                  output int case_drive_last, output int case_log_last);
+        load_case(name);
+        load_gain_expect(name);
+        write_setup();
+        reg_write(NODE_CAPTURE, REG_CAPTURE_CONTROL, 32'h1);
+        case_drive_first = drive_count;
+        stream_start(0, adc_count, 1'b0);
+        stream_wait_end();
+        repeat (40) @(negedge clk_adc);
+        case_drive_last = drive_count;
+        case_log_last = gain_count;
+        if (gain_count - log_first != gain_expect_count)
+            error($sformatf("%s: %0d commands, gain.hex has %0d", name, gain_count - log_first, gain_expect_count));
+        for (int i = 0; i < gain_expect_count && log_first + i < gain_count; i++)
+            if (gain_channel[log_first + i] != int'(case_gain[i][23:16]) ||
+                gain_code[log_first + i] != int'(case_gain[i][15:8]))
+                error($sformatf("%s: command %0d is %s, gain.hex gives channel %0d code %0d", name, i,
+                                gain_entry(log_first + i), case_gain[i][23:16], case_gain[i][15:8]));
+        ring_idle(20);
+        check_expect_list();
+        for (int c = 0; c < 8; c++)
+            check_ring_sample(samples_count / 8, c, 0);
+        check_ring_sample(2, 5, 0);
+        check_ring_sample(3, 2, 0);
+        check_ring_sample(5, 7, 0);
+    endtask
+
+    task automatic run_gain();
+        int log_first;
+        int drive_first;
+        int seen;
+        int margin;
+        int up_channel;
+        longint due;
+        int case_drive_first;
+        int case_drive_last;
+        int case_log_last;
+        int manual_drive_first;
+        int manual_drive_last;
+        int manual_log_first;
+        int manual_log_last;
+
+        watchdog_ns = 20.0e6;
+        drive_log_on = 1'b1;
+
+        // Cases from the model
+        play_gain_case("gain", 0, case_drive_first, case_drive_last, case_log_last);
+        manual_log_first = gain_count;
+        reset_all();
+        expect_broadcast(manual_log_first, 16'hFFFF, "broadcast after all resets");
+        play_gain_case("gain_manual", manual_log_first, manual_drive_first, manual_drive_last, manual_log_last);
+
+        // From a fresh start again, on R = 4
+        log_first = gain_count;
+        reset_all();
+        expect_broadcast(log_first, 16'hFFFF, "broadcast before the timing scenarios");
+        reg_write(NODE_CAPTURE, REG_CAPTURE_CONTROL, 32'h1);
+        gain_config(32'h0040FFFF);
+        expect_no_gain(log_first + 8, "automatic configuration");
+        model_reset(4);
+        queue_last = adc_cycle;
+
+        // Step-down latency
+        log_first = gain_count;
+        drive_first = drive_count;
+        adc_frame(4, 8'h04);
+        adc_drain();
+        repeat (8) @(negedge clk_adc);
+        up_latency = 0;
+        model_words(drive_first, drive_count);
+        model_compare(log_first, gain_count, "step-down of channel 2");
+
+        // Step-up after R clean samples, latency measured
+        log_first = gain_count;
+        drive_first = drive_count;
+        for (int f = 0; f < 4; f++)
+            adc_frame(24, 8'h00);
+        adc_drain();
+        repeat (24) @(negedge clk_adc);
+        seen = -1;
+        for (int i = log_first; i < gain_count; i++)
+            if (gain_channel[i] == 2)
+                seen = i;
+        if (seen < 0) begin
+            error("no step-up of channel 2 after four clean samples");
+            up_latency = GAIN_LATENCY;
+        end else begin
+            up_latency = int'(gain_cycle[seen] - drive_cycle[drive_first + 3 * 8 + 2]);
+            $display("step-up latency %0d clk_adc cycles from the word, step-down %0d", up_latency, GAIN_LATENCY);
+            if (up_latency < GAIN_LATENCY || up_latency > 24)
+                error($sformatf("step-up %0d cycles after the fourth clean sample", up_latency));
+        end
+        model_words(drive_first, drive_count);
+        model_compare(log_first, gain_count, "step-up of channel 2");
+
+        // Step-up latency holds
+        log_first = gain_count;
+        drive_first = drive_count;
+        adc_frame(24, 8'h40);
+        for (int f = 0; f < 4; f++)
+            adc_frame(24, 8'h00);
+        adc_drain();
+        repeat (24) @(negedge clk_adc);
+        model_words(drive_first, drive_count);
+        model_compare(log_first, gain_count, "step-down and step-up of channel 6");
+
+        // Exact timing of the gain case, now that the step-up latency is known
+        model_reset(5);
+        model_words(case_drive_first, case_drive_last);
+        model_compare(8, case_log_last, "gain case timing");
+        model_reset(4);
+
+        // Step-down and step-up due in the same cycle. The over-range word goes margin
+        // cycles after the R-th clean word, so its step-down is due with the step-up.
+        // A second over-range word on the next channel pushes the step-up one cycle more.
+        margin = up_latency - GAIN_LATENCY;
+        up_channel = 5 - margin;
+        if (up_channel < 0 || margin == 0) begin
+            $display("step-up latency %0d: a step-up cannot meet a step-down", up_latency);
+            up_channel = 3;
+            margin = 1;
+        end
+        log_first = gain_count;
+        drive_first = drive_count;
+        adc_frame(24, 8'(1 << up_channel));
+        for (int f = 0; f < 3; f++)
+            adc_frame(24, 8'h00);
+        adc_frame(24, 8'(3 << (up_channel + margin)));
+        adc_drain();
+        repeat (24) @(negedge clk_adc);
+        model_words(drive_first, drive_count);
+        due = drive_cycle[drive_first + 4 * 8 + up_channel] + up_latency;
+        $display("collision: step-up of channel %0d due at cycle %0d", up_channel, due);
+        model_compare(log_first, gain_count, "step-up meeting step-downs");
+
+        // Manual mode
+        log_first = gain_count;
+        reg_write(NODE_CAPTURE, REG_GAIN_CONFIG, 32'h00411B1B);
+        expect_broadcast(log_first, 16'h1B1B, "broadcast on entering manual mode");
+        ring_idle(20);
+        log_first = gain_count;
+        for (int f = 0; f < 6; f++)
+            adc_frame(8, 8'hFF);
+        for (int f = 0; f < 6; f++)
+            adc_frame(8, 8'h00);
+        adc_drain();
+        repeat (24) @(negedge clk_adc);
+        expect_no_gain(log_first, "manual mode ignores over-range and recovery");
+        log_first = gain_count;
+        reg_write(NODE_CAPTURE, REG_GAIN_CONFIG, 32'h00411B1B);
+        expect_broadcast(log_first, 16'h1B1B, "broadcast on the same manual configuration");
+        ring_idle(20);
+        log_first = gain_count;
+        reg_write(NODE_CAPTURE, REG_GAIN_CONFIG, 32'h0041E4E4);
+        expect_broadcast(log_first, 16'hE4E4, "broadcast on new manual codes");
+        ring_idle(20);
+        log_first = gain_count;
+        reg_write(NODE_CAPTURE, REG_GAIN_CONFIG, 32'h0071E4E4);
+        expect_broadcast(log_first, 16'hE4E4, "broadcast on a new recovery count in manual mode");
+        ring_idle(20);
+
+        // Leaving manual mode keeps the manual codes, which the ADC holds
+        log_first = gain_count;
+        reg_write(NODE_CAPTURE, REG_GAIN_CONFIG, 32'h0041FFFB);
+        expect_broadcast(log_first, 16'hFFFB, "broadcast before leaving manual mode");
+        ring_idle(20);
+        log_first = gain_count;
+        gain_config(32'h0040FFFB);
+        expect_no_gain(log_first, "leaving manual mode");
+        for (int c = 0; c < 8; c++) begin
+            model_code[c] = c == 1 ? 2 : 3;
+            model_count[c] = 0;
+        end
+        model_recovery = 4;
+        drive_first = drive_count;
+        adc_frame(8, 8'h02);
+        for (int f = 0; f < 9; f++)
+            adc_frame(24, 8'h00);
+
+        // Clamped steps send nothing
+        for (int f = 0; f < 4; f++)
+            adc_frame(24, 8'h08);
+        for (int f = 0; f < 4; f++)
+            adc_frame(24, 8'h00);
+        adc_drain();
+        repeat (24) @(negedge clk_adc);
+        model_words(drive_first, drive_count);
+        model_compare(log_first, gain_count, "automatic mode after manual mode");
+    endtask
+
+    // RUN: RESETS
+    // Old and new SCRATCH values for the write that rst_ring_n interrupts.
+    localparam logic [31:0] OLD_SCRATCH = 32'h0F0F3C3C;
+    localparam logic [31:0] NEW_SCRATCH = 32'hF0F0C3C3;
+
+    task automatic send_in_background(input logic [58:0] bits);
+        host_send(bits, 1'b0);
+    endtask
+
+    task automatic ring_reset_during_write(input int bit_index, input real phase_ns, output logic changed);
+        logic [31:0] value;
+        longint start;
+        send_in_background(frame_bits(1'b1, NODE_CHIP, REG_SCRATCH, NEW_SCRATCH));
+        @(negedge clk_ring);
+        #1;
+        start = tx_start;
+        while (ring_cycle < start + bit_index)
+            @(negedge clk_ring);
+        #(phase_ns);
+        rst_ring_n = 1'b0;
+        #(RING_RESET_NS);
+        rst_ring_n = 1'b1;
+        wait (!job_pending);
+        ring_idle(8);
+        reg_read(NODE_CHIP, REG_SCRATCH, value);
+        changed = (value === NEW_SCRATCH);
+        if (value !== OLD_SCRATCH && value !== NEW_SCRATCH)
+            error($sformatf("rst_ring_n at bit %0d + %0.1f ns of a SCRATCH write left %h", bit_index, phase_ns,
+                            value));
+        if (changed)
+            reg_write(NODE_CHIP, REG_SCRATCH, OLD_SCRATCH);
+    endtask
+
+    task automatic core_registers_at_reset(input string what);
+        int n;
+        n = 0;
+        burst_sent[n++] = frame_bits(1'b0, NODE_CHIP, REG_SCRATCH, 32'h0);
+        burst_sent[n++] = frame_bits(1'b0, NODE_CHIP, REG_IRQ_ENABLE, 32'h0);
+        burst_sent[n++] = frame_bits(1'b0, NODE_CHIP, REG_STATUS, 32'h0);
+        burst_sent[n++] = frame_bits(1'b0, NODE_CAPTURE, REG_GAIN_CONFIG, 32'h0);
+        burst_sent[n++] = frame_bits(1'b0, NODE_CAPTURE, REG_SAMPLE_INDEX, 32'h0);
+        burst_sent[n++] = frame_bits(1'b0, NODE_CAPTURE, REG_FILL, 32'h0);
+        burst_sent[n++] = frame_bits(1'b0, NODE_CORRELATOR, REG_ARRAY_STATUS, 32'h0);
+        burst_sent[n++] = frame_bits(1'b0, NODE_PEAK, REG_WINDOW_START, 32'h0);
+        burst_sent[n++] = frame_bits(1'b0, NODE_PEAK, REG_SEARCH_STATUS, 32'h0);
+        burst_sent[n++] = frame_bits(1'b0, NODE_PHASE, REG_DELAY_SCALE, 32'h0);
+        host_burst(n, what);
+        for (int i = 0; i < n; i++)
+            if (burst_ack[i] !== 1'b1)
+                error($sformatf("%s: read %0d refused", what, i));
+        if (burst_value[0] !== 32'h0 || burst_value[1] !== 32'h1 || (burst_value[2] & 32'h7F) !== 32'h0 ||
+            burst_value[3] !== GAIN_CONFIG_RESET || burst_value[4][15:0] !== 16'h0 || burst_value[5] !== 32'h0 ||
+            burst_value[6] !== 32'h0 || burst_value[7] !== 32'h0 || burst_value[8] !== 32'h0 ||
+            burst_value[9] !== 32'h0)
+            error($sformatf("%s: registers read %h %h %h %h %h %h %h %h %h %h", what, burst_value[0], burst_value[1],
+                            burst_value[2], burst_value[3], burst_value[4], burst_value[5], burst_value[6],
+                            burst_value[7], burst_value[8], burst_value[9]));
+    endtask
+
+    task automatic set_core_registers();
+        reg_write(NODE_CHIP, REG_SCRATCH, 32'h13579BDF);
+        reg_write(NODE_CHIP, REG_IRQ_ENABLE, 32'h0);
+        reg_write(NODE_PEAK, REG_WINDOW_START, 32'h00000321);
+        reg_write(NODE_PHASE, REG_DELAY_SCALE, 32'h00004321);
+        reg_write(NODE_CAPTURE, REG_GAIN_CONFIG, 32'h0030FFFF);
+    endtask
+
+    task automatic check_core_registers_kept(input string what);
+        reg_expect(NODE_CHIP, REG_SCRATCH, 32'h13579BDF, 32'hFFFFFFFF, what);
+        reg_expect(NODE_CHIP, REG_IRQ_ENABLE, 32'h0, 32'hFFFFFFFF, what);
+        reg_expect(NODE_PEAK, REG_WINDOW_START, 32'h321, 32'hFFFFFFFF, what);
+        reg_expect(NODE_PHASE, REG_DELAY_SCALE, 32'h4321, 32'hFFFFFFFF, what);
+        reg_expect(NODE_CAPTURE, REG_GAIN_CONFIG, 32'h0030FFFF, 32'hFFFFFFFF, what);
+    endtask
+
+    // Replays the case from frame 0 on a paused stream and compares the first samples
+    // with the model. The front end or capture drops words up to the next channel 0
+    // word after a restart, so model sample 1 lands at the index read here plus one.
+    task automatic check_stream_from_start(input string what);
+        int index;
+        int restarts;
+        sample_index(index, restarts);
+        stream_start(0, 8 * 4 * 10, 1'b0);
+        stream_wait_end();
+        ring_idle(20);
+        $display("%s: stream replayed after sample %0d, %0d restarts", what, index, restarts);
+        for (int c = 0; c < 8; c++)
+            check_ring_sample(1 + (c % 4), c, index);
+        check_ring_sample(7, 2, index);
+    endtask
+
+    // Waits until clk_adc negedge number cycle.
+    task automatic adc_wait_cycle(input longint cycle);
+        while (adc_cycle < cycle)
+            @(negedge clk_adc);
+    endtask
+
+    task automatic run_resets();
+        logic [31:0] value;
+        logic ack;
+        logic changed;
+        int old_count;
+        int new_count;
+        int log_first;
+        int index;
+        int restarts;
+        int restarts_before;
+
+        watchdog_ns = 30.0e6;
+        load_case("workload");
+        read_lanes();
+
+        // RST_RING_N IN EACH CYCLE OF A WRITE HANDSHAKE
+        reg_write(NODE_CHIP, REG_SCRATCH, OLD_SCRATCH);
+        old_count = 0;
+        new_count = 0;
+        for (int b = 44; b < 72; b++) begin
+            ring_reset_during_write(b, real'((b * 37) % 100), changed);
+            if (changed)
+                new_count++;
+            else
+                old_count++;
+        end
+        $display("rst_ring_n during SCRATCH writes: %0d kept the old value, %0d took the new one", old_count,
+                 new_count);
+        if (old_count == 0 || new_count == 0)
+            error("rst_ring_n across the write handshake never gave one of the two outcomes");
+
+        // RST_RING_N AND FRAMES AROUND ITS RELEASE
+        // The release comes at a negedge, so the next posedge is edge 0. A frame whose
+        // bit 0 went in before the release, or at edges 0 to 2, is dropped.
+        for (int start_edge = -1; start_edge < 3; start_edge++) begin
+            int frames_before;
+            @(negedge clk_ring);
+            rst_ring_n = 1'b0;
+            repeat (3) @(negedge clk_ring);
+            frames_before = rx_count;
+            if (start_edge < 0) begin
+                host_send(frame_bits(1'b1, NODE_CHIP, REG_SCRATCH, NEW_SCRATCH), 1'b1);
+                @(negedge clk_ring);
+                rst_ring_n = 1'b1;
+                wait (!job_pending);
+            end else begin
+                @(negedge clk_ring);
+                rst_ring_n = 1'b1;
+                repeat (start_edge) @(negedge clk_ring);
+                host_send(frame_bits(1'b1, NODE_CHIP, REG_SCRATCH, NEW_SCRATCH), 1'b1);
+                wait (!job_pending);
+            end
+            ring_idle(12);
+            if (rx_count != frames_before)
+                error($sformatf("frame with bit 0 at edge %0d of the ring reset release came out", start_edge));
+            reg_expect(NODE_CHIP, REG_SCRATCH, OLD_SCRATCH, 32'hFFFFFFFF,
+                       $sformatf("SCRATCH after a frame with bit 0 at edge %0d of the release", start_edge));
+        end
+
+        // Earliest accepted frame, bit 0 at edge 3
+        @(negedge clk_ring);
+        rst_ring_n = 1'b0;
+        repeat (4) @(negedge clk_ring);
+        rst_ring_n = 1'b1;
+        repeat (3) @(negedge clk_ring);
+        host_access(1'b1, NODE_CHIP, REG_SCRATCH, NEW_SCRATCH, 1'b1, ack, value);
+        if (ack !== 1'b1)
+            error("write with bit 0 at edge 3 after the ring reset was refused");
+        reg_expect(NODE_CHIP, REG_SCRATCH, NEW_SCRATCH, 32'hFFFFFFFF, "write at edge 3 after the ring reset");
+
+        // RST_RING_N IN MID-TRAFFIC
+        set_core_registers();
+        reg_write(NODE_CAPTURE, REG_CAPTURE_CONTROL, 32'h1);
+        stream_start(0, adc_count, 1'b0);
+        ring_idle(30);
+        send_in_background(frame_bits(1'b0, NODE_CHIP, REG_SCRATCH, 32'h0));
+        ring_idle(20);
+        rst_ring_n = 1'b0;
+        #(RING_RESET_NS);
+        rst_ring_n = 1'b1;
+        wait (!job_pending);
+        ring_idle(4);
+        check_core_registers_kept("registers after rst_ring_n");
+
+        // RST_ADC_N IN MID-TRAFFIC
+        // The stream stops right after the reset, so that the restart point is the
+        // replayed frame 0.
+        ring_idle(600);
+        sample_index(index, restarts_before);
+        log_first = gain_count;
+        adc_reset_pulse(ADC_RESET_NS);
+        stream_pause();
+        expect_broadcast(log_first, 16'hFFFF, "broadcast after rst_adc_n in mid-stream");
+        check_core_registers_kept("registers after rst_adc_n");
+        check_stream_from_start("rst_adc_n");
+        sample_index(index, restarts);
+        if (restarts == restarts_before)
+            error("rst_adc_n did not restart the stream");
+
+        // Gain command in flight, a word in the first cycle, configuration resent
+        for (int k = 1; k <= 4; k++) begin
+            int drive_first;
+            longint word_cycle;
+            log_first = gain_count;
+            queue_last = adc_cycle;
+            adc_queue(4, 2, 16'h7FFF, 1'b1);
+            word_cycle = queue_last;
+            adc_wait_cycle(word_cycle + k);
+            rst_adc_n = 1'b0;
+            #(ADC_RESET_NS);
+            @(negedge clk_adc);
+            queue_last = adc_cycle;
+            adc_queue(1, 1, 16'h7FFF, 1'b1);
+            adc_wait_cycle(queue_last);
+            #0.5;
+            rst_adc_n = 1'b1;
+            repeat (100) @(negedge clk_adc);
+            if (gain_count - log_first < 8 || gain_count - log_first > 9) begin
+                error($sformatf("rst_adc_n %0d cycles after an over-range word: %0d commands", k,
+                                gain_count - log_first));
+            end else begin
+                expect_broadcast(gain_count - 8, 16'hFFFF, $sformatf("broadcast after rst_adc_n, case %0d", k));
+                if (gain_count - log_first == 9 &&
+                    (gain_channel[log_first] != 2 || gain_code[log_first] != 2 ||
+                     gain_cycle[log_first] != word_cycle + GAIN_LATENCY))
+                    error($sformatf("command in flight came out as %s", gain_entry(log_first)));
+            end
+
+            // R = 3 comes only from the core's copy of GAIN_CONFIG
+            drive_log_on = 1'b1;
+            drive_first = drive_count;
+            log_first = gain_count;
+            queue_last = adc_cycle;
+            adc_frame(8, 8'h10);
+            for (int f = 0; f < 3; f++)
+                adc_frame(16, 8'h00);
+            adc_drain();
+            repeat (40) @(negedge clk_adc);
+            drive_log_on = 1'b0;
+            if (gain_count - log_first != 2 || gain_channel[log_first] != 4 || gain_code[log_first] != 2 ||
+                gain_cycle[log_first] != drive_cycle[drive_first + 4] + GAIN_LATENCY ||
+                gain_channel[log_first + 1] != 4 || gain_code[log_first + 1] != 3)
+                begin
+                    error($sformatf("after rst_adc_n, case %0d: %0d commands, not a step-down and a step-up of channel 4 with R = 3",
+                                    k, gain_count - log_first));
+                    dump_gain(log_first, gain_count);
+                end
+        end
+
+        // RST_ADC_N IN EACH CYCLE OF A CONFIGURATION TRANSFER
+        for (int offset = 0; offset < 24; offset++) begin
+            logic [15:0] codes;
+            codes = 16'(16'h1B1B ^ (offset * 16'h1111));
+            log_first = gain_count;
+            send_in_background(frame_bits(1'b1, NODE_CAPTURE, REG_GAIN_CONFIG, {16'h0031, codes}));
+            wait (!job_pending);
+            repeat (offset) @(negedge clk_adc);
+            #(real'((offset * 13) % 40));
+            adc_reset_pulse(ADC_RESET_NS);
+            repeat (150) @(negedge clk_adc);
+            if (gain_count - log_first < 8)
+                error($sformatf("rst_adc_n %0d cycles after a GAIN_CONFIG write: no broadcast", offset));
+            else
+                expect_broadcast(gain_count - 8, codes, $sformatf("last broadcast, rst_adc_n at offset %0d", offset));
+            for (int i = log_first; i < gain_count; i++)
+                if (gain_code[i] != int'(codes[2 * gain_channel[i] +: 2]))
+                    error($sformatf("rst_adc_n at offset %0d: command %s fits no manual code", offset,
+                                    gain_entry(i)));
+        end
+        gain_config(32'h0031FFFF);
+        gain_config(32'h0030FFFF);
+
+        // RST_CORE_N IN EACH CYCLE OF A READ HANDSHAKE
+        for (int b = 6; b < 24; b++) begin
+            longint start;
+            int index_frame;
+            logic [63:0] bits;
+            int length;
+            logic received;
+            index_frame = rx_count;
+            send_in_background(frame_bits(1'b0, NODE_CHIP, REG_ID, 32'h5A5AA5A5));
+            @(negedge clk_ring);
+            #1;
+            start = tx_start;
+            while (ring_cycle < start + b)
+                @(negedge clk_ring);
+            #(real'((b * 29) % 100));
+            core_reset_pulse(CORE_RESET_NS);
+            wait (!job_pending);
+            ring_receive(index_frame, bits, length, received);
+            if (!received) begin
+                error($sformatf("rst_core_n at bit %0d: frame lost", b));
+            end else if (bits[58]) begin
+                if ((frame_data(bits) & 32'hFFFFF0FF) !== (ID_VALUE & 32'hFFFFF0FF))
+                    error($sformatf("rst_core_n at bit %0d: accepted read of ID gave %h", b, frame_data(bits)));
+            end else if (frame_data(bits) !== 32'h5A5AA5A5) begin
+                error($sformatf("rst_core_n at bit %0d: refused read changed the data to %h", b, frame_data(bits)));
+            end
+            ring_idle(2);
+        end
+
+        // RST_CORE_N IN EACH CYCLE OF A WRITE HANDSHAKE
+        for (int b = 44; b < 64; b++) begin
+            longint start;
+            int index_frame;
+            logic [63:0] bits;
+            int length;
+            logic received;
+            index_frame = rx_count;
+            send_in_background(frame_bits(1'b1, NODE_CHIP, REG_SCRATCH, NEW_SCRATCH));
+            @(negedge clk_ring);
+            #1;
+            start = tx_start;
+            while (ring_cycle < start + b)
+                @(negedge clk_ring);
+            #(real'((b * 41) % 100));
+            core_reset_pulse(CORE_RESET_NS);
+            wait (!job_pending);
+            ring_receive(index_frame, bits, length, received);
+            reg_read(NODE_CHIP, REG_SCRATCH, value);
+            if (value !== 32'h0 && value !== NEW_SCRATCH)
+                error($sformatf("rst_core_n at bit %0d of a SCRATCH write left %h", b, value));
+            if (received && !bits[58] && value !== 32'h0)
+                error($sformatf("rst_core_n at bit %0d: refused SCRATCH write took effect", b));
+        end
+
+        // RST_CORE_N ALONE IN MID-TRAFFIC
+        set_core_registers();
+        reg_write(NODE_CAPTURE, REG_CAPTURE_CONTROL, 32'h1);
+        stream_resume(adc_count, 1'b0);
+        ring_idle(30);
+        log_first = gain_count;
+
+        // Ring accesses refused for the whole reset
+        fork
+            begin
+                rst_core_n = 1'b0;
+                #(16000);
+                rst_core_n = 1'b1;
+            end
+            begin
+                ring_idle(5);
+                reg_refused(1'b0, NODE_CHIP, REG_ID, 32'h77777777, "read during rst_core_n");
+                reg_refused(1'b1, NODE_CHIP, REG_SCRATCH, 32'h77777777, "write during rst_core_n");
+            end
+        join
+
+        // Access in the first cycle after the release
+        @(negedge clk_ring);
+        core_reset_pulse(CORE_RESET_NS);
+        host_access(1'b1, NODE_CHIP, REG_SCRATCH, 32'h2468ACE0, 1'b1, ack, value);
+        if (ack !== 1'b1)
+            error("write in the first cycle after rst_core_n refused");
+        reg_expect(NODE_CHIP, REG_SCRATCH, 32'h2468ACE0, 32'hFFFFFFFF, "write in the first cycle after rst_core_n");
+        reg_write(NODE_CHIP, REG_SCRATCH, 32'h0);
+        core_registers_at_reset("registers after rst_core_n");
+        expect_no_gain(log_first, "rst_core_n with an automatic configuration");
+
+        // The front end follows the reset configuration (R = 64), not the R = 3 from before
+        stream_pause();
+        drive_log_on = 1'b1;
+        begin
+            int drive_first;
+            drive_first = drive_count;
+            log_first = gain_count;
+            queue_last = adc_cycle;
+            adc_frame(8, 8'h10);
+            for (int f = 0; f < 64; f++)
+                adc_frame(12, 8'h00);
+            adc_drain();
+            repeat (40) @(negedge clk_adc);
+            if (gain_count - log_first != 2 || gain_channel[log_first] != 4 || gain_code[log_first] != 2 ||
+                gain_cycle[log_first] != drive_cycle[drive_first + 4] + GAIN_LATENCY ||
+                gain_channel[log_first + 1] != 4 || gain_code[log_first + 1] != 3 ||
+                gain_cycle[log_first + 1] < drive_cycle[drive_first + 64 * 8 + 4] ||
+                gain_cycle[log_first + 1] > drive_cycle[drive_first + 64 * 8 + 4] + 24)
+                begin
+                    error($sformatf("after rst_core_n: %0d commands, not a step-down of channel 4 and its step-up after 64 samples",
+                                    gain_count - log_first));
+                    dump_gain(log_first, gain_count);
+                end
+        end
+        drive_log_on = 1'b0;
+
+        // READY SET, THEN RST_RING_N
+        reg_write(NODE_CAPTURE, REG_CAPTURE_CONTROL, 32'h1);
+        mark_replica_loaded();
+        stream_start(0, adc_count, 1'b0);
+        ring_idle(20);
+        reg_write(NODE_CORRELATOR, REG_ARRAY_CONTROL, 32'h1);
+        sample_index(index, restarts);
+        reg_write(NODE_PEAK, REG_WINDOW_START, 32'(index + 2 * lanes));
+        reg_write(NODE_PEAK, REG_WINDOW_LENGTH, 32'h1);
+        reg_write(NODE_PEAK, REG_SEARCH_CONTROL, 32'h1);
+        wait_ready("search over invalid results");
+        rst_ring_n = 1'b0;
+        #(RING_RESET_NS);
+        rst_ring_n = 1'b1;
+        ring_idle(3);
+        wait_irq(1'b1, 8, "ring_irq after rst_ring_n with ready set");
+        reg_expect(NODE_PEAK, REG_SEARCH_STATUS, 32'h2, 32'h6, "ready after rst_ring_n");
+
+        // ALL RESETS TOGETHER IN MID-TRAFFIC
+        log_first = gain_count;
+        @(negedge clk_ring);
+        rst_core_n = 1'b0;
+        rst_adc_n = 1'b0;
+        rst_ring_n = 1'b0;
+        fork
+            begin
+                #(ADC_RESET_NS);
+                rst_adc_n = 1'b1;
+            end
+        join_none
+        repeat (4) @(negedge clk_ring);
+        rst_core_n = 1'b1;
+        rst_ring_n = 1'b1;
+        if (ring_irq !== 1'b0)
+            error("ring_irq high after all resets");
+        repeat (3) @(negedge clk_ring);
+        host_access(1'b0, NODE_CHIP, REG_ID, 32'h0, 1'b1, ack, value);
+        if (ack !== 1'b1 || (value & 32'hFFFFF0FF) !== (ID_VALUE & 32'hFFFFF0FF))
+            error($sformatf("first read after all resets: ack %b, ID %h", ack, value));
+        expect_broadcast(log_first, 16'hFFFF, "broadcast after all resets");
+        core_registers_at_reset("registers after all resets");
+        wait_irq(1'b0, 2, "ring_irq after all resets");
+        stream_pause();
+        reg_write(NODE_CAPTURE, REG_CAPTURE_CONTROL, 32'h1);
+        check_stream_from_start("all resets");
+    endtask
+
+    // RUN: RESTART
+    task automatic expect_aborted(input string what);
+        int n;
+        wait_irq(1'b1, 40, what);
+        reg_expect(NODE_PEAK, REG_SEARCH_STATUS, 32'h4, 32'h7, $sformatf("%s: aborted, not armed, not ready", what));
+        reg_expect(NODE_CHIP, REG_STATUS, 32'h2, 32'h3, $sformatf("%s: STATUS aborted", what));
+        n = 0;
+        for (int i = 0; i < 16; i++)
+            burst_sent[n++] = frame_bits(1'b0, NODE_PEAK, REG_PEAK_TIME + i, 32'h0);
+        for (int c = 0; c < 8; c++)
+            burst_sent[n++] = frame_bits(1'b0, NODE_PEAK, REG_ARRIVAL + c, 32'h0);
+        for (int i = 0; i < 8; i++)
+            burst_sent[n++] = frame_bits(1'b0, NODE_PHASE, REG_PHASE + 2 * i, 32'h0);
+        host_burst(n, what);
+        for (int i = 0; i < n; i++)
+            if (burst_ack[i] !== 1'b1 || burst_value[i][31] !== 1'b0)
+                error($sformatf("%s: result register %0d of node %0d valid (%h)", what, burst_sent[i][9:4],
+                                burst_sent[i][3:1], burst_value[i]));
+    endtask
+
+    task automatic arm(input string what);
+        reg_write(NODE_PEAK, REG_SEARCH_CONTROL, 32'h1);
+        wait_irq(1'b0, 8, what);
+        reg_expect(NODE_PEAK, REG_SEARCH_STATUS, 32'h1, 32'h7, what);
+    endtask
+
+    task automatic run_restart();
+        logic [31:0] value;
+        int index;
+        int restarts;
+        int restarts_before;
+        int passes;
+        int pass_lag;
+        int lag_before;
+        int passes_before;
+
+        watchdog_ns = 20.0e6;
+        load_case("workload");
+        read_lanes();
+        mark_replica_loaded();
+        reg_write(NODE_CAPTURE, REG_CAPTURE_CONTROL, 32'h1);
+        stream_start(0, adc_count, 1'b0);
+        ring_idle(40);
+        reg_write(NODE_CORRELATOR, REG_ARRAY_CONTROL, 32'h1);
+        reg_write(NODE_PEAK, REG_WINDOW_START, 32'h00004000);
+        reg_write(NODE_PEAK, REG_WINDOW_LENGTH, 32'h00000010);
+
+        // Capture enabled again
+        arm("armed before the capture restart");
+        reg_write(NODE_PEAK, REG_SEARCH_CONTROL, 32'h1);
+        reg_expect(NODE_PEAK, REG_SEARCH_STATUS, 32'h1, 32'h7, "armed twice");
+        sample_index(index, restarts_before);
+        reg_write(NODE_CAPTURE, REG_CAPTURE_CONTROL, 32'h0);
+        reg_write(NODE_CAPTURE, REG_CAPTURE_CONTROL, 32'h1);
+        expect_aborted("capture enabled again");
+        sample_index(index, restarts);
+        if (restarts == restarts_before)
+            error("capture enable did not count a restart");
+
+        // Word out of channel order
+        arm("armed before the out-of-order word");
+        stream_pause();
+        restarts_before = restarts;
+        queue_last = adc_cycle;
+        adc_queue(4, 0, 16'h0100, 1'b0);
+        adc_queue(1, 1, 16'h0100, 1'b0);
+        adc_queue(1, 3, 16'h0100, 1'b0);
+        adc_drain();
+        stream_resume(adc_count, 1'b0);
+        expect_aborted("word out of channel order");
+        sample_index(index, restarts);
+        if (restarts == restarts_before)
+            error("a word out of order did not count a restart");
+
+        // rst_adc_n
+        arm("armed before rst_adc_n");
+        adc_reset_pulse(ADC_RESET_NS);
+        expect_aborted("rst_adc_n");
+
+        // Abort command
+        arm("armed before the abort");
+        reg_write(NODE_PEAK, REG_SEARCH_CONTROL, 32'h2);
+        expect_aborted("abort command");
+        arm("armed at the end");
+
+        // Enable after a long disable starts from the newest sample
+        reg_write(NODE_CORRELATOR, REG_ARRAY_CONTROL, 32'h0);
+        ring_idle(4000);
+        stream_pause();
+        wait_array_idle("disabled array");
+        ring_idle(4);
+        sample_index(index, restarts);
+        reg_read(NODE_CORRELATOR, REG_ARRAY_STATUS, value);
+        passes_before = int'(value[31:16]);
+        reg_write(NODE_CORRELATOR, REG_ARRAY_CONTROL, 32'h1);
+        stream_resume(adc_count, 1'b0);
+        wait_passes(passes_before + 1, 100, "first pass after the enable");
+        check_pass_lag(index, passes_before, $sformatf("first pass after an enable at sample %0d", index));
+        wait_passes(passes_before + 2, 100, "second pass after the enable");
+        check_pass_lag(index, passes_before, $sformatf("second pass after an enable at sample %0d", index));
+
+        // Backlog over 16 samples skips to the newest
+        stream_pause();
+        wait_array_idle("before the burst");
+        reg_read(NODE_CORRELATOR, REG_PASS_LAG, value);
+        lag_before = int'(value[15:0]);
+        reg_read(NODE_CORRELATOR, REG_ARRAY_STATUS, value);
+        passes_before = int'(value[31:16]);
+        stream_resume(stream_next + 8 * 4 * 48, 1'b1);
+        stream_wait_end();
+        ring_idle(400);
+        wait_array_idle("after the burst");
+        sample_index(index, restarts);
+        reg_read(NODE_CORRELATOR, REG_PASS_LAG, value);
+        pass_lag = int'(value[15:0]);
+        reg_read(NODE_CORRELATOR, REG_ARRAY_STATUS, value);
+        passes = int'(value[31:16]) - passes_before;
+        $display("burst of 48 samples: %0d passes, lag %0d to %0d, newest sample %0d", passes, lag_before,
+                 pass_lag, index);
+        if (index - pass_lag < 0 || index - pass_lag >= lanes)
+            error($sformatf("after the burst the newest lag %0d trails sample %0d", pass_lag, index));
+        if (pass_lag - lag_before <= lanes * passes)
+            error("no pass skipped to the newest sample during the burst");
+    endtask
+
+    // MAIN
+    // Each run has its own initial block, which keeps the simulator's code for each
+    // scenario apart.
+    logic started;
+
+    initial begin
+        errors = 0;
+        lanes = 4;
+        queue_last = 0;
+        started = 1'b0;
+        if (!$value$plusargs("test=%s", test_name))
+            test_name = "workload";
+        $display("run %s", test_name);
+        power_up();
+        started = 1'b1;
+        if (test_name != "workload" && test_name != "peak" && test_name != "ring" && test_name != "bist" &&
+            test_name != "gain" && test_name != "resets" && test_name != "restart") begin
+            error($sformatf("unknown test %s", test_name));
+            finish_run();
+        end
+    end
+
+    initial begin
+        wait (started);
+        if (test_name == "workload") begin
+            run_workload();
+            finish_run();
+        end
+    end
+
+    initial begin
+        wait (started);
+        if (test_name == "peak") begin
+            run_peak();
+            finish_run();
+        end
+    end
+
+    initial begin
+        wait (started);
+        if (test_name == "ring") begin
+            run_ring();
+            finish_run();
+        end
+    end
+
+    initial begin
+        wait (started);
+        if (test_name == "bist") begin
+            run_bist();
+            finish_run();
+        end
+    end
+
+    initial begin
+        wait (started);
+        if (test_name == "gain") begin
+            run_gain();
+            finish_run();
+        end
+    end
+
+    initial begin
+        wait (started);
+        if (test_name == "resets") begin
+            run_resets();
+            finish_run();
+        end
+    end
+
+    initial begin
+        wait (started);
+        if (test_name == "restart") begin
+            run_restart();
+            finish_run();
+        end
+    end
+
+endmodule
