@@ -6,3 +6,19 @@ RUN_LAYOUT = laypnr -exit
 
 # EQUIVALENCE
 PROVE_EQUIVALENCE = tclsh tools/equivalence.tcl
+
+# FOUR-STATE TESTBENCH RUNS
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+TB_KIT_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v $(TB_SRAMS)
+
+bench-4state:
+	@mkdir -p build/tb/4state
+	@fail=0; for run in $(TB_RUNS); do \
+		poppy sim +define+FUNCTIONAL --top abaya_bf_tb --threads 4 tb/abaya_bf_tb.sv $(RTL) $(TB_KIT_MODELS) \
+			+test=$$run +period_ns=8.695 > build/tb/4state/$$run.log 2>&1 || fail=1; \
+		echo "$$run: $$(grep '^BENCH' build/tb/4state/$$run.log | tail -1)"; \
+		grep -q '^BENCH PASS' build/tb/4state/$$run.log || fail=1; \
+	done; exit $$fail
+
+.PHONY: bench-4state
