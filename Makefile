@@ -103,3 +103,9 @@ model-test:
 	python3 -m pytest -q -p no:cacheprovider tests/model
 
 .PHONY: bench cases model-test
+
+# CONTINUOUS INTEGRATION
+ci:
+	bash scripts/ci.sh
+
+.PHONY: ci
