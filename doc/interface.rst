@@ -54,7 +54,9 @@ by one code (not above 3) once it has delivered R consecutive samples
 without over-range (R from GAIN_CONFIG, 0 disables stepping up); its counter
 restarts after every step. A step-up leaves only in a cycle in which no
 step-down is due, in the first such cycle. In manual mode the codes are the
-manual codes and over-range is ignored.
+manual codes and over-range is ignored. A step-up that is still waiting when its own
+channel steps down is dropped, because the step-down already carries the
+channel's code.
 
 After ``rst_adc_n`` ends, the front end waits for the first configuration
 transfer from the core, then sends all eight codes (channel 0 to 7, one per
@@ -167,7 +169,7 @@ Reg   Name             Type  Reset  Fields
 4     PASS_CYCLES      RW    0      15:0 last pass, 31:16 longest pass, in clk_core
                                     cycles from its first tap broadcast to its last,
                                     both counted; any write clears both
-5     PASS_LAG         RO    0      15:0 newest lag of the last pass
+5     PASS_LAG         RO    0      15:0 newest lag of the last completed pass
 6     RESULT_ADDRESS   RW    0      8:0 result SRAM address (channel * 64 + lag mod
                                     64), 9 sweep (0 up, 1 down)
 7     RESULT_I         RO    -      31:0 I of the result at RESULT_ADDRESS; the read

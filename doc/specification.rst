@@ -172,6 +172,9 @@ After a restart, capture discards words up to the next channel 0 word, which
 becomes n = 0. Fill counts are cleared. Each channel's fill count advances
 with every word written and saturates at 480 + LANES - 1 (482 at three lanes).
 A restart while a search is armed aborts that search (peak unit).
+Each loss counts once in the restart count of SAMPLE_INDEX: a resync word
+that arrives while capture already waits for a frame start does not count
+again.
 
 Correlator
 ----------

@@ -124,6 +124,7 @@ module adc_frontend (
     reg  [63:0] recovery;
     reg         up_valid;
     reg  [2:0]  up_chan;
+    integer     c;
 
     wire       sample = pad_valid & running;
     wire       automatic_sample = sample & ~manual_mode;
@@ -131,8 +132,13 @@ module adc_frontend (
     wire [8:0] count_next = {1'b0, recovery[pad_chan * 8 +: 8]} + 9'd1;
     wire       recovered = (recovery_limit != 8'd0) && (count_next >= {1'b0, recovery_limit});
     wire       step_down = automatic_sample & pad_ovr & (code != 2'd0);
+    wire       step_up = automatic_sample & ~pad_ovr & recovered & (code != 2'd3);
     wire       up_issue = up_valid & ~step_down;
+    wire [1:0] code_next = step_down ? code - 2'd1 : step_up ? code + 2'd1 : code;
+    wire [7:0] recovery_next = (pad_ovr | recovered) ? 8'd0 : count_next[7:0];
 
+    // Channel fields are written through a loop with constant slices. Yosys turns a part-select
+    // write at pad_chan * 2 into a select at a negative offset, which Verilator does not shift.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             gain_codes <= 16'hFFFF;
@@ -146,24 +152,17 @@ module adc_frontend (
             if (up_issue) begin
                 up_valid <= 1'b0;
             end
-            if (automatic_sample) begin
-                if (pad_ovr) begin
-                    recovery[pad_chan * 8 +: 8] <= 8'd0;
-                    if (pad_chan == up_chan) begin
-                        up_valid <= 1'b0;
-                    end
-                    if (code != 2'd0) begin
-                        gain_codes[pad_chan * 2 +: 2] <= code - 2'd1;
-                    end
-                end else if (recovered) begin
-                    recovery[pad_chan * 8 +: 8] <= 8'd0;
-                    if (code != 2'd3) begin
-                        gain_codes[pad_chan * 2 +: 2] <= code + 2'd1;
-                        up_valid <= 1'b1;
-                        up_chan <= pad_chan;
-                    end
-                end else begin
-                    recovery[pad_chan * 8 +: 8] <= count_next[7:0];
+            if (automatic_sample & pad_ovr & (pad_chan == up_chan)) begin
+                up_valid <= 1'b0;
+            end
+            if (step_up) begin
+                up_valid <= 1'b1;
+                up_chan <= pad_chan;
+            end
+            for (c = 0; c < 8; c = c + 1) begin
+                if (automatic_sample && (pad_chan == c[2:0])) begin
+                    gain_codes[2 * c +: 2] <= code_next;
+                    recovery[8 * c +: 8] <= recovery_next;
                 end
             end
         end

@@ -42,7 +42,7 @@ module chip_registers #(
 
     clock_gate u_scratch_gate (
         .clk         (clk),
-        .enable      (scratch_write),
+        .enable      (scratch_write | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (scratch_clk)
     );

@@ -106,6 +106,7 @@ module correlator #(
     // PASS SCHEDULING
     reg  [15:0] newest_lag;            // T, newest lag of the last pass
     reg  [15:0] pass_lag;              // t of the running or last pass
+    reg  [15:0] completed_lag;         // t of the last completed pass, for PASS_LAG
     reg  [7:0]  full_at_start;
     wire        pass_done;
 
@@ -119,6 +120,7 @@ module correlator #(
             array_busy <= 1'b0;
             newest_lag <= 16'd0;
             pass_lag <= 16'd0;
+            completed_lag <= 16'd0;
             full_at_start <= 8'd0;
         end else begin
             if (write_strobe & (reg_addr == ARRAY_CONTROL)) begin
@@ -135,6 +137,7 @@ module correlator #(
             end
             if (pass_done) begin
                 array_busy <= 1'b0;
+                completed_lag <= pass_lag;
             end
         end
     end
@@ -546,7 +549,7 @@ module correlator #(
             REPLICA_ADDRESS: read_value = {23'd0, replica_address};
             ARRAY_STATUS:    read_value = {passes, 13'd0, replica_loaded, array_busy, array_enabled};
             PASS_CYCLES:     read_value = {pass_cycles_longest, pass_cycles_last};
-            PASS_LAG:        read_value = {16'd0, pass_lag};
+            PASS_LAG:        read_value = {16'd0, completed_lag};
             RESULT_ADDRESS:  read_value = {22'd0, result_address};
             RESULT_Q:        read_value = result_q;
             RING_ADDRESS:    read_value = {20'd0, ring_address};

@@ -119,7 +119,7 @@ module peak_unit (
 
     clock_gate u_clock_gate (
         .clk         (clk),
-        .enable      (armed | clear),
+        .enable      (armed | clear | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
     );

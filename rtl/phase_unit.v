@@ -55,7 +55,7 @@ module phase_unit (
 
     clock_gate u_clock_gate (
         .clk         (clk),
-        .enable      (busy | start | clear),
+        .enable      (busy | start | clear | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
     );

@@ -55,6 +55,7 @@ module abaya_bf_tb;
 
     localparam logic [31:0] ID_VALUE          = 32'hABAF0401;
     localparam logic [31:0] GAIN_CONFIG_RESET = 32'h0400FFFF;
+    localparam int          BIST_MIN_CYCLES   = 2 * 10 * 512;   // March C- on both backgrounds
 
     // TIMING OF THE BOARD
     localparam real ADC_PERIOD_NS  = 40.0;
@@ -923,6 +924,26 @@ module abaya_bf_tb;
             error($sformatf("%s: the array stays busy", what));
     endtask
 
+    // Polls BIST_STATUS until no engine is busy. An engine makes one access a cycle at most,
+    // so a read that has ended within BIST_MIN_CYCLES of the start frame must not show any
+    // engine of the mask done.
+    task automatic wait_bist(input logic [10:0] mask, input realtime started, input string what,
+                             output logic [31:0] value);
+        int polls;
+        polls = 0;
+        forever begin
+            reg_read(NODE_BIST, REG_BIST_STATUS, value);
+            if ($realtime < started + BIST_MIN_CYCLES * core_period_ns && (value[10:0] & mask) != 11'h0)
+                error($sformatf("%s: engines %h done %0.0f ns after the start, under %0d cycles", what,
+                                value[10:0] & mask, $realtime - started, BIST_MIN_CYCLES));
+            if (!value[31] || polls == 400)
+                break;
+            ring_idle(40);
+            polls++;
+        end
+        $display("%s: finished within %0.0f us", what, ($realtime - started) / 1000.0);
+    endtask
+
     // Polls ARRAY_STATUS until the completed pass count reaches target.
     task automatic wait_passes(input int target, input int polls, input string what);
         logic [31:0] value;
@@ -1051,6 +1072,9 @@ module abaya_bf_tb;
         // Results of the last passes
         reg_write(NODE_CORRELATOR, REG_ARRAY_CONTROL, 32'h0);
         wait_array_idle("workload");
+        for (int i = 0; i < 2; i++)
+            reg_expect(NODE_CORRELATOR, REG_PASS_CYCLES, {16'(8 * 480), 16'(8 * 480)}, 32'hFFFFFFFF,
+                       $sformatf("PASS_CYCLES at read %0d with the array idle", i + 1));
         for (int c = 0; c < 8; c++) begin
             check_result(c, 0, pass_lag);
             check_result(c, 1, pass_lag - (c % lanes));
@@ -1071,9 +1095,20 @@ module abaya_bf_tb;
 
     // RUN: PEAK
     task automatic run_peak();
+        logic [31:0] value;
+        realtime started;
+
         watchdog_ns = 30.0e6;
         load_case("late_peak");
         read_lanes();
+
+        // Self-test first, so the search runs on memories that BIST has used
+        started = $realtime;
+        reg_write(NODE_BIST, REG_BIST_START, 32'h7FF);
+        wait_bist(11'h7FF, started, "BIST before the search", value);
+        if (value !== 32'h000007FF)
+            error($sformatf("BIST_STATUS before the search %h, expected 000007ff", value));
+
         start_case();
         wait_ready("late_peak");
         check_expect_list();
@@ -1309,7 +1344,7 @@ module abaya_bf_tb;
     // RUN: BIST
     task automatic run_bist();
         logic [31:0] value;
-        int polls;
+        realtime started;
 
         watchdog_ns = 20.0e6;
         load_case("workload");
@@ -1328,6 +1363,7 @@ module abaya_bf_tb;
         reg_expect(NODE_BIST, REG_BIST_STATUS, 32'h0, 32'hFFFFFFFF, "BIST_STATUS after the second refusal");
 
         // All engines
+        started = $realtime;
         reg_write(NODE_BIST, REG_BIST_START, 32'h7FF);
         reg_expect(NODE_BIST, REG_BIST_STATUS, 32'h80000000, 32'h80000000, "BIST busy");
         reg_expect(NODE_CHIP, REG_STATUS, 32'h40, 32'h40, "STATUS BIST busy");
@@ -1337,14 +1373,7 @@ module abaya_bf_tb;
         reg_refused(1'b1, NODE_CORRELATOR, REG_ARRAY_CONTROL, 32'h1, "array enable during BIST");
         reg_refused(1'b1, NODE_BIST, REG_BIST_START, 32'h7FF, "BIST start during BIST");
         reg_expect(NODE_CAPTURE, REG_CAPTURE_CONTROL, 32'h0, 32'h1, "capture after the refused enable");
-        polls = 0;
-        reg_read(NODE_BIST, REG_BIST_STATUS, value);
-        while (value[31] && polls < 400) begin
-            ring_idle(40);
-            reg_read(NODE_BIST, REG_BIST_STATUS, value);
-            polls++;
-        end
-        $display("BIST finished after about %0d us", (polls + 1) * 10);
+        wait_bist(11'h7FF, started, "BIST of every engine", value);
         if (value !== 32'h000007FF)
             error($sformatf("BIST_STATUS after the run %h, expected 000007ff (all done, none failed)", value));
         reg_expect(NODE_CHIP, REG_STATUS, 32'h0, 32'h7F, "STATUS after BIST");
@@ -1356,14 +1385,9 @@ module abaya_bf_tb;
         reg_refused(1'b1, NODE_CORRELATOR, REG_ARRAY_CONTROL, 32'h1, "array enable after BIST");
 
         // A single engine
+        started = $realtime;
         reg_write(NODE_BIST, REG_BIST_START, 32'h100);
-        polls = 0;
-        reg_read(NODE_BIST, REG_BIST_STATUS, value);
-        while (value[31] && polls < 400) begin
-            ring_idle(40);
-            reg_read(NODE_BIST, REG_BIST_STATUS, value);
-            polls++;
-        end
+        wait_bist(11'h100, started, "BIST of the replica", value);
         if (value !== 32'h000007FF)
             error($sformatf("BIST_STATUS after the replica engine %h", value));
 
