@@ -22,3 +22,9 @@ bench-4state:
 	done; exit $$fail
 
 .PHONY: bench-4state
+
+# SCAN SHIFT AND RESET SIMULATIONS
+# A netlist runs from an unknown state on the kit's cell models with their specify blocks off.
+SCAN_SHIFT_SIMULATOR = poppy sim --top scan_shift_tb +define+FUNCTIONAL -nospecify --threads 4 $(TB_KIT_MODELS)
+RESET_X_SIMULATOR = poppy sim --top reset_x_tb +define+FUNCTIONAL --threads 4 $(TB_KIT_MODELS)
+RESET_X_NETLIST_SIMULATOR = poppy sim --top reset_x_tb +define+FUNCTIONAL +define+NETLIST -nospecify --threads 4 $(TB_KIT_MODELS)
