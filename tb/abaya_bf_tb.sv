@@ -484,6 +484,28 @@ module abaya_bf_tb;
             error($sformatf("adc_gain pins changed %0.3f ns after the clk_adc edge", $realtime - adc_rise_ns));
     end
 
+    // rst_adc_n is asserted asynchronously, so the first clk_adc edge inside the reset clears
+    // the gain strobe, even with a command in the pipeline. A fall within 5 ns of the edge is
+    // left out as a race.
+    realtime adc_reset_fall_ns;
+    logic    adc_reset_edge;
+
+    initial begin
+        adc_reset_fall_ns = 0.0;
+        adc_reset_edge = 1'b0;
+    end
+
+    always @(negedge rst_adc_n)
+        adc_reset_fall_ns = $realtime;
+
+    always @(posedge clk_adc)
+        adc_reset_edge <= rst_adc_n === 1'b0 && $realtime - adc_reset_fall_ns >= 5.0;
+
+    always @(negedge clk_adc) begin
+        if (adc_reset_edge && adc_gain_stb !== 1'b0)
+            error($sformatf("adc_gain_stb is %b after a clk_adc edge inside rst_adc_n", adc_gain_stb));
+    end
+
     function automatic string gain_entry(input int index);
         return $sformatf("channel %0d code %0d at cycle %0d", gain_channel[index], gain_code[index], gain_cycle[index]);
     endfunction
@@ -1093,10 +1115,143 @@ module abaya_bf_tb;
         check_ring_sample(index - 511, 7, 0);
     endtask
 
+    // PHASE MODEL
+    localparam int ARCTANGENT [0:15] = '{8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0};
+
+    // Smallest right shift that brings both components into [-2^14, 2^14 - 1].
+    function automatic int normal_shift(input int value_i, input int value_q);
+        for (int k = 0; k < 11; k++)
+            if ((value_i >>> k) >= -16384 && (value_i >>> k) < 16384 && (value_q >>> k) >= -16384 &&
+                (value_q >>> k) < 16384)
+                return k;
+        return 11;
+    endfunction
+
+    function automatic logic [15:0] cordic_angle(input int x_start, input int y_start);
+        int x;
+        int y;
+        int x_next;
+        logic [15:0] angle;
+        x = x_start;
+        y = y_start;
+        angle = 16'h0000;
+        if (x_start < 0 && y_start >= 0) begin
+            x = y_start;
+            y = -x_start;
+            angle = 16'h4000;
+        end else if (x_start < 0) begin
+            x = -y_start;
+            y = x_start;
+            angle = 16'hC000;
+        end
+        for (int i = 0; i < 16; i++) begin
+            if (y >= 0) begin
+                x_next = x + (y >>> i);
+                y = y - (x >>> i);
+                angle = angle + 16'(ARCTANGENT[i]);
+            end else begin
+                x_next = x - (y >>> i);
+                y = y + (x >>> i);
+                angle = angle - 16'(ARCTANGENT[i]);
+            end
+            x = x_next;
+        end
+        return angle;
+    endfunction
+
+    // Reads every peak back from the result memories and holds PHASE and DELAY to the
+    // arithmetic of the specification. The stream must stand still, with every peak lag
+    // still among the newest 64 lags of its channel.
+    logic model_declared [0:15];
+
+    task automatic check_phase_model(input string what);
+        logic [31:0] value;
+        logic [31:0] expected;
+        logic [2:0]  reference;
+        logic [15:0] delay_scale;
+        logic [15:0] phase_per_lag;
+        logic [15:0] angle;
+        logic [15:0] phase;
+        logic [31:0] scaled;
+        logic [23:0] rounded;
+        int lag [0:15];
+        int value_i [0:15];
+        int value_q [0:15];
+        int index;
+        int restarts;
+
+        reg_read(NODE_PHASE, REG_REFERENCE, value);
+        reference = value[2:0];
+        reg_read(NODE_PHASE, REG_DELAY_SCALE, value);
+        delay_scale = value[15:0];
+        reg_read(NODE_PHASE, REG_PHASE_PER_LAG, value);
+        phase_per_lag = value[15:0];
+        sample_index(index, restarts);
+
+        // Peak lags and values
+        for (int i = 0; i < 16; i++) begin
+            reg_read(NODE_PEAK, REG_PEAK_TIME + i, value);
+            model_declared[i] = value[31] & ~value[30];
+            rounded = value[23:0] + 24'd128;
+            lag[i] = int'(rounded[23:8]);
+            value_i[i] = 0;
+            value_q[i] = 0;
+            if (model_declared[i]) begin
+                if (16'(index - lag[i]) >= 16'd60)
+                    error($sformatf("%s: peak lag %0d of entry %0d has left the result memory at sample %0d", what,
+                                    lag[i], i, index));
+                reg_write(NODE_CORRELATOR, REG_RESULT_ADDRESS, {22'h0, 1'(i % 2), 3'(i / 2), 6'(lag[i] % 64)});
+                reg_read(NODE_CORRELATOR, REG_RESULT_I, value);
+                value_i[i] = int'(value);
+                reg_read(NODE_CORRELATOR, REG_RESULT_Q, value);
+                value_q[i] = int'(value);
+            end
+        end
+
+        // Every entry against the reference element of its sweep
+        for (int i = 0; i < 16; i++) begin
+            int r;
+            int shift;
+            int element_i;
+            int element_q;
+            int reference_i;
+            int reference_q;
+            logic valid;
+            r = 2 * int'(reference) + i % 2;
+            valid = model_declared[i] & model_declared[r];
+            phase = 16'h0;
+            scaled = 32'h0;
+            if (valid) begin
+                shift = normal_shift(value_i[i], value_q[i]);
+                element_i = value_i[i] >>> shift;
+                element_q = value_q[i] >>> shift;
+                shift = normal_shift(value_i[r], value_q[r]);
+                reference_i = value_i[r] >>> shift;
+                reference_q = value_q[r] >>> shift;
+                angle = cordic_angle(element_i * reference_i + element_q * reference_q,
+                                     element_q * reference_i - element_i * reference_q);
+                phase = angle - 16'(lag[i] - lag[r]) * phase_per_lag;
+                scaled = $signed({{16{phase[15]}}, phase}) * $signed({{16{delay_scale[15]}}, delay_scale});
+            end
+            expected = {valid, 15'h0, valid ? phase : 16'h0};
+            reg_read(NODE_PHASE, REG_PHASE + i, value);
+            if (value !== expected)
+                error($sformatf("%s: PHASE %0d reads %h, the model gives %h", what, i, value, expected));
+            expected = {valid, 15'h0, valid ? scaled[31:16] : 16'h0};
+            reg_read(NODE_PHASE, REG_DELAY + i, value);
+            if (value !== expected)
+                error($sformatf("%s: DELAY %0d reads %h, the model gives %h", what, i, value, expected));
+        end
+    endtask
+
     // RUN: PEAK
     task automatic run_peak();
         logic [31:0] value;
         realtime started;
+        int index;
+        int restarts;
+        int tone_i [0:7] = '{3, -1, -2, 1, 2, 0, -3, 1};
+        int tone_q [0:7] = '{1, 2, -2, -3, 0, -1, 1, 1};
 
         watchdog_ns = 30.0e6;
         load_case("late_peak");
@@ -1112,6 +1267,48 @@ module abaya_bf_tb;
         start_case();
         wait_ready("late_peak");
         check_expect_list();
+
+        // Phase arithmetic on the case's own peaks
+        stream_wait_end();
+        ring_idle(100);
+        check_phase_model("late_peak");
+
+        // SMALL PEAKS
+        // A tone at fs/4 of a few LSB gives peaks below 2^10, so the CORDIC starts from products
+        // near 2^17, where its low bits decide the angle. The tone continues the case's frames in
+        // channel order, so the fill counts stay full while 490 of its samples fill the correlation.
+        reg_write(NODE_CORRELATOR, REG_ARRAY_CONTROL, 32'h0);
+        wait_array_idle("before the tone");
+        for (int k = 0; k < 4 * 530; k++)
+            for (int c = 0; c < 8; c++) begin
+                int level;
+                case (k % 4)
+                    0: level = 32 * tone_i[c];
+                    1: level = -32 * tone_q[c];
+                    2: level = -32 * tone_i[c];
+                    default: level = 32 * tone_q[c];
+                endcase
+                case_adc[8 * k + c] = {2'b00, 3'(c), 16'(level)};
+            end
+        stream_start(0, 8 * 4 * 490, 1'b1);
+        reg_write(NODE_PEAK, REG_THRESHOLD, 32'h0);
+        reg_write(NODE_PEAK, REG_WINDOW_LENGTH, 32'h4);
+        reg_write(NODE_PHASE, REG_REFERENCE, 32'h5);
+        reg_write(NODE_PHASE, REG_PHASE_PER_LAG, 32'h0000_0123);
+        reg_write(NODE_PHASE, REG_DELAY_SCALE, 32'h0000_6A3B);
+        stream_wait_end();
+        stream_start(8 * 4 * 490, 8 * 4 * 530, 1'b0);
+        sample_index(index, restarts);
+        reg_write(NODE_PEAK, REG_WINDOW_START, 32'(index + 12));
+        reg_write(NODE_PEAK, REG_SEARCH_CONTROL, 32'h1);
+        reg_write(NODE_CORRELATOR, REG_ARRAY_CONTROL, 32'h1);
+        wait_ready("tone");
+        stream_wait_end();
+        ring_idle(100);
+        check_phase_model("tone");
+        for (int i = 0; i < 16; i++)
+            if (!model_declared[i])
+                error($sformatf("tone: entry %0d has no peak", i));
     endtask
 
     // RUN: RING
@@ -1944,6 +2141,8 @@ module abaya_bf_tb;
         sample_index(index, restarts);
         if (restarts == restarts_before)
             error("rst_adc_n did not restart the stream");
+        if (restarts - restarts_before > 1)
+            error($sformatf("rst_adc_n counted %0d stream restarts, not one", restarts - restarts_before));
 
         // Gain command in flight, a word in the first cycle, configuration resent
         for (int k = 1; k <= 4; k++) begin
@@ -2253,8 +2452,24 @@ module abaya_bf_tb;
 
         // rst_adc_n
         arm("armed before rst_adc_n");
+        sample_index(index, restarts_before);
         adc_reset_pulse(ADC_RESET_NS);
         expect_aborted("rst_adc_n");
+        sample_index(index, restarts);
+        if (restarts != restarts_before + 1)
+            error($sformatf("rst_adc_n in mid-stream counted %0d stream restarts, not one", restarts - restarts_before));
+
+        // rst_adc_n at other words of a frame
+        for (int k = 0; k < 6; k++) begin
+            sample_index(index, restarts_before);
+            repeat (k * 11 + 3) @(negedge clk_adc);
+            adc_reset_pulse(ADC_RESET_NS);
+            ring_idle(60);
+            sample_index(index, restarts);
+            if (restarts != restarts_before + 1)
+                error($sformatf("rst_adc_n %0d clk_adc cycles into a frame counted %0d stream restarts, not one",
+                                k * 11 + 3, restarts - restarts_before));
+        end
 
         // Abort command
         arm("armed before the abort");
