@@ -2,7 +2,7 @@
 SYNTHESIZE = gatesyn tools/synth.tcl
 
 # LAYOUT
-RUN_LAYOUT = laypnr -exit
+RUN_LAYOUT = LAYOUT_OPTIONS=tools/layout_options.tcl laypnr -exit
 
 # EQUIVALENCE
 PROVE_EQUIVALENCE = tclsh tools/equivalence.tcl

@@ -1,0 +1,5 @@
+# Options of laypnr's own, which the layout scripts take from here.
+
+# The hold repair pads every end that meets the margin as well, at several hundred delay cells a
+# round; -hold_missed_only mends the ends that miss and no others.
+set hold_repair_options {-hold_missed_only}
