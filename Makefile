@@ -3,10 +3,11 @@ BUILD ?= build/flow
 export FLOW_BUILD := $(BUILD)
 RTL := $(sort $(wildcard rtl/*.v))
 STAGE_DEPS := flow/settings.tcl
+SDC := constraints/func.sdc constraints/shift.sdc
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place picture check-floorplan check-floorplan-bad equivalence clean-flow
+.PHONY: synth floorplan place spares cts route eco final gds handoff picture check-floorplan check-floorplan-bad equivalence clean-flow
 
 # Runs a layout stage and keeps its log; on a failure the end of the log is shown.
 define run_stage
@@ -52,12 +53,95 @@ $(BUILD)/reports/place_timing.txt: $(BUILD)/6_detail_place.odb flow/report_place
 	$(call run_stage,flow/report_place.tcl,report_place)
 	@cat $(BUILD)/reports/place_timing.txt
 
+# SPARE CELLS AND CLOCK TREE
+spares: $(BUILD)/7_spares.odb
+cts: $(BUILD)/8_cts.odb
+
+$(BUILD)/7_spares.odb: $(BUILD)/6_detail_place.odb flow/spares.tcl $(STAGE_DEPS)
+	$(call run_stage,flow/spares.tcl,7_spares)
+	@grep ^SPARES $(BUILD)/7_spares.log
+
+$(BUILD)/8_cts.odb: $(BUILD)/7_spares.odb flow/cts.tcl $(SDC) $(STAGE_DEPS)
+	$(call run_stage,flow/cts.tcl,8_cts)
+	@grep -E '^(SRAM|TIMING|LIMITS)' $(BUILD)/8_cts.log
+
+# ROUTING
+route: $(BUILD)/10_detail_route.odb
+eco: $(BUILD)/11_eco.odb
+
+$(BUILD)/9_global_route.odb: $(BUILD)/8_cts.odb flow/global_route.tcl $(SDC) $(STAGE_DEPS)
+	$(call run_stage,flow/global_route.tcl,9_global_route)
+	@grep -E '^(TIMING|LIMITS)' $(BUILD)/9_global_route.log
+
+$(BUILD)/10_detail_route.odb: $(BUILD)/9_global_route.odb flow/detail_route.tcl $(SDC) $(STAGE_DEPS)
+	$(call run_stage,flow/detail_route.tcl,10_detail_route)
+	@grep -E '^(TIMING|LIMITS)' $(BUILD)/10_detail_route.log
+
+$(BUILD)/11_eco.odb: $(BUILD)/10_detail_route.odb flow/eco.tcl $(SDC) $(STAGE_DEPS)
+	$(call run_stage,flow/eco.tcl,11_eco)
+	@grep -E '^(ECO|TIMING 11_eco |LIMITS 11_eco )' $(BUILD)/11_eco.log
+
+# DECAP, FILL AND FINAL VIEWS
+final: $(BUILD)/final/abaya_bf.def
+
+$(BUILD)/12_fill.odb: $(BUILD)/11_eco.odb flow/fill.tcl $(STAGE_DEPS)
+	$(call run_stage,flow/fill.tcl,12_fill)
+	@grep ^DECAP $(BUILD)/12_fill.log
+
+$(BUILD)/final/abaya_bf.def: $(BUILD)/12_fill.odb flow/final.tcl $(SDC) $(STAGE_DEPS)
+	$(call run_stage,flow/final.tcl,13_final)
+	@grep -E '^(TIMING|LIMITS)|check_drc|ANT-000' $(BUILD)/13_final.log
+
+# GDS
+# The GDS holds the kit's layouts of cells, pads, SRAMs and the bond pad, then the kit's seal ring at the
+# die's edge, then density fill in the top cell.
+gds: $(BUILD)/final/abaya_bf.gds
+
+setting = $(shell echo 'source flow/settings.tcl; puts [join [set $(1)]]' | tclsh)
+KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+FINAL := $(BUILD)/final
+
+$(FINAL)/abaya_bf.gds: $(FINAL)/abaya_bf.def flow/stream.py flow/density_fill.py $(STAGE_DEPS)
+	$(KLAYOUT_KIT) -r $(call setting,kit_scripts)/bondpad.py -rd diameter=70.0 -rd shape=square \
+		-rd output=$(abspath $(FINAL))/bondpad_70x70.gds > $(FINAL)/gds.log 2>&1 || { tail -20 $(FINAL)/gds.log; exit 1; }
+	klayout -zz -r flow/stream.py -rd def_file=$< -rd map_file=$(call setting,layer_map) \
+		-rd lef_files="$(call setting,tech_lef) $(call setting,cell_lef) $(call setting,pad_lefs) $(call setting,sram_lefs)" \
+		-rd gds_files="$(call setting,cell_gds) $(call setting,sram_gds)" -rd bond_pad=$(FINAL)/bondpad_70x70.gds \
+		-rd output=$(FINAL)/abaya_bf.streamed.gds >> $(FINAL)/gds.log 2>&1 || { tail -20 $(FINAL)/gds.log; exit 1; }
+	side=$$(awk '/^UNITS/ {unit = $$4} /^DIEAREA/ {print $$7 / unit; exit}' $<); \
+	$(KLAYOUT_KIT) -r $(call setting,kit_scripts)/sealring.py -rd width=$$side -rd height=$$side \
+		-rd input=$(abspath $(FINAL))/abaya_bf.streamed.gds -rd output=$(abspath $(FINAL))/abaya_bf.sealed.gds \
+		>> $(FINAL)/gds.log 2>&1 || { tail -20 $(FINAL)/gds.log; exit 1; }
+	klayout -zz -r flow/density_fill.py -rd input=$(FINAL)/abaya_bf.sealed.gds -rd output=$(FINAL)/abaya_bf.filled.gds \
+		-rd seal_offset=$(call setting,seal_offset) -rd threads=$(call setting,route_threads) >> $(FINAL)/gds.log 2>&1 \
+		|| { tail -20 $(FINAL)/gds.log; exit 1; }
+	mv $(FINAL)/abaya_bf.filled.gds $@
+	@grep -E '^(STREAM|FILL)' $(FINAL)/gds.log
+
+# HAND-OFF VIEWS
+# Each corner's timing view is written in a session of its own.
+HANDOFF := build/handoff
+CORNERS := slow typ fast
+
+handoff: $(FINAL)/abaya_bf.gds
+	@mkdir -p $(HANDOFF)
+	for corner in $(CORNERS); do \
+		HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) $(RUN_LAYOUT) flow/handoff.tcl > $(HANDOFF)/$$corner.log 2>&1 \
+			|| { tail -20 $(HANDOFF)/$$corner.log; exit 1; }; \
+	done
+	cp $(FINAL)/abaya_bf.gds $(FINAL)/abaya_bf.v $(FINAL)/abaya_bf.def $(SDC) $(HANDOFF)/
+	@ls $(HANDOFF)
+
 # PICTURE
-picture: doc/layout_placed.png
+picture: doc/layout_placed.png doc/layout_final.png
 
 doc/layout_placed.png: $(BUILD)/6_detail_place.odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/6_detail_place.def PICTURE_PNG=$@ PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_splash flow/picture.tcl > $(BUILD)/picture.log 2>&1
+
+doc/layout_final.png: $(FINAL)/abaya_bf.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_splash flow/picture.tcl > $(BUILD)/picture_final.log 2>&1
 
 # CHECKS
 check-floorplan: $(BUILD)/6_detail_place.odb

@@ -1,6 +1,9 @@
 # DESIGN
 set design_top abaya_bf
 set build_dir build/flow
+if {[info exists ::env(FLOW_BUILD)]} {
+    set build_dir $::env(FLOW_BUILD)
+}
 
 # VIEWS
 # The layout reads the platform's views, as sign-off does. The SRAM views come from the PDK, since the
@@ -26,6 +29,13 @@ foreach corner {slow typ fast} cell_corner {slow_1p08V_125C typ_1p20V_25C fast_1
 }
 
 set rc_rules $platform_dir/setRC.tcl
+
+# The layouts that the GDS is built from are the kit's. The bond pad is drawn by the kit's own script.
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2
+set kit_scripts $kit_dir/libs.tech/klayout/tech/scripts
+set cell_gds [list $kit_dir/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $kit_dir/libs.ref/sg13g2_io/gds/sg13g2_io.gds]
+set sram_gds [lmap name $sram_masters { file join $sram_dir gds $name.gds }]
+set layer_map $platform_dir/sg13g2.map
 
 # SYNTHESIS
 # Pads come only from the top level, the scan flops only from the scan swap, and clock gates only from their wrapper.
@@ -100,11 +110,30 @@ set followpin_width 0.44
 set signal_layers Metal2-Metal5
 set top_signal_layer Metal5
 set clock_layers Metal3-Metal5
+set route_threads 8
+
+# Global routing keeps capacity back where the detailed router needs room for pin access, most of all
+# on Metal2 over the cell pins.
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10               ;# percent below the antenna ratio limits
+set rcx_rules $platform_dir/rcx_patterns.rules
 
 # PLACEMENT
 set place_threads 8
 set place_density 0.62
 set place_seed 1
+
+# CLOCK TREE
+set sram_clock_skew 0.15            ;# ns, largest offset of an SRAM clock pin from the mean of its read registers
+set hold_margin 0.1                 ;# ns, which hold into the SRAMs needs at sign-off
+set setup_margin 0.5                ;# ns, kept before detailed routing for the wires and extraction to come
+
+# DECAP AND FILL
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set decap_share 0.04                ;# least decap area over core row area
+set metal1_spacing 0.18             ;# M1.b
 
 # SCAN
 set scan_chains 4
@@ -119,6 +148,25 @@ set lockup_master sg13g2_dllrq_1
 set tie_high_master sg13g2_tiehi
 set core_clock clk_core
 set edge_clocks {clk_adc west clk_ring east}   ;# domains whose flops sit at one edge of the core
+
+# SPARE CELLS
+# A flop anywhere in a square of the grid is at most one pitch (Manhattan) from the group at its
+# centre, so the pitch leaves room below the reach for legalization and for squares lost to macros.
+set spare_pitch 220.0
+set spare_reach 250.0
+set spare_share 0.015               ;# least spare area over standard-cell area
+set spare_growth 0.10               ;# cell area added after the spares, which the share must cover too
+set spare_logic {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_mux2_1 sg13g2_inv_1}
+set spare_flop sg13g2_sdfrbpq_1
+set tie_low_master sg13g2_tielo
+set max_fanout 8                    ;# the library's limit, on clocks and tie nets too
+
+# TOOL OPTIONS
+# Options that only the layout tool knows come from the tool layer, which names the file.
+set hold_repair_options {}
+if {[info exists ::env(LAYOUT_OPTIONS)]} {
+    source $::env(LAYOUT_OPTIONS)
+}
 
 # STAGES
 proc read_views {corner} {
@@ -137,6 +185,41 @@ proc load_stage {name} {
     foreach lib $::libs(slow) {
         read_liberty $lib
     }
+}
+
+# The same with both modes at the slow and the fast corner, for stages that repair setup and hold in
+# every mode at once. The scenes are named MODE_CORNER.
+set modes {func constraints/func.sdc shift constraints/shift.sdc}
+set scenes {func_slow func_fast shift_slow shift_fast}
+
+proc load_stage_scenes {name} {
+    file mkdir $::build_dir/reports
+    read_db $::build_dir/$name.odb
+    foreach corner {slow fast} {
+        foreach lib $::libs($corner) {
+            read_liberty $lib
+        }
+    }
+    read_modes
+    foreach {mode sdc} $::modes {
+        foreach corner {slow fast} {
+            define_scene ${mode}_$corner -mode $mode -liberty $::libs($corner)
+        }
+    }
+    set_mode func
+}
+
+# Behind a clock tree the SDC is read again with ::clock_tree_built set, so that the port budgets
+# count from the mean clock arrival at the registers.
+proc read_modes {} {
+    foreach {mode sdc} $::modes {
+        read_sdc -mode $mode $sdc
+        if {[info exists ::clock_tree_built]} {
+            set_mode $mode
+            set_propagated_clock [all_clocks]
+        }
+    }
+    set_mode func
 }
 
 proc save_stage {name} {
@@ -160,3 +243,74 @@ proc pad_core_net {port} {
     }
     error "no pad on port $port"
 }
+
+# Worst and total slack by clock, check and corner, and the limit violations, into the stage's reports.
+# A summary line of each corner goes to the log as well. Returns the worst setup and hold slack and the
+# count of limit violations.
+proc report_stage {name corners} {
+    set result [dict create setup inf hold inf limits 0]
+    set reports $::build_dir/reports
+    file mkdir $reports
+    set summary [open $reports/${name}_timing.txt w]
+    puts $summary [format "%-10s %-6s %-6s %10s %12s %8s" clock check corner wns_ns tns_ns failing]
+    foreach corner $corners {
+        set scene [expr {$corner eq "" ? {} : [list -corner $corner]}]
+        set label [expr {$corner eq "" ? "slow" : $corner}]
+        set line "TIMING $name $label"
+        foreach check {max min} {
+            set worst [dict create]
+            set total [dict create]
+            set failing [dict create]
+            foreach path [find_timing_paths -path_delay $check {*}$scene -sort_by_slack \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+                set clock [get_property $path endpoint_clock]
+                set clock [expr {$clock eq "" ? "none" : [get_name $clock]}]
+                set slack [get_property $path slack]
+                if {![dict exists $worst $clock]} {
+                    dict set worst $clock $slack
+                    dict set total $clock 0.0
+                    dict set failing $clock 0
+                }
+                if {$slack < 0} {
+                    dict set total $clock [expr {[dict get $total $clock] + $slack}]
+                    dict incr failing $clock
+                }
+            }
+            set kind [dict get {max setup min hold} $check]
+            foreach clock [lsort [dict keys $worst]] {
+                puts $summary [format "%-10s %-6s %-6s %10.3f %12.3f %8d" $clock $kind $label \
+                    [dict get $worst $clock] [dict get $total $clock] [dict get $failing $clock]]
+            }
+            set wns [tcl::mathfunc::min {*}[dict values $worst]]
+            set tns [tcl::mathop::+ 0.0 {*}[dict values $total]]
+            set count [tcl::mathop::+ 0 {*}[dict values $failing]]
+            append line [format " %s %.3f %.3f %d" $kind $wns $tns $count]
+            dict set result $kind [expr {min([dict get $result $kind], $wns)}]
+        }
+        puts $line
+    }
+    close $summary
+
+    with_output_to_variable violations {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    set file [open $reports/${name}_electrical.txt w]
+    puts $file $violations
+    close $file
+    # The board side of the output pads carries the board load, which the pads' own limits do not cover.
+    set count [regexp -all -line {^(?!u_pad_\S+/pad ).*VIOLATED} $violations]
+    puts "LIMITS $name $count violations inside the pad ring"
+    dict set result limits $count
+    report_design_area
+    return $result
+}
+
+# Fails the stage on any violation that the router's report names, so that a dirty route goes no further.
+proc require_clean_route {report} {
+    set file [open $report]
+    set count [regexp -all {violation type} [read $file]]
+    close $file
+    puts "ROUTE $count violations in $report"
+    if {$count} {
+        error "$count routing violations left, see $report"
+    }
+}
+

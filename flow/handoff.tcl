@@ -1,0 +1,38 @@
+source flow/settings.tcl
+
+# One corner a session, since with several corners loaded a view takes the slow corner's delays.
+set corner $::env(HANDOFF_CORNER)
+set handoff $::env(HANDOFF_DIR)
+read_db $build_dir/13_final.odb
+foreach lib $libs($corner) {
+    read_liberty $lib
+}
+
+# The views are timed from constraints without the board's driving cell, which would otherwise be
+# counted into every arc of the model.
+set source [open constraints/func.sdc]
+set constraints [open $handoff/$design_top.views.sdc w]
+foreach line [split [read $source] \n] {
+    if {![string match set_driving_cell* $line]} {
+        puts $constraints $line
+    }
+}
+close $source
+close $constraints
+
+# PARASITICS
+# The extraction rules hold one process model, so each corner's SPEF is the same extraction.
+source $rc_rules
+set_extraction_rules_file $rcx_rules
+extract_parasitics
+write_spef $handoff/${design_top}_$corner.spef
+read_spef $handoff/${design_top}_$corner.spef
+
+# VIEWS
+set ::clock_tree_built 1
+read_sdc $handoff/$design_top.views.sdc
+set_propagated_clock [all_clocks]
+write_timing_model -library_name ${design_top}_$corner $handoff/${design_top}_$corner.lib
+if {$corner eq "typ"} {
+    write_abstract_lef -bloat_occupied_layers $handoff/$design_top.lef
+}
