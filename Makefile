@@ -193,3 +193,101 @@ ci:
 	bash scripts/ci.sh
 
 .PHONY: ci
+
+# OWN CHECKS
+# Targets that sign-off does not measure, each on the final layout or netlist unless named otherwise.
+# The final netlist is written with the final DEF, so targets on the netlist wait for the DEF.
+CHECKS := build/checks
+FINAL_DEF ?= $(BUILD)/final/abaya_bf.def
+FINAL_NETLIST ?= $(BUILD)/final/abaya_bf.v
+FINAL_GDS ?= $(BUILD)/final/abaya_bf.gds
+SPARES_DEF ?= $(BUILD)/7_spares.def
+SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
+CHECK_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_LEF_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+CHECK_LEFS := $(addprefix --lef ,$(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef \
+	$(CHECK_PLATFORM)/lef/sg13g2_io.lef $(CHECK_PLATFORM)/lef/bondpad_70x70.lef \
+	$(foreach size,512x16 512x32 512x64,$(SRAM_LEF_DIR)/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef))
+CHECK_LAYOUT := python3 scripts/check_layout.py $(CHECK_LEFS)
+
+.PHONY: checks checks-bad check-scan-shift check-reset-x check-reset-x-netlist check-utilization check-spares \
+	check-decap check-tm2 check-scan-shift-bad check-reset-x-bad check-utilization-bad check-spares-bad \
+	check-decap-bad check-tm2-bad
+
+checks: check-scan-shift check-reset-x check-reset-x-netlist check-utilization check-spares check-decap check-tm2
+
+checks-bad: check-scan-shift-bad check-reset-x-bad check-utilization-bad check-spares-bad check-decap-bad check-tm2-bad
+
+# A check given a bad input must fail, and with the miss that the input was made for.
+define expect_failure
+	@mkdir -p $(CHECKS)
+	@! $(1) > $(CHECKS)/$(2).log 2>&1 || { cat $(CHECKS)/$(2).log; echo "$(2): the check passed a bad input"; exit 1; }
+	@grep -q '$(3)' $(CHECKS)/$(2).log || { cat $(CHECKS)/$(2).log; echo "$(2): the check failed without '$(3)'"; exit 1; }
+	@echo "$(2): refused as expected: $$(grep -m 1 '$(3)' $(CHECKS)/$(2).log)"
+endef
+
+check-scan-shift: $(FINAL_DEF) tb/scan_shift_tb.sv
+	python3 scripts/check_scan_shift.py --simulator "$(SCAN_SHIFT_SIMULATOR)" --log $(CHECKS)/scan_shift.log \
+		$(FINAL_NETLIST) $(SCAN_CHAINS)
+
+# The case ties the scan input of one ring node flop low, which cuts its chain.
+check-scan-shift-bad: $(BUILD)/6_detail_place.odb tb/scan_shift_tb.sv
+	@mkdir -p $(CHECKS)
+	sed -f tests/cases/checks/scan_link_cut.sed $(BUILD)/6_detail_place.v > $(CHECKS)/scan_link_cut.v
+	$(call expect_failure,python3 scripts/check_scan_shift.py --simulator "$(SCAN_SHIFT_SIMULATOR)" \
+		--log $(CHECKS)/scan_link_cut_simulation.log $(CHECKS)/scan_link_cut.v $(SCAN_CHAINS),scan_link_cut,SCAN ERROR chain)
+
+check-reset-x: $(RTL) tb/reset_x_tb.sv
+	python3 scripts/check_reset_x.py --simulator "$(RESET_X_SIMULATOR)" --log $(CHECKS)/reset_x.log --internal $(RTL)
+
+check-reset-x-netlist: $(FINAL_DEF) tb/reset_x_tb.sv
+	python3 scripts/check_reset_x.py --simulator "$(RESET_X_NETLIST_SIMULATOR)" --log $(CHECKS)/reset_x_netlist.log \
+		$(FINAL_NETLIST)
+
+# The case drops the reset of the peak unit's aborted flag, which then reaches ring_irq unknown.
+check-reset-x-bad: $(RTL) tb/reset_x_tb.sv
+	@mkdir -p $(CHECKS)/reset_removed
+	sed -f tests/cases/checks/peak_unit_no_abort_reset.sed rtl/peak_unit.v > $(CHECKS)/reset_removed/peak_unit.v
+	$(call expect_failure,python3 scripts/check_reset_x.py --simulator "$(RESET_X_SIMULATOR)" \
+		--log $(CHECKS)/reset_removed_simulation.log --internal $(filter-out rtl/peak_unit.v,$(RTL)) \
+		$(CHECKS)/reset_removed/peak_unit.v,reset_removed,RESET ERROR .* ring_irq is x)
+
+check-utilization: $(FINAL_DEF)
+	$(CHECK_LAYOUT) utilization --limit 52:54 $(FINAL_DEF)
+
+# The case adds two rows far outside the core, which enlarges it.
+check-utilization-bad: $(BUILD)/6_detail_place.odb
+	@mkdir -p $(CHECKS)
+	sed -f tests/cases/checks/core_enlarged.sed $(BUILD)/6_detail_place.def > $(CHECKS)/core_enlarged.def
+	$(call expect_failure,$(CHECK_LAYOUT) utilization --limit 52:54 $(CHECKS)/core_enlarged.def,core_enlarged,lies outside 52 to 54%)
+
+check-spares: $(FINAL_DEF)
+	$(CHECK_LAYOUT) spares $(FINAL_DEF)
+
+# The case renames the spare groups 0 to 39, so that they no longer count as spares.
+check-spares-bad: $(BUILD)/7_spares.odb
+	@mkdir -p $(CHECKS)
+	sed -f tests/cases/checks/spares_removed.sed $(SPARES_DEF) > $(CHECKS)/spares_removed.def
+	$(call expect_failure,$(CHECK_LAYOUT) spares $(CHECKS)/spares_removed.def,spares_removed,MISS flop u_core)
+
+check-decap: $(FINAL_DEF)
+	$(CHECK_LAYOUT) decap $(FINAL_DEF)
+
+# The case takes every two-site fill cell out of the rows.
+check-decap-bad: $(FINAL_DEF)
+	@mkdir -p $(CHECKS)
+	sed -f tests/cases/checks/fill_removed.sed $(FINAL_DEF) > $(CHECKS)/fill_removed.def
+	$(call expect_failure,$(CHECK_LAYOUT) decap $(CHECKS)/fill_removed.def,fill_removed,MISS row)
+
+check-tm2: $(FINAL_GDS)
+	python3 scripts/check_layout.py tm2 $(FINAL_GDS)
+
+check-tm2-bad:
+	$(call expect_failure,$(CHECK_LAYOUT) tm2 --map $(CHECK_PLATFORM)/sg13g2.map tests/cases/checks/tm2_close.def,tm2_close,MISS 4.00 um)
+
+# SIGN-OFF
+# Rebuilds the layout from the sources, then runs the sign-off command and the project's own checks.
+signoff: $(FINAL)/abaya_bf.gds
+	signoff run signoff/abaya_bf.toml -j 10; status=$$?; $(MAKE) -k checks checks-bad || status=1; exit $$status
+
+.PHONY: signoff

@@ -26,14 +26,11 @@ name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
-# The pad cells and the bond pads are placed from the flow platform's LEF views.
-[[macro]]
-name = "sg13g2_IOPadIn"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-
+# The bond pad is bare metal on the pad's output, so its own Liberty view holds one pin and no arc.
 [[macro]]
 name = "bondpad_70x70"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+lib = { slow = "views/bondpad_70x70.lib", typical = "views/bondpad_70x70.lib", fast = "views/bondpad_70x70.lib" }
 
 [[allow]]
 what = "latch"
@@ -72,3 +69,50 @@ output_ns = [0.0, 10.0]
 [[timing.macro_pin]]
 name = ["u_pad_adc_gain_stb/pad", "u_pad_adc_gain_ch_0/pad", "u_pad_adc_gain_ch_1/pad", "u_pad_adc_gain_ch_2/pad", "u_pad_adc_gain_0/pad", "u_pad_adc_gain_1/pad", "u_pad_ring_sdo/pad", "u_pad_ring_sfo/pad", "u_pad_ring_irq/pad", "u_pad_scan_out_0/pad", "u_pad_scan_out_1/pad", "u_pad_scan_out_2/pad", "u_pad_scan_out_3/pad"]
 reason = "the board loads every output with up to 10 pF, beyond the 16 mA pad's Liberty limits of 2.1 pF and 1.2 ns but inside its timing tables, which reach 15 pF"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_adc_frontend.config_ack", "u_core.u_capture.config_req", "u_core.u_fifo.rd_gray", "u_core.u_fifo.wr_gray", "u_core.u_register_ring.gen_node[*].u_node.request", "u_core.u_register_ring.gen_node[*].u_port.ack", "u_core.u_register_ring.u_chip_registers.irq_level"]
+reason = "four-phase request and acknowledge levels, Gray-coded FIFO pointers and the result-ready level, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core.u_reset_control.u_core_release.stage1", "u_core.u_reset_control.u_core_release.stage2", "u_core.u_reset_control.u_adc_core_up.stage1", "u_core.u_reset_control.u_ring_core_up.stage1"]
+reason = "the core reset pin, released through its own synchronizer and seen by the ADC and ring domains through theirs"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_adc_n"]
+to = ["u_core.u_reset_control.u_adc_release.stage1", "u_core.u_reset_control.u_adc_release.stage2", "u_core.u_reset_control.u_core_adc_up.stage1"]
+reason = "the ADC reset pin, released through its own synchronizer and seen by the core through its own"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_core.u_reset_control.u_ring_release.stage1", "u_core.u_reset_control.u_ring_release.stage2", "u_core.u_reset_control.u_core_ring_up.stage1"]
+reason = "the ring reset pin, released through its own synchronizer and seen by the core through its own"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_register_ring.gen_node[*].u_port.ok", "u_core.u_register_ring.gen_node[*].u_port.rdata"]
+to = ["u_core.u_register_ring.gen_node[*].u_node.granted", "u_core.u_register_ring.gen_node[*].u_node.data"]
+reason = "read data and answer held stable by the core side until the request falls; the node takes them only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_fifo.storage"]
+to = ["u_core.u_capture.word"]
+reason = "FIFO words, read only where the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_capture.config_word"]
+to = ["u_core.u_adc_frontend.manual_codes", "u_core.u_adc_frontend.manual_mode", "u_core.u_adc_frontend.recovery_limit"]
+reason = "configuration word held stable by the core until the acknowledge; the front end loads it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_register_ring.gen_node[*].u_node.command", "u_core.u_register_ring.gen_node[*].u_node.data"]
+reason = "command and write data held stable by the node until the acknowledge; the core side acts on the synchronized request"
