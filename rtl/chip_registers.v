@@ -93,7 +93,7 @@ module chip_registers #(
             reg_rdata <= 32'd0;
         end else begin
             reg_done <= reg_req;
-            reg_ok <= accepted;
+            reg_ok <= reg_req & accepted;
             reg_rdata <= (reg_req & readable & ~reg_write) ? read_value : 32'd0;
         end
     end
