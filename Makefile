@@ -93,7 +93,7 @@ $(BUILD)/final/abaya_bf.def: $(BUILD)/12_fill.odb flow/final.tcl $(SDC) $(STAGE_
 	@grep -E '^(TIMING|LIMITS)|check_drc|ANT-000' $(BUILD)/13_final.log
 
 # GDS
-# The GDS holds the kit's layouts of cells, pads, SRAMs and the bond pad, then the kit's seal ring at the
+# The GDS holds the kit's layouts of cells, pads, SRAMs and the flow platform's bond pad, then the kit's seal ring at the
 # die's edge, then density fill in the top cell.
 gds: $(BUILD)/final/abaya_bf.gds
 
@@ -102,12 +102,11 @@ KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayo
 FINAL := $(BUILD)/final
 
 $(FINAL)/abaya_bf.gds: $(FINAL)/abaya_bf.def flow/stream.py flow/density_fill.py $(STAGE_DEPS)
-	$(KLAYOUT_KIT) -r $(call setting,kit_scripts)/bondpad.py -rd diameter=70.0 -rd shape=square \
-		-rd output=$(abspath $(FINAL))/bondpad_70x70.gds > $(FINAL)/gds.log 2>&1 || { tail -20 $(FINAL)/gds.log; exit 1; }
 	klayout -zz -r flow/stream.py -rd def_file=$< -rd map_file=$(call setting,layer_map) \
 		-rd lef_files="$(call setting,tech_lef) $(call setting,cell_lef) $(call setting,pad_lefs) $(call setting,sram_lefs)" \
-		-rd gds_files="$(call setting,cell_gds) $(call setting,sram_gds)" -rd bond_pad=$(FINAL)/bondpad_70x70.gds \
-		-rd output=$(FINAL)/abaya_bf.streamed.gds >> $(FINAL)/gds.log 2>&1 || { tail -20 $(FINAL)/gds.log; exit 1; }
+		-rd gds_files="$(call setting,cell_gds) $(call setting,sram_gds)" -rd bond_pad=$(call setting,bond_pad_gds) \
+		-rd bond_pad_output=$(FINAL)/bondpad_70x70.gds \
+		-rd output=$(FINAL)/abaya_bf.streamed.gds > $(FINAL)/gds.log 2>&1 || { tail -20 $(FINAL)/gds.log; exit 1; }
 	side=$$(awk '/^UNITS/ {unit = $$4} /^DIEAREA/ {print $$7 / unit; exit}' $<); \
 	$(KLAYOUT_KIT) -r $(call setting,kit_scripts)/sealring.py -rd width=$$side -rd height=$$side \
 		-rd input=$(abspath $(FINAL))/abaya_bf.streamed.gds -rd output=$(abspath $(FINAL))/abaya_bf.sealed.gds \

@@ -26,9 +26,9 @@ foreach inst [$block getInsts] {
 }
 
 # CORE AND DIE
-# The core is square at the planned utilization of macros and standard cells, with room for the
-# buffers that placement adds. Its height is a whole number of rows, and its width the same less
-# what is short of a whole site.
+# The core is square at the planned utilization of macros and standard cells on the routed design,
+# so it leaves room for the cells that placement, spares, clock trees and repair add. Its height is a
+# whole number of rows, and its width the same less what is short of a whole site.
 if {$core_side eq ""} {
     set needed [expr {($macro_area + (1.0 + $placement_growth) * $cell_area) / $core_utilization}]
     set core_side [expr {ceil(sqrt($needed) / $row_height) * $row_height}]

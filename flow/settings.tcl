@@ -13,6 +13,7 @@ set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set pad_lefs [list $platform_dir/lef/sg13g2_io.lef $platform_dir/lef/bondpad_70x70.lef]
+set bond_pad_gds $platform_dir/gds/bondpad_70x70.gds
 
 set sram_masters {
     RM_IHPSG13_1P_512x32_c2_bm_bist
@@ -47,7 +48,7 @@ set synthesis_dont_use {
 
 # FLOORPLAN
 set core_utilization 0.53
-set placement_growth 0.03           ;# repair buffers added by placement, as a share of cell area
+set placement_growth 0.11           ;# cells added by placement, spares, trees and repair, as a share of cell area
 set core_side ""                    ;# um; empty derives it from the netlist until RTL freeze
 set site_width 0.48
 set row_height 3.78
@@ -127,7 +128,7 @@ set place_seed 1
 # CLOCK TREE
 set sram_clock_skew 0.15            ;# ns, largest offset of an SRAM clock pin from the mean of its read registers
 set hold_margin 0.1                 ;# ns, which hold into the SRAMs needs at sign-off
-set setup_margin 0.5                ;# ns, kept before detailed routing for the wires and extraction to come
+set setup_margin 0.5                ;# ns, kept for the wires to come and for sign-off's maximum RC
 
 # DECAP AND FILL
 set decap_cells {sg13g2_decap_8 sg13g2_decap_4}

@@ -3,7 +3,7 @@ import re
 import klayout.db as db
 
 # Run as: klayout -zz -r flow/stream.py -rd def_file=F -rd lef_files="..." -rd gds_files="..."
-#         -rd bond_pad=GDS -rd map_file=MAP -rd output=GDS
+#         -rd bond_pad=GDS -rd bond_pad_output=GDS -rd map_file=MAP -rd output=GDS
 
 # DESIGN
 # Cells are read from the kit's layouts by the names in their LEF FOREIGN lines; the LEF views only
@@ -25,7 +25,9 @@ layout.read(def_file, options)
 top = layout.top_cell()
 
 # BOND PAD
-# The kit's bond pad is drawn about its centre, and the LEF's about its lower left corner.
+# The kit's bond pad is drawn about its centre, and the LEF's about its lower left corner. Its shapes
+# are moved into the LEF's frame, flat, and the framed cell is also written alone as the bond pad's
+# own layout.
 pad_layout = db.Layout()
 pad_layout.read(bond_pad)
 pad = pad_layout.top_cell()
@@ -33,11 +35,18 @@ bond = layout.cell(pad.name)
 if bond is None:
     raise SystemExit(f"the design holds no cell {pad.name}")
 bond.clear()
-bond.clear_insts()
-box = pad.bbox()
-holder = layout.create_cell(pad.name + "_kit")
-holder.copy_tree(pad)
-bond.insert(db.CellInstArray(holder.cell_index(), db.Trans(-box.left, -box.bottom)))
+flat = layout.create_cell(pad.name + "_flat")
+flat.copy_tree(pad)
+flat.flatten(True)
+shift = db.Trans(-pad.bbox().left, -pad.bbox().bottom)
+for index in layout.layer_indexes():
+    bond.shapes(index).insert(flat.shapes(index), shift)
+flat.delete()
+
+framed = db.Layout()
+framed.dbu = layout.dbu
+framed.create_cell(bond.name).copy_tree(bond)
+framed.write(bond_pad_output)
 
 # CHECKS
 # A cell left empty is a LEF view that no layout replaced. The SRAM layouts hold empty placeholder

@@ -1,0 +1,9 @@
+// Behavioural model of the kit's input pad for simulation from the sign-off configuration.
+module sg13g2_IOPadIn (
+    input  wire pad,
+    output wire p2c
+);
+
+    assign p2c = pad;
+
+endmodule
