@@ -28,9 +28,11 @@ proc pin_signatures {} {
     return $signatures
 }
 
-# The ECO runs only where the routed design misses setup, a limit or the hold margin, of which routing
-# takes a little. Otherwise the routed database passes on unchanged.
-set needed [expr {[dict get $found setup] < 0 || [dict get $found hold] < $hold_margin || [dict get $found limits] > 0}]
+# The ECO runs only where the routed design misses a limit or one of the margins, of which routing
+# takes a little. Sign-off extracts at its maximum RC, which costs long wires a few percent more than
+# here. Otherwise the routed database passes on unchanged.
+set needed [expr {[dict get $found setup] < $setup_margin || [dict get $found hold] < $hold_margin
+    || [dict get $found limits] > 0}]
 if {!$needed} {
     puts "ECO nothing to repair"
     save_stage 11_eco
@@ -48,7 +50,7 @@ foreach inst [$block getInsts] {
 # REPAIR
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 
 # Only new and resized cells may move in legalization, so the routed neighbours keep their wires.
