@@ -8,4 +8,5 @@ corner with 5% derates; hold is clk_core hold at the stage's own corner.
 Run   Date        Stage       LANES  WNS (ns)   TNS (ns)   Hold    Overflow  DRC         Cells (area um2)
 ====  ==========  ==========  =====  =========  =========  ======  ========  ==========  =====================
 r01   2026-12-25  placement   4      +0.997     0          -0.465  -         -           43,886 (746,626)
+r02   2026-12-25  GDS         3      +0.383     0          +0.075  0         396 (Pad)   41,289 (915,668)
 ====  ==========  ==========  =====  =========  =========  ======  ========  ==========  =====================
