@@ -8,7 +8,7 @@ ROOT = Path(__file__).resolve().parent.parent
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 SETTINGS = """
 source flow/settings.tcl
-foreach name {row_height core_utilization ring_halo block_halo sram_masters scan_chains scan_balance scan_twins
+foreach name {row_height core_utilization placement_growth ring_halo block_halo sram_masters scan_chains scan_balance scan_twins
               lockup_master top_signal_layer signal_layers cell_lef pad_lefs sram_lefs} {
     puts "$name\\t[join [set $name]]"
 }
@@ -99,19 +99,33 @@ class Checker:
         x0, y0, x1, y1 = self.core()
         if abs((x1 - x0) - (y1 - y0)) > float(self.config["row_height"][0]):
             self.miss(f"core is {x1 - x0:.2f} x {y1 - y0:.2f} um, not square within one row")
-        area = 0.0
+        macro_area = 0.0
+        cell_area = 0.0
         for name, component in self.design["components"].items():
             master = self.masters.get(component["master"])
             if master is None:
                 self.miss(f"{name}: master {component['master']} is in no LEF of the settings")
                 continue
-            if master["class"] in ("CORE", "BLOCK") and not re.match(r"sg13g2_(fill|decap)", component["master"]):
-                area += master["size"][0] * master["size"][1]
-        used = area / ((x1 - x0) * (y1 - y0))
+            size = master["size"][0] * master["size"][1]
+            if master["class"] == "BLOCK":
+                macro_area += size
+            elif master["class"] == "CORE" and not re.match(r"sg13g2_(fill|decap)", component["master"]):
+                cell_area += size
+
+        # Utilization is specified on the routed design. Placed, the cells still miss what spares, clock
+        # trees and repair add (the flow allows for a growth of placement_growth), so the placed design
+        # must lie below the target by no more than that growth.
+        growth = float(self.config["placement_growth"][0])
+        core_area = (x1 - x0) * (y1 - y0)
+        used = (macro_area + cell_area) / core_area
+        least = (macro_area + cell_area / (1.0 + growth)) / core_area
         target = float(self.config["core_utilization"][0])
-        print(f"utilization {100 * used:.2f}% of a {x1 - x0:.2f} x {y1 - y0:.2f} um core (target {100 * target:.0f}%)")
-        if abs(used - target) > 0.01:
-            self.miss(f"utilization {100 * used:.2f}% is more than 1 point from {100 * target:.0f}%")
+        print(f"utilization {100 * used:.2f}% placed of a {x1 - x0:.2f} x {y1 - y0:.2f} um core "
+              f"(target {100 * target:.0f}% routed, growth allowance {100 * growth:.0f}%)")
+        if used > target:
+            self.miss(f"utilization {100 * used:.2f}% placed already exceeds the routed target of {100 * target:.0f}%")
+        if (macro_area + (1.0 + growth) * cell_area) / core_area < target - 0.02:
+            self.miss(f"utilization {100 * used:.2f}% placed leaves the core too large for {100 * target:.0f}% after growth")
 
     def macros(self):
         components = self.design["components"]
