@@ -289,8 +289,9 @@ Floorplan
 
 The core is square and sized for 53% utilization, counted as the macro area
 plus every standard cell but filler and decap over the core area on the
-routed database. The outline follows from the first full pass and is fixed
-at RTL freeze.
+routed database. The outline was fixed at RTL freeze from the full pass of
+run r03: a core of 1,893.60 x 1,893.78 um (501 rows), which gives 53.2% on
+the routed design, and a die of 2,620 um square.
 
 * Sample rings 0 to 3 lie along the north edge (R0, pins facing south) and
   rings 4 to 7 along the south edge (MX, pins facing north), 20 um apart. A
@@ -357,6 +358,7 @@ Item                         Figure
 ===========================  ================================================
 cells, first estimate        23,200 + 2,200 per lane, 32,000 at four lanes
 cells, first synthesis       43,886 at four lanes, about 2,650 per lane
+cells, at RTL freeze         41,289 at three lanes (38,816 without buffers)
 flops                        about 6,500, all scan
 macro area                   983,276 um2
 standard-cell area           about 0.69 mm2 after scan, 0.80 mm2 routed

@@ -49,7 +49,7 @@ set synthesis_dont_use {
 # FLOORPLAN
 set core_utilization 0.53
 set placement_growth 0.11           ;# cells added by placement, spares, trees and repair, as a share of cell area
-set core_side ""                    ;# um; empty derives it from the netlist until RTL freeze
+set core_side 1893.78               ;# um, fixed at RTL freeze for 53% on the routed design (run r03)
 set site_width 0.48
 set row_height 3.78
 set origin_grid 30.24               ;# where sites, rows and the 0.48 and 0.42 um tracks all meet

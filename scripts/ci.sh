@@ -28,7 +28,7 @@ signoff_step() {
 }
 
 step model make model-test
-step function signoff_step build/ci/signoff_function --only lock,design,bench,mutants
+step function signoff_step build/ci/signoff_function --only lock,design,bench,coverage,mutants
 step flow make place
 step floorplan make check-floorplan
 step floorplan_refuses_bad_input make check-floorplan-bad
