@@ -2,8 +2,6 @@ import re
 
 import klayout.db as db
 
-# Run as: klayout -zz -r flow/density_fill.py -rd input=GDS -rd output=GDS -rd seal_offset=UM -rd threads=N
-
 layout = db.Layout()
 layout.read(input)
 top = layout.top_cell()

@@ -2,9 +2,6 @@ import re
 
 import klayout.db as db
 
-# Run as: klayout -zz -r flow/stream.py -rd def_file=F -rd lef_files="..." -rd gds_files="..."
-#         -rd bond_pad=GDS -rd bond_pad_output=GDS -rd map_file=MAP -rd output=GDS
-
 # DESIGN
 # Cells are read from the kit's layouts by the names in their LEF FOREIGN lines; the LEF views only
 # stand in for cells that no layout holds, and those are refused below.
@@ -25,9 +22,9 @@ layout.read(def_file, options)
 top = layout.top_cell()
 
 # BOND PAD
-# The kit's bond pad is drawn about its centre, and the LEF's about its lower left corner. Its shapes
-# are moved into the LEF's frame, flat, and the framed cell is also written alone as the bond pad's
-# own layout.
+# The bond pad's shapes are moved flat into the LEF's frame, whose origin is the lower left corner
+# (the kit's script draws the pad about its centre). The framed cell is also written alone as the
+# bond pad's own layout.
 pad_layout = db.Layout()
 pad_layout.read(bond_pad)
 pad = pad_layout.top_cell()
