@@ -286,7 +286,10 @@ check-tm2-bad:
 
 # SIGN-OFF
 # Rebuilds the layout from the sources, then runs the sign-off command and the project's own checks.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: $(FINAL)/abaya_bf.gds
-	signoff run signoff/abaya_bf.toml -j 10; status=$$?; $(MAKE) -k checks checks-bad || status=1; exit $$status
+	signoff run signoff/abaya_bf.toml -j 10 $(SIGNOFF_FLAGS); status=$$?; $(MAKE) -k checks checks-bad || status=1; exit $$status
 
 .PHONY: signoff

@@ -51,7 +51,7 @@ proc clock_port {net} {
     return ""
 }
 
-# The cell behind a data net, through buffers and delay cells.
+# The cell behind a data net, through buffers, inverters and delay cells.
 proc data_source {net} {
     while {$net ne "NULL"} {
         set driver [driver_of $net]
@@ -59,7 +59,7 @@ proc data_source {net} {
             return ""
         }
         set inst [$driver getInst]
-        if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+        if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
             return $inst
         }
         set net [[single_input $inst] getNet]
@@ -83,8 +83,8 @@ foreach inst [$block getInsts] {
     dict set domain_of $inst $domain
 }
 
-# A flop that loads a flop of another domain, or a constant, is the first stage of a synchronizer
-# and must not end a chain, because its output may be metastable in capture.
+# A flop that loads a flop of another domain, a constant or a pad is the first stage of a
+# synchronizer, or may be, and must not end a chain, because its output may be metastable in capture.
 set first_stages [dict create]
 foreach inst $flops {
     set source [data_source [[$inst findITerm D] getNet]]
@@ -92,7 +92,7 @@ foreach inst $flops {
         continue
     }
     set master [[$source getMaster] getName]
-    if {[string match sg13g2_tie* $master]
+    if {[string match sg13g2_tie* $master] || [string match sg13g2_IOPad* $master]
         || ([dict exists $domain_of $source] && [dict get $domain_of $source] ne [dict get $domain_of $inst])} {
         dict set first_stages $inst 1
     }
@@ -107,6 +107,62 @@ proc west_to_east {insts} {
     set keyed [lmap inst $insts { list [lindex [centre $inst] 0] $inst }]
     lmap item [lsort -integer -index 0 $keyed] { lindex $item 1 }
 }
+
+# KNOWN AFTER RESET
+# With scan_en low, a chain's last flop drives scan_out in functional mode, so it must hold a known
+# value once the resets have ended. A flop is taken as possibly unknown if it has no reset (its
+# RESET_B is tied), or if anything in the fan-in of its data, clock or reset pin is: an SRAM output,
+# a flop without reset, or a flop so reached. The search is conservative: a mux that blocks an
+# unknown input still passes it on here.
+set unknown [dict create]
+set queue {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "BLOCK"} {
+        dict set unknown $inst 1
+        lappend queue $inst
+    } elseif {[$master getName] in $scan_masters} {
+        set reset [$inst findITerm RESET_B]
+        set source [data_source [$reset getNet]]
+        if {$source eq "" || [string match sg13g2_tie* [[$source getMaster] getName]]} {
+            dict set unknown $inst 1
+            lappend queue $inst
+        }
+    }
+}
+while {[llength $queue]} {
+    set next {}
+    foreach inst $queue {
+        foreach pin [$inst getITerms] {
+            if {![$pin isOutputSignal] || [set net [$pin getNet]] eq "NULL"} {
+                continue
+            }
+            foreach sink [$net getITerms] {
+                if {![$sink isInputSignal]} {
+                    continue
+                }
+                set load [$sink getInst]
+                if {[dict exists $unknown $load]} {
+                    continue
+                }
+                set master [$load getMaster]
+                if {[string match PAD* [$master getType]]} {
+                    continue
+                }
+                # The scan input and enable of a flop are constant in functional mode.
+                if {[$master getName] in $scan_masters && [[$sink getMTerm] getName] ni {D CLK RESET_B}} {
+                    continue
+                }
+                dict set unknown $load 1
+                lappend next $load
+            }
+        }
+    }
+    set queue $next
+}
+set known_flops [llength [lmap inst $flops { if {[dict exists $unknown $inst]} continue; set inst }]]
+puts "SCAN KNOWN $known_flops of [llength $flops] flops hold a known value after reset"
+
 
 # CHAIN SHARES
 # Each chain takes an equal share of the flops. The ADC front end lies at the west edge and the ring
@@ -174,26 +230,51 @@ proc serpentine {insts} {
     return $order
 }
 
+# CHAIN ENDS
+# Each chain ends on the flop nearest its scan_out pad, of any domain and first taken from any chain,
+# that holds a known value after reset and is no synchronizer's first stage.
+proc distance {inst point} {
+    lassign [centre $inst] x y
+    expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}
+}
+set ends {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set pad_point [centre [[lindex [pad_core_net scan_out\[$chain\]] 0] getInst]]
+    set end ""
+    foreach inst $flops {
+        if {[dict exists $unknown $inst] || [dict exists $first_stages $inst] || $inst in $ends} {
+            continue
+        }
+        if {$end eq "" || [distance $inst $pad_point] < [distance $end $pad_point]} {
+            set end $inst
+        }
+    }
+    if {$end eq ""} {
+        error "no flop may end chain $chain"
+    }
+    lappend ends $end
+    puts [format "SCAN END %d: %s (%s), %.1f um from the scan_out pad" $chain [$end getName] \
+        [dict get $domain_of $end] [expr {[distance $end $pad_point] / double([$block getDefUnits])}]]
+}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set core($chain) [lmap inst $core($chain) { if {$inst in $ends} continue; set inst }]
+    set members($chain) [lmap segment $members($chain) {
+        lassign $segment domain insts
+        list $domain [lmap inst $insts { if {$inst in $ends} continue; set inst }]
+    }]
+}
+
+# ORDER
 # A chain runs through half of its core flops, then the flops of the other domains, then the other
-# half, so that its first and last flops are core flops. The last one is no synchronizer stage.
+# half, and last its end.
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set core_order [serpentine $core($chain)]
     set half [expr {[llength $core_order] / 2}]
-    set tail [lrange $core_order $half end]
-    for {set last [expr {[llength $tail] - 1}]} {$last >= 0} {incr last -1} {
-        if {![dict exists $first_stages [lindex $tail $last]]} {
-            break
-        }
-    }
-    if {$last < 0} {
-        error "chain $chain has no core flop that may end it"
-    }
-    set tail [concat [lreplace $tail $last $last] [list [lindex $tail $last]]]
     set order($chain) [lrange $core_order 0 [expr {$half - 1}]]
     foreach segment $members($chain) {
         set order($chain) [concat $order($chain) [serpentine [lindex $segment 1]]]
     }
-    set order($chain) [concat $order($chain) $tail]
+    set order($chain) [concat $order($chain) [lrange $core_order $half end] [list [lindex $ends $chain]]]
 }
 
 # STITCHING
