@@ -49,5 +49,7 @@ Test
 ----
 
 ``test_mode`` and ``scan_en`` must be tied low in operation. Four scan chains
-run from ``scan_in[i]`` to ``scan_out[i]``. In test mode the reset
+run from ``scan_in[i]`` to ``scan_out[i]``. With ``scan_en`` low, each
+``scan_out`` follows a flop that is reset, so it is known once the resets
+end. In test mode the reset
 synchronizers are bypassed and the SRAMs are held disabled.

@@ -336,8 +336,9 @@ Test
 
 * Every flop is a scan flop. Four chains, balanced within 10%, are stitched
   by location after the first global placement. A chain that changes clock
-  domain passes a lockup latch, and no chain ends on a synchronizer's first
-  stage.
+  domain passes a lockup latch. Each chain ends on a flop that is known
+  after reset and is no synchronizer's first stage, so ``scan_out`` never
+  reads unknown in operation.
 * Clock gates use a wrapper of ``sg13g2_slgcp_1`` whose test enable is
   scan_en: one per lane, one for the decimator, for the peak and phase units,
   for each BIST engine and for each ring-node register bank.
