@@ -2043,6 +2043,381 @@ module abaya_bf_tb;
             @(negedge clk_adc);
     endtask
 
+    // RESETS ACROSS TRANSFERS BETWEEN CLOCKS
+    localparam int RESET_ADC  = 0;
+    localparam int RESET_CORE = 1;
+    localparam int RESET_BOTH = 2;
+
+    // Sixteen clk_core cycles from the negedge that drives a word reach past capture edge 2,
+    // beyond the pad register, the FIFO write and the read side's pointer synchronizer.
+    localparam int  SAMPLE_SWEEP_CYCLES = 16;
+    localparam int  REPLAY_FRAMES       = 20;       // raw frames 0 to 19 give model samples 1 and 2
+    localparam real LAST_DATA_BIT_NS    = 5050.0;   // bit 49 of a frame reaches the capture node
+
+    // After a reset ends, the front end leaves its own reset, or sees the core's configuration
+    // request, through a two-flop synchronizer, and its output pins are registered. No code
+    // can then be logged before clk_adc negedge number release + 3.
+    localparam int  RELEASE_TO_CODE     = 3;
+
+    int unsigned random_state;
+
+    initial
+        random_state = 32'h2545F491;
+
+    // Fixed seed, so that a failing start state comes back on the next run.
+    function automatic int random_below(input int limit);
+        random_state = random_state * 32'd1664525 + 32'd1013904223;
+        return int'(random_state[30:16]) % limit;
+    endfunction
+
+    function automatic string reset_name(input int kind);
+        if (kind == RESET_ADC)
+            return "rst_adc_n";
+        if (kind == RESET_CORE)
+            return "rst_core_n";
+        return "rst_adc_n with rst_core_n";
+    endfunction
+
+    // Queues one word for clk_adc negedge number cycle, after every word already queued.
+    task automatic adc_queue_at(input longint cycle, input int channel, input logic [15:0] sample,
+                                input logic over);
+        queue_cycle[queue_tail % 1024] = cycle;
+        queue_word[queue_tail % 1024] = {over, channel[2:0], sample};
+        queue_last = cycle;
+        queue_tail++;
+    endtask
+
+    // Asserts the resets of kind at once and holds each for its minimum length. With
+    // with_frame, words go out on every clk_adc cycle while the front end must not take
+    // them, either two frames from the first edge after rst_adc_n ends (the eight-cycle
+    // broadcast cannot have ended when the second one starts) or one frame inside
+    // rst_core_n alone. The release cycles are clk_adc negedge numbers.
+    task automatic transfer_reset(input int kind, input logic with_frame, output longint adc_release,
+                                  output longint core_release);
+        longint first;
+        if (with_frame) begin
+            if (kind == RESET_CORE)
+                first = adc_cycle + 1;
+            else
+                first = adc_cycle + (clk_adc ? 4 : 3);
+            for (int i = 0; i < (kind == RESET_CORE ? 8 : 16); i++)
+                adc_queue_at(first + i, i % 8, 16'h4A50 + 16'(i * 257), 1'b0);
+        end
+        if (kind != RESET_CORE)
+            rst_adc_n = 1'b0;
+        if (kind != RESET_ADC)
+            rst_core_n = 1'b0;
+        if (kind == RESET_CORE) begin
+            #(CORE_RESET_NS);
+        end else begin
+            #(ADC_RESET_NS);
+            rst_adc_n = 1'b1;
+        end
+        adc_release = adc_cycle;
+        if (kind == RESET_BOTH)
+            #(CORE_RESET_NS - ADC_RESET_NS);
+        rst_core_n = 1'b1;
+        core_release = adc_cycle;
+    endtask
+
+    // Every command from log entry first up to the last eight must carry the code of its
+    // channel in codes or in other_codes.
+    task automatic expect_codes_before_broadcast(input int first, input logic [15:0] codes,
+                                                 input logic [15:0] other_codes, input string what);
+        for (int i = first; i < gain_count - 8; i++)
+            if (gain_code[i] != int'(codes[2 * gain_channel[i] +: 2]) &&
+                gain_code[i] != int'(other_codes[2 * gain_channel[i] +: 2]))
+                error($sformatf("%s: command %s before the last broadcast fits no written code", what,
+                                gain_entry(i)));
+    endtask
+
+    // One word of a sample in flight meets the reset, at each clk_core cycle of its way
+    // into the core. The stream then restarts from frame 0 of the case, and two samples
+    // of every channel must come out as the model gives them. In a misaligned start a
+    // short frame breaks the stream first, so that FIFO slots no longer hold the channel
+    // of their number and a stale word left in the FIFO can be a channel 0 word.
+    task automatic sweep_sample_transfer(input int kind);
+        logic [31:0] value;
+        string  what;
+        int     index;
+        int     restarts;
+        int     base;
+        int     log_first;
+        int     words;
+        int     source;
+        int     channel;
+        int     sample;
+        int     entry;
+        int     n;
+        int     short_frame;
+        longint cycle;
+        longint adc_release;
+        longint core_release;
+
+        sample_index(index, restarts);
+        for (int offset = 0; offset < SAMPLE_SWEEP_CYCLES; offset++) begin
+            what = $sformatf("%s at clk_core cycle %0d of a sample transfer", reset_name(kind), offset);
+
+            // Random start, whole frames and part of one more at random gaps
+            short_frame = random_below(2) * (1 + random_below(7));
+            words = 8 * (random_below(3) + (short_frame > 0 ? 1 : 0)) + 1 + random_below(8);
+            source = 8 * (100 + random_below(1800));
+            if (short_frame > 0) begin
+                queue_last = adc_cycle;
+                for (int i = 0; i < short_frame + 8; i++)
+                    adc_queue(1 + random_below(5), i < short_frame ? i : i - short_frame,
+                              case_adc[source - 8 + i][15:0], 1'b0);
+                adc_drain();
+                if (kind == RESET_ADC) begin
+                    reg_write(NODE_PEAK, REG_SEARCH_CONTROL, 32'h1);
+                    wait_irq(1'b0, 8, $sformatf("%s: search armed after the short frame", what));
+                end
+            end
+            cycle = adc_cycle + 1;
+            for (int i = 0; i < words; i++) begin
+                cycle = cycle + 1 + random_below(5);
+                adc_queue_at(cycle, i % 8, case_adc[source + i][15:0], 1'b0);
+            end
+            adc_wait_cycle(cycle);
+            if (kind == RESET_ADC && ring_irq !== 1'b0)
+                error($sformatf("%s: ring_irq high before the reset, with the search armed", what));
+            log_first = gain_count;
+
+            // Reset at the offset
+            repeat (offset) @(posedge clk_core);
+            #1;
+            transfer_reset(kind, 1'b1, adc_release, core_release);
+
+            // Abort, or cleared status and a capture enable that aborts the new search
+            if (kind == RESET_ADC) begin
+                expect_broadcast(log_first, 16'hFFFF, what);
+                wait_irq(1'b1, 40, $sformatf("%s: search aborted", what));
+            end else begin
+                ring_idle(4);
+                if (ring_irq !== 1'b0)
+                    error($sformatf("%s: ring_irq %b four clk_ring cycles after the reset", what, ring_irq));
+                if (kind == RESET_BOTH)
+                    expect_broadcast(log_first, 16'hFFFF, what);
+                n = 0;
+                burst_sent[n++] = frame_bits(1'b0, NODE_PEAK, REG_SEARCH_STATUS, 32'h0);
+                burst_sent[n++] = frame_bits(1'b1, NODE_PEAK, REG_SEARCH_CONTROL, 32'h1);
+                burst_sent[n++] = frame_bits(1'b1, NODE_CAPTURE, REG_CAPTURE_CONTROL, 32'h1);
+                host_burst(n, what);
+                for (int i = 0; i < n; i++)
+                    if (burst_ack[i] !== 1'b1)
+                        error($sformatf("%s: access %0d after the reset refused", what, i));
+                if ((burst_value[0] & 32'h7) !== 32'h0)
+                    error($sformatf("%s: SEARCH_STATUS %h after the reset", what, burst_value[0]));
+                wait_irq(1'b1, 40, $sformatf("%s: capture enable aborts the search", what));
+            end
+            if (gain_count - log_first >= 8 &&
+                gain_cycle[log_first] < (kind == RESET_BOTH ? core_release : adc_release) + RELEASE_TO_CODE)
+                error($sformatf("%s: broadcast began at cycle %0d, too soon after the reset ended", what,
+                                gain_cycle[log_first]));
+
+            // Stream from frame 0
+            adc_drain();
+            base = kind == RESET_ADC ? index : 0;
+            stream_start(0, 8 * REPLAY_FRAMES, 1'b1);
+            stream_wait_end();
+            channel = (3 * offset + kind) % 8;
+            sample = 1 + offset % 2;
+            entry = find_sample(sample, channel);
+            n = 0;
+            burst_sent[n++] = frame_bits(1'b0, NODE_CAPTURE, REG_SAMPLE_INDEX, 32'h0);
+            burst_sent[n++] = frame_bits(1'b0, NODE_CAPTURE, REG_FILL, 32'h0);
+            burst_sent[n++] = frame_bits(1'b1, NODE_CORRELATOR, REG_RING_ADDRESS,
+                                         {20'h0, channel[2:0], 9'((base + sample) % 512)});
+            burst_sent[n++] = frame_bits(1'b0, NODE_CORRELATOR, REG_RING_DATA, 32'h0);
+            if (kind == RESET_ADC)
+                burst_sent[n++] = frame_bits(1'b1, NODE_PEAK, REG_SEARCH_CONTROL, 32'h1);
+            host_burst(n, what);
+            for (int i = 0; i < n; i++)
+                if (burst_ack[i] !== 1'b1)
+                    error($sformatf("%s: access %0d after the stream refused", what, i));
+
+            // One restart, two samples, counts cleared, model data
+            value = burst_value[0];
+            if (kind == RESET_ADC)
+                restarts = (restarts + 1 + (short_frame > 0 ? 1 : 0)) % 65536;
+            else
+                restarts = 1;
+            if (int'(value[15:0]) != (base + 2) % 65536 || int'(value[31:16]) != restarts)
+                error($sformatf("%s: SAMPLE_INDEX %h, expected sample %0d and restart count %0d", what, value,
+                                (base + 2) % 65536, restarts));
+            if ((burst_value[1] & 32'h00FF01FF) !== 32'h2)
+                error($sformatf("%s: FILL %h, expected two samples in every channel", what, burst_value[1]));
+            if (entry < 0)
+                error($sformatf("samples.hex has no sample %0d of channel %0d", sample, channel));
+            else if (burst_value[3] !== case_samples[entry][31:0])
+                error($sformatf("%s: ring %0d, model sample %0d reads %h, expected %h", what, channel, sample,
+                                burst_value[3], case_samples[entry][31:0]));
+            if (gain_count - log_first != (kind == RESET_CORE ? 0 : 8)) begin
+                error($sformatf("%s: %0d gain commands, expected %0d", what, gain_count - log_first,
+                                kind == RESET_CORE ? 0 : 8));
+                dump_gain(log_first, gain_count);
+            end
+            index = int'(value[15:0]);
+            restarts = int'(value[31:16]);
+            if (kind == RESET_ADC)
+                wait_irq(1'b0, 8, $sformatf("%s: search armed again", what));
+        end
+    endtask
+
+    // Measures when the broadcast of a manual GAIN_CONFIG write begins, in ns from bit 0
+    // of the frame, so that the sweep below covers the configuration transfer.
+    task automatic time_configuration_transfer(output real strobe_ns);
+        realtime bit_zero;
+        int log_first;
+        log_first = gain_count;
+        send_in_background(frame_bits(1'b1, NODE_CAPTURE, REG_GAIN_CONFIG, 32'h0031E4E6));
+        @(negedge clk_ring);
+        bit_zero = $realtime;
+        for (int waited = 0; adc_gain_stb !== 1'b1 && waited < 400; waited++) begin
+            @(posedge clk_adc);
+            strobe_ns = $realtime - bit_zero;
+            #1;
+        end
+        wait (!job_pending);
+        expect_broadcast(log_first, 16'hE4E6, "broadcast of the timed GAIN_CONFIG write");
+        $display("configuration transfer: broadcast begins %0.1f ns after bit 0 of the GAIN_CONFIG write",
+                 strobe_ns);
+        if (strobe_ns < LAST_DATA_BIT_NS)
+            error($sformatf("broadcast %0.1f ns after bit 0 of its GAIN_CONFIG write, before the last data bit",
+                            strobe_ns));
+    endtask
+
+    // A manual GAIN_CONFIG write meets the reset at each clk_core cycle from the capture
+    // node's last data bit to the first broadcast cycle, then at each broadcast cycle.
+    // An over-range word on channel 0 then shows whether the front end runs in manual or
+    // automatic mode. code_zero follows the front end's code of channel 0, and core_codes
+    // the manual codes in the core's GAIN_CONFIG.
+    task automatic sweep_configuration_transfer(input int kind, input real strobe_ns, inout int code_zero,
+                                                inout logic [15:0] core_codes);
+        logic [63:0] bits;
+        logic [15:0] codes;
+        string  what;
+        int     core_steps;
+        int     log_first;
+        int     frame_index;
+        int     length;
+        int     count;
+        logic   received;
+        logic   manual;
+        longint drive;
+        longint adc_release;
+        longint core_release;
+        int     whole;
+        int     cut;
+
+        whole = 0;
+        cut = 0;
+        core_steps = int'((strobe_ns + ADC_PERIOD_NS - LAST_DATA_BIT_NS) / core_period_ns) + 1;
+        for (int step = 0; step < core_steps + 8; step++) begin
+            codes = {14'(random_below(16384)), 2'b10};
+            if (step < core_steps)
+                what = $sformatf("%s at clk_core cycle %0d after the last data bit of a GAIN_CONFIG write",
+                                 reset_name(kind), step);
+            else
+                what = $sformatf("%s after code %0d of the broadcast of a GAIN_CONFIG write", reset_name(kind),
+                                 step - core_steps + 1);
+            log_first = gain_count;
+            frame_index = rx_count;
+            send_in_background(frame_bits(1'b1, NODE_CAPTURE, REG_GAIN_CONFIG, {16'h0031, codes}));
+            @(negedge clk_ring);
+
+            // Reset at the step
+            if (step < core_steps) begin
+                #(LAST_DATA_BIT_NS);
+                repeat (step + 1) @(posedge clk_core);
+                #1;
+            end else begin
+                for (int waited = 0; gain_count < log_first + step - core_steps + 1 && waited < 400; waited++)
+                    @(negedge clk_adc);
+                #(real'(3 + step % 5));
+            end
+            transfer_reset(kind, 1'b0, adc_release, core_release);
+            wait (!job_pending);
+            repeat (40) @(negedge clk_adc);
+            ring_receive(frame_index, bits, length, received);
+            count = gain_count - log_first;
+
+            // Commands since the write
+            if (kind == RESET_CORE) begin
+                if (count == 8) begin
+                    expect_broadcast(log_first, codes, what);
+                    code_zero = 2;
+                    whole++;
+                end else if (count == 0) begin
+                    cut++;
+                end else begin
+                    error($sformatf("%s: %0d gain commands, not none or one broadcast", what, count));
+                    dump_gain(log_first, gain_count);
+                end
+                manual = 1'b0;
+            end else if (count < 8 || count > 16) begin
+                error($sformatf("%s: %0d gain commands, not one or two broadcasts", what, count));
+                dump_gain(log_first, gain_count);
+            end else begin
+                if (count == 8 || count == 16)
+                    whole++;
+                else
+                    cut++;
+
+                // rst_adc_n alone can end before the write reaches the core, and then the
+                // configuration sent after the reset still holds the earlier codes.
+                expect_codes_before_broadcast(log_first, codes, kind == RESET_ADC ? core_codes : codes, what);
+                if (kind == RESET_ADC) begin
+                    if (!received || bits[58] !== 1'b1)
+                        error($sformatf("%s: GAIN_CONFIG write refused", what));
+                    expect_broadcast(gain_count - 8, codes, what);
+                    if (gain_cycle[gain_count - 8] < adc_release + RELEASE_TO_CODE)
+                        error($sformatf("%s: last broadcast began too soon after rst_adc_n ended", what));
+                    code_zero = 2;
+                    manual = 1'b1;
+                end else begin
+                    expect_broadcast(gain_count - 8, 16'hFFFF, what);
+                    if (gain_cycle[gain_count - 8] < core_release + RELEASE_TO_CODE)
+                        error($sformatf("%s: last broadcast began too soon after rst_core_n ended", what));
+                    code_zero = 3;
+                    manual = 1'b0;
+                end
+            end
+
+            core_codes = kind == RESET_ADC ? codes : 16'hFFFF;
+
+            // Over-range on channel 0
+            log_first = gain_count;
+            drive = adc_cycle + 2;
+            adc_queue_at(drive, 0, 16'h7FFF, 1'b1);
+            adc_wait_cycle(drive + GAIN_LATENCY + 2);
+            if (manual) begin
+                expect_no_gain(log_first, $sformatf("%s: over-range in manual mode", what));
+            end else if (code_zero == 0) begin
+                expect_no_gain(log_first, $sformatf("%s: over-range at code 0", what));
+            end else if (gain_count - log_first != 1 || gain_channel[log_first] != 0 ||
+                         gain_code[log_first] != code_zero - 1 ||
+                         gain_cycle[log_first] != drive + GAIN_LATENCY) begin
+                error($sformatf("%s: over-range in automatic mode gave %0d commands, not channel 0 code %0d at %0d",
+                                what, gain_count - log_first, code_zero - 1, drive + GAIN_LATENCY));
+                dump_gain(log_first, gain_count);
+            end
+            if (!manual && code_zero > 0)
+                code_zero--;
+        end
+
+        // Outcomes
+        if (kind == RESET_CORE) begin
+            $display("%s across GAIN_CONFIG writes: %0d without a broadcast, %0d with the written codes",
+                     reset_name(kind), cut, whole);
+            if (cut == 0 || whole == 0)
+                error("rst_core_n across the configuration transfer never gave one of the two outcomes");
+        end else begin
+            $display("%s across GAIN_CONFIG writes: %0d cut a broadcast, %0d left whole broadcasts",
+                     reset_name(kind), cut, whole);
+        end
+    endtask
+
     task automatic run_resets();
         logic [31:0] value;
         logic ack;
@@ -2053,6 +2428,9 @@ module abaya_bf_tb;
         int index;
         int restarts;
         int restarts_before;
+        int code_zero;
+        logic [15:0] core_codes;
+        real strobe_ns;
 
         watchdog_ns = 30.0e6;
         load_case("workload");
@@ -2193,29 +2571,6 @@ module abaya_bf_tb;
                     dump_gain(log_first, gain_count);
                 end
         end
-
-        // RST_ADC_N IN EACH CYCLE OF A CONFIGURATION TRANSFER
-        for (int offset = 0; offset < 24; offset++) begin
-            logic [15:0] codes;
-            codes = 16'(16'h1B1B ^ (offset * 16'h1111));
-            log_first = gain_count;
-            send_in_background(frame_bits(1'b1, NODE_CAPTURE, REG_GAIN_CONFIG, {16'h0031, codes}));
-            wait (!job_pending);
-            repeat (offset) @(negedge clk_adc);
-            #(real'((offset * 13) % 40));
-            adc_reset_pulse(ADC_RESET_NS);
-            repeat (150) @(negedge clk_adc);
-            if (gain_count - log_first < 8)
-                error($sformatf("rst_adc_n %0d cycles after a GAIN_CONFIG write: no broadcast", offset));
-            else
-                expect_broadcast(gain_count - 8, codes, $sformatf("last broadcast, rst_adc_n at offset %0d", offset));
-            for (int i = log_first; i < gain_count; i++)
-                if (gain_code[i] != int'(codes[2 * gain_channel[i] +: 2]))
-                    error($sformatf("rst_adc_n at offset %0d: command %s fits no manual code", offset,
-                                    gain_entry(i)));
-        end
-        gain_config(32'h0031FFFF);
-        gain_config(32'h0030FFFF);
 
         // RST_CORE_N IN EACH CYCLE OF A READ HANDSHAKE
         for (int b = 6; b < 24; b++) begin
@@ -2374,6 +2729,22 @@ module abaya_bf_tb;
         stream_pause();
         reg_write(NODE_CAPTURE, REG_CAPTURE_CONTROL, 32'h1);
         check_stream_from_start("all resets");
+
+        // RESETS IN EACH CYCLE OF A SAMPLE TRANSFER
+        reg_write(NODE_PEAK, REG_SEARCH_CONTROL, 32'h1);
+        wait_irq(1'b0, 8, "search armed before the sample transfers");
+        sweep_sample_transfer(RESET_ADC);
+        sweep_sample_transfer(RESET_CORE);
+        sweep_sample_transfer(RESET_BOTH);
+
+        // RESETS IN EACH CYCLE OF A CONFIGURATION TRANSFER
+        reg_write(NODE_CAPTURE, REG_CAPTURE_CONTROL, 32'h0);
+        time_configuration_transfer(strobe_ns);
+        code_zero = 2;
+        core_codes = 16'hE4E6;
+        sweep_configuration_transfer(RESET_ADC, strobe_ns, code_zero, core_codes);
+        sweep_configuration_transfer(RESET_CORE, strobe_ns, code_zero, core_codes);
+        sweep_configuration_transfer(RESET_BOTH, strobe_ns, code_zero, core_codes);
     endtask
 
     // RUN: RESTART
