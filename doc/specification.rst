@@ -329,7 +329,10 @@ Static IR drop is linear in current, so the limit of 2% at 1.25 times the
 workload power is 1.6% at the workload power, which is the figure measured.
 A first estimate of 20 to 40 mW gives up to 46 mA at 1.25 times and 1.08 V,
 so each rail has a budget of 0.45 ohm from its six pads to the worst cell.
-The budget is derived again from the first measured workload power.
+The budget is derived again from the first measured workload power. Run
+r04 measured 26.2 mW, which is 30.3 mA at 1.25 times and 1.08 V, so the
+budget is 0.71 ohm a rail. The measured drops (4.58 mV on VDD and 3.51 mV on
+VSS at the workload power) give 0.19 and 0.14 ohm, about a quarter of it.
 
 Test
 ----

@@ -1,0 +1,96 @@
+Verification notes
+==================
+
+The design is verified at its pins. The self-checking testbench
+(``tb/abaya_bf_tb.sv``) drives the ADC port and the register ring as the
+interface describes them and compares what comes back with the reference
+model (``model/abaya_model.py``), whose expected results are generated into
+``tests/cases/``. The sign-off command runs the same bench on the RTL, on the
+synthesized and final netlists from random start states, for coverage and
+against its mutants. The project's own four-state reset run and scan shift
+run cover what the bench cannot see.
+
+Bench runs
+----------
+
+===========  ==============================================================
+Run          What it checks
+===========  ==============================================================
+workload     the full workload case: samples, correlator results lag by
+             lag, peaks, delays and phases against the model, and
+             PASS_CYCLES against 3,840 / LANES
+peak         a peak that a window close and a late maximum meet (late_peak
+             case), and the phase arithmetic at other integer lags
+ring         the registers of nodes 0 to 5, requests that meet, and the
+             frame bit by bit
+bist         every SRAM's BIST by mask, and the array refused until the
+             replica is loaded again
+gain         the automatic gain loop and manual codes (gain and gain_manual
+             cases)
+resets       each reset alone and together at its minimum length, in every
+             ring cycle of a write, and in every clk_core cycle of a sample's
+             and a configuration's transfer between clk_adc and clk_core
+restart      a stream restart in mid-search, backlogs and the aborted flag
+===========  ==============================================================
+
+The reset sweeps start from random stream states (a fixed seed, so that a
+failing state comes back). Random flop contents at power-up are left to the
+sign-off command's gate-level runs, which start from three random states and
+from all ones.
+
+Surviving mutants
+-----------------
+
+Run r04 caught 28 of 30 mutants of all kinds and 16 of 20 control mutants.
+Each survivor was worked through against the RTL and tried in scratch runs
+that compared every output pin with the unmutated design, in the seven bench
+runs and in targeted cases. None changed a pin under any input that the
+specification allows, so no bench check can catch it.
+
+=======  ==================================  ==========================================
+Mutant   Change                              Why no pin changes
+=======  ==================================  ==========================================
+16       FIFO ``wr_gray`` not reset          The register still loads the Gray code of
+                                             the cleared write pointer at every clk_adc
+                                             edge, so any reset of one clk_adc period
+                                             clears it, and the read side is held clear
+                                             from the same pin for longer. Only pulses
+                                             far below the 160 ns minimum showed it.
+21       Front end's configuration clock     The registers copy the transfer word at
+         gate always open                    every clk_adc edge instead of only when it
+                                             is accepted. The word changes only when a
+                                             transfer starts, so a new GAIN_CONFIG acts
+                                             two clk_adc cycles earlier, which the
+                                             interface does not bound.
+91       ``element_q`` reload condition      The extra reloads bring the same element
+         inverted                            values back before they are read, because
+                                             peak entries stay frozen while the phase
+                                             unit runs. PHASE and DELAY are unchanged.
+101      BIST ``done`` cleared whenever the  The engine's clock runs while idle only
+         idle engine is clocked              when start is high or in reset, when done
+                                             is cleared anyway. BIST_STATUS is
+                                             unchanged.
+102      Result BIST clock enabled whenever  The idle engine is clocked but changes no
+         out of reset                        state without start. Only power changes.
+106      Replica SRAM read in every cycle    The extra reads are of addresses that the
+                                             lanes or a REPLICA_DATA read do not use in
+                                             those cycles. Only power changes.
+=======  ==================================  ==========================================
+
+Points the documents leave open
+-------------------------------
+
+The reset sweeps found cases where the interface does not say what must
+happen. The bench does not assume a rule there.
+
+* Whether capture drops FIFO words while it is disabled. A FIFO write side
+  that rst_core_n failed to clear would therefore not be seen at the pins,
+  since the stale words drain during the ring write that enables capture.
+* The delay from the end of a reset or a configuration transfer to the first
+  code of the gain broadcast. The bench takes three clk_adc edges as a lower
+  bound (a two-flop synchronizer and registered output pins).
+* Whether a channel keeps its manual code when a transfer switches manual mode
+  off. The bench assumes that it does, since no broadcast follows.
+* Whether rst_adc_n counts as a restart while capture is already waiting for a
+  frame start, and whether the out-of-order channel 0 word that breaks a
+  stream becomes sample n = 0.
