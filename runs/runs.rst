@@ -11,4 +11,5 @@ r01   2026-12-25  placement   4      +0.997     0          -0.465  -         -  
 r02   2026-12-25  GDS         3      +0.383     0          +0.075  0         396 (Pad)   41,289 (915,668)
 r03   2026-12-25  GDS         3      +0.280     0          +0.084  0         0           41,117 (923,196)
 r04   2026-12-25  GDS         3      +0.632     0          +0.076  0         0           41,117 (924,845)
+r05   2026-12-25  bench       3      -          -          -       -         -           -
 ====  ==========  ==========  =====  =========  =========  ======  ========  ==========  =====================
