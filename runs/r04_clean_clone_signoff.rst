@@ -54,6 +54,11 @@ design. None changed a pin under any input that the specification allows, so
 no bench check can catch them. The reasons are kept in the verification
 notes (``doc/verification.rst``).
 
+A stricter copy of the kit's antenna deck, which counts no diode that only a
+higher metal joins, was run once on r04's GDS as a probe (18 minutes). It
+found no marker, so the nets into the I/O pads, whose LEF carries no antenna
+values, pass as well.
+
 ``make handoff`` was run on this layout and wrote the slow, typical and fast
 Liberty views in one session each. Not run in r04: the bench with its new
 reset sweeps, which came after this commit (see r05).
