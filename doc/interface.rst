@@ -63,8 +63,10 @@ transfer from the core, then sends all eight codes (channel 0 to 7, one per
 cycle on eight consecutive cycles, ``adc_gain_stb`` high), and only then
 accepts samples. It sends all eight codes again, in the same way, after any
 configuration transfer that leaves manual mode on or changes the manual
-codes while in manual mode. The gain pins never change on a reset alone: the
-output registers are reset at a clk_adc edge.
+codes while in manual mode. A transfer that turns manual mode off sends no
+codes: every channel keeps its code, and the automatic loop goes on from it.
+The gain pins never change on a reset alone: the output registers are reset
+at a clk_adc edge.
 
 Register ring
 -------------
