@@ -169,10 +169,11 @@ channel, when:
 * the ADC side is in reset (``rst_adc_n``).
 
 After a restart, capture discards words up to the next channel 0 word, which
-becomes n = 0. A channel 0 word that breaks the stream (out of order or
-with the resync flag) is itself that word. While capture is disabled, words are still read
-from the FIFO and dropped, so none is left over when it is enabled. Fill counts are cleared. Each channel's fill count advances
-with every word written and saturates at 480 + LANES - 1 (482 at three lanes).
+becomes n = 0. A channel 0 word that breaks the stream (out of order or with
+the resync flag) is itself that word. While capture is disabled, words are
+still read from the FIFO and dropped, so none is left over when it is enabled.
+Fill counts are cleared. Each channel's fill count advances with every word
+written and saturates at 480 + LANES - 1 (482 at three lanes).
 A restart while a search is armed aborts that search (peak unit).
 Each loss counts once in the restart count of SAMPLE_INDEX: a resync word,
 or ``rst_adc_n``, that comes while capture already waits for a frame start
