@@ -55,9 +55,10 @@ B1    serious   The cells limit is twice the           None: the ceiling covers 
                                                        hold the planned size.
 B2    serious   The throughput goal did not match      As O1; the goal follows LANES.        bench ``workload``
                 3,840 / lanes.
-B3    serious   The IR budget failed at 40 mW.         0.45 ohm per rail, derived again      ``signoff run --only
-                                                       from the first measured power.        power,ir`` on the first
-                                                                                             full pass
+B3    serious   The IR budget failed at 40 mW.         0.45 ohm per rail, derived again      sign-off power and ir
+                                                       from the first measured power: 0.71   (run r04: 26.2 mW,
+                                                       ohm at 26.2 mW (specification,        0.42% and 0.32%
+                                                       Power grid).                          drop)
 B4    minor     A 350 um spare grid misses flops.      Pitch of 250 um or less and groups    own spare-distance check
                                                        in every pin channel.                 on the placed design
 B5    minor     The ring row left out gaps and halo.   Explicit halos, end channels          floorplan check
