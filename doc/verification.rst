@@ -30,7 +30,10 @@ gain         the automatic gain loop and manual codes (gain and gain_manual
 resets       each reset alone and together at its minimum length, in every
              ring cycle of a write, and in every clk_core cycle of a sample's
              and a configuration's transfer between clk_adc and clk_core
-restart      a stream restart in mid-search, backlogs and the aborted flag
+restart      a stream restart in mid-search, backlogs and the aborted flag,
+             words sent while capture is disabled, channel 0 words that
+             break the stream, and a resync word after a FIFO overflow
+             (clk_core is stopped for 0.8 us to cause it)
 ===========  ==============================================================
 
 The reset sweeps start from random stream states (a fixed seed, so that a
@@ -80,17 +83,13 @@ Mutant   Change                              Why no pin changes
 Points the documents leave open
 -------------------------------
 
-The reset sweeps found cases where the interface does not say what must
-happen. The bench does not assume a rule there.
-
-* Whether capture drops FIFO words while it is disabled. A FIFO write side
-  that rst_core_n failed to clear would therefore not be seen at the pins,
-  since the stale words drain during the ring write that enables capture.
-* The delay from the end of a reset or a configuration transfer to the first
-  code of the gain broadcast. The bench takes three clk_adc edges as a lower
-  bound (a two-flop synchronizer and registered output pins).
-* Whether a channel keeps its manual code when a transfer switches manual mode
-  off. The bench assumes that it does, since no broadcast follows.
-* Whether rst_adc_n counts as a restart while capture is already waiting for a
-  frame start, and whether the out-of-order channel 0 word that breaks a
-  stream becomes sample n = 0.
+The reset sweeps found cases where the documents did not say what must
+happen. Four were settled in the specification (Stream restart) and the
+interface (ADC port) as the design behaves, and the bench checks them: words
+read while capture is disabled are dropped, a channel 0 word that breaks the
+stream starts the next one, a loss while capture already waits for a frame
+start does not count again, and a transfer that turns manual mode off keeps
+every code. One is still open, and the bench assumes no rule for it:
+the delay from the end of a reset or a configuration transfer to the first
+code of the gain broadcast. The bench takes three clk_adc edges as a lower
+bound (a two-flop synchronizer and registered output pins).

@@ -166,15 +166,21 @@ module abaya_bf_tb;
     int unmapped_register [0:13] = '{4, 63, 4, 63, 11, 63, 5, 15, 4, 15, 48, 63, 2, 63};
 
     // CLOCKS
-    real adc_rise_ns;                     // last clk_adc rise, for the gain pin check
+    real  adc_rise_ns;                    // last clk_adc rise, for the gain pin check
+    logic core_clock_on;                  // cleared, clk_core stops low
 
     initial begin
         core_period_ns = 8.695;
         if ($value$plusargs("period_ns=%f", core_period_ns))
             $display("core clock period %0.3f ns", core_period_ns);
+        core_clock_on = 1'b1;
         clk_core = 1'b0;
         #1.3;
-        forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+        forever begin
+            #(core_period_ns / 2.0);
+            if (core_clock_on || clk_core)
+                clk_core = ~clk_core;
+        end
     end
 
     initial begin
@@ -1917,21 +1923,24 @@ module abaya_bf_tb;
         expect_broadcast(log_first, 16'hE4E4, "broadcast on a new recovery count in manual mode");
         ring_idle(20);
 
-        // Leaving manual mode keeps the manual codes, which the ADC holds
+        // Leaving manual mode keeps the manual codes, which the ADC holds. The codes 2, 1, 0,
+        // 3, 1, 1, 0, 2 differ from 3 and from the automatic codes before manual mode in all
+        // channels but 3. The first frame is over range in every channel, which also
+        // restarts every recovery count.
         log_first = gain_count;
-        reg_write(NODE_CAPTURE, REG_GAIN_CONFIG, 32'h0041FFFB);
-        expect_broadcast(log_first, 16'hFFFB, "broadcast before leaving manual mode");
+        reg_write(NODE_CAPTURE, REG_GAIN_CONFIG, 32'h004185C6);
+        expect_broadcast(log_first, 16'h85C6, "broadcast before leaving manual mode");
         ring_idle(20);
         log_first = gain_count;
-        gain_config(32'h0040FFFB);
+        gain_config(32'h004085C6);
         expect_no_gain(log_first, "leaving manual mode");
         for (int c = 0; c < 8; c++) begin
-            model_code[c] = c == 1 ? 2 : 3;
+            model_code[c] = int'(16'h85C6 >> (2 * c)) % 4;
             model_count[c] = 0;
         end
         model_recovery = 4;
         drive_first = drive_count;
-        adc_frame(8, 8'h02);
+        adc_frame(8, 8'hFF);
         for (int f = 0; f < 9; f++)
             adc_frame(24, 8'h00);
 
@@ -2773,6 +2782,50 @@ module abaya_bf_tb;
         reg_expect(NODE_PEAK, REG_SEARCH_STATUS, 32'h1, 32'h7, what);
     endtask
 
+    // Replays raw frames 0 to 39 of the case at one word a cycle, and holds SAMPLE_INDEX,
+    // FILL and samples 1 and 7 of every ring to the model. The stream must start again at
+    // the first word of the replay, from the sample index given.
+    localparam int CHECK_FRAMES  = 40;      // model samples 1 to 7
+    localparam int CHECK_SAMPLES = 7;
+
+    task automatic check_replay(input int index, input int restarts, input string what);
+        int n;
+        int entry;
+        stream_start(0, 8 * CHECK_FRAMES, 1'b1);
+        stream_wait_end();
+        ring_idle(2);
+        n = 0;
+        burst_sent[n++] = frame_bits(1'b0, NODE_CAPTURE, REG_SAMPLE_INDEX, 32'h0);
+        burst_sent[n++] = frame_bits(1'b0, NODE_CAPTURE, REG_FILL, 32'h0);
+        for (int c = 0; c < 8; c++)
+            for (int s = 1; s <= CHECK_SAMPLES; s += CHECK_SAMPLES - 1) begin
+                burst_sent[n++] = frame_bits(1'b1, NODE_CORRELATOR, REG_RING_ADDRESS,
+                                             {20'h0, 3'(c), 9'((index + s) % 512)});
+                burst_sent[n++] = frame_bits(1'b0, NODE_CORRELATOR, REG_RING_DATA, 32'h0);
+            end
+        host_burst(n, what);
+        for (int i = 0; i < n; i++)
+            if (burst_ack[i] !== 1'b1)
+                error($sformatf("%s: access %0d after the replay refused", what, i));
+        if (burst_value[0] !== {16'(restarts), 16'(index + CHECK_SAMPLES)})
+            error($sformatf("%s: SAMPLE_INDEX %h, expected sample %0d and restart count %0d", what, burst_value[0],
+                            (index + CHECK_SAMPLES) % 65536, restarts));
+        if ((burst_value[1] & 32'h00FF01FF) !== 32'(CHECK_SAMPLES))
+            error($sformatf("%s: FILL %h, expected %0d samples in every channel", what, burst_value[1],
+                            CHECK_SAMPLES));
+        n = 3;
+        for (int c = 0; c < 8; c++)
+            for (int s = 1; s <= CHECK_SAMPLES; s += CHECK_SAMPLES - 1) begin
+                entry = find_sample(s, c);
+                if (entry < 0)
+                    error($sformatf("samples.hex has no sample %0d of channel %0d", s, c));
+                else if (burst_value[n] !== case_samples[entry][31:0])
+                    error($sformatf("%s: ring %0d, model sample %0d reads %h, expected %h", what, c, s,
+                                    burst_value[n], case_samples[entry][31:0]));
+                n += 2;
+            end
+    endtask
+
     task automatic run_restart();
         logic [31:0] value;
         int index;
@@ -2782,10 +2835,65 @@ module abaya_bf_tb;
         int pass_lag;
         int lag_before;
         int passes_before;
+        int log_first;
 
         watchdog_ns = 20.0e6;
         load_case("workload");
         read_lanes();
+
+        // WORDS WHILE CAPTURE IS DISABLED
+        // Four whole frames, twice the FIFO depth, go out before the enable. A word left
+        // in the FIFO would come in ahead of frame 0 and shift every sample after it.
+        queue_last = adc_cycle;
+        for (int i = 0; i < 32; i++)
+            adc_queue(1, i % 8, 16'h6A00 + 16'(i * 97), 1'b0);
+        adc_drain();
+        ring_idle(2);
+        reg_write(NODE_CAPTURE, REG_CAPTURE_CONTROL, 32'h1);
+        check_replay(0, 1, "words sent while capture was disabled");
+
+        // CHANNEL 0 WORDS THAT BREAK THE STREAM
+        // Out of order, after a part frame
+        queue_last = adc_cycle;
+        for (int c = 0; c < 3; c++)
+            adc_queue(1, c, 16'h6A00, 1'b0);
+        adc_drain();
+        check_replay(CHECK_SAMPLES, 2, "channel 0 word out of order");
+
+        // With the resync flag. The core clock stops while two frames go out, so the FIFO
+        // fills with the first and loses the second; capture cannot fall behind otherwise.
+        // Channel 0 of the replay then follows channel 7 in order but carries the flag.
+        core_clock_on = 1'b0;
+        queue_last = adc_cycle;
+        for (int i = 0; i < 16; i++)
+            adc_queue(1, i % 8, 16'h6A00 + 16'(i * 97), 1'b0);
+        adc_drain();
+        repeat (4) @(negedge clk_adc);
+        core_clock_on = 1'b1;
+        ring_idle(2);
+        check_replay(2 * CHECK_SAMPLES, 3, "channel 0 word with the resync flag");
+
+        // RST_ADC_N WHILE CAPTURE WAITS FOR A FRAME START
+        // The word out of order counts one restart. Neither reset after it, nor the resync
+        // word that follows them, counts again.
+        queue_last = adc_cycle;
+        adc_queue(1, 0, 16'h6A00, 1'b0);
+        adc_queue(1, 1, 16'h6A00, 1'b0);
+        adc_queue(1, 3, 16'h6A00, 1'b0);
+        adc_drain();
+        reg_expect(NODE_CAPTURE, REG_SAMPLE_INDEX, {16'd4, 16'(3 * CHECK_SAMPLES)}, 32'hFFFFFFFF,
+                   "SAMPLE_INDEX after a word out of order");
+        for (int k = 1; k <= 2; k++) begin
+            log_first = gain_count;
+            adc_reset_pulse(ADC_RESET_NS);
+            expect_broadcast(log_first, 16'hFFFF, $sformatf("broadcast after rst_adc_n %0d", k));
+            reg_expect(NODE_CAPTURE, REG_SAMPLE_INDEX, {16'd4, 16'(3 * CHECK_SAMPLES)}, 32'hFFFFFFFF,
+                       $sformatf("SAMPLE_INDEX after rst_adc_n %0d while capture waits for a frame start", k));
+        end
+        check_replay(3 * CHECK_SAMPLES, 4, "rst_adc_n while capture waits for a frame start");
+        reg_write(NODE_CAPTURE, REG_CAPTURE_CONTROL, 32'h0);
+
+        // RUNNING STREAM
         mark_replica_loaded();
         reg_write(NODE_CAPTURE, REG_CAPTURE_CONTROL, 32'h1);
         stream_start(0, adc_count, 1'b0);
