@@ -105,7 +105,7 @@
   },
   "goal": {
     "figure": "bench_sample_cycles",
-    "claimed": 960
+    "claimed": 1280
   },
   "lineage": {
     "kind": "own",

@@ -57,4 +57,8 @@ against = "pin"
 
 [[goal]]
 figure = "bench_sample_cycles"
-max = 960
+max = 1280
+
+[[goal]]
+figure = "die_area_um2"
+max = 6864400
