@@ -278,6 +278,16 @@ check-decap-bad: $(FINAL_DEF)
 	sed -f tests/cases/checks/fill_removed.sed $(FINAL_DEF) > $(CHECKS)/fill_removed.def
 	$(call expect_failure,$(CHECK_LAYOUT) decap $(CHECKS)/fill_removed.def,fill_removed,MISS row)
 
+# The decap cell's capacitance and leakage, which the specification's Decap section uses.
+decap-capacitance:
+	@mkdir -p $(CHECKS)
+	sed 's|$$PDK_ROOT|$(PDK_ROOT)|g' scripts/decap_capacitance.sp > $(CHECKS)/decap_capacitance.sp
+	ngspice -b $(CHECKS)/decap_capacitance.sp > $(CHECKS)/decap_capacitance.log 2>&1
+	@test "$$(grep -c '^DECAP' $(CHECKS)/decap_capacitance.log)" = 2 || { cat $(CHECKS)/decap_capacitance.log; exit 1; }
+	@grep '^DECAP' $(CHECKS)/decap_capacitance.log
+
+.PHONY: decap-capacitance
+
 check-tm2: $(FINAL_GDS)
 	python3 scripts/check_layout.py tm2 $(FINAL_GDS)
 

@@ -337,6 +337,34 @@ r04 measured 26.2 mW, which is 30.3 mA at 1.25 times and 1.08 V, so the
 budget is 0.71 ohm a rail. The measured drops (4.58 mV on VDD and 3.51 mV on
 VSS at the workload power) give 0.19 and 0.14 ohm, about a quarter of it.
 
+Decap
+~~~~~
+
+Every row gap that decap fits holds it, so decap covers 60.5% of the core
+row area against the floor of 4% (run r04). Run r06's power report by
+instance gives its cost:
+
+=================================  ==========================================
+Item                               Figure
+=================================  ==========================================
+decap cells                        113,489 ``sg13g2_decap_8`` and 9,165
+                                   ``sg13g2_decap_4``
+decap leakage                      23.3 uW, 0.09% of the 26.2 mW workload
+                                   power and 26% of the 89.8 uW leakage
+capacitance                        35.5 fF a ``sg13g2_decap_8`` at 1.2 V
+                                   (``make decap-capacitance``), half that a
+                                   ``sg13g2_decap_4``, so 4.19 nF in all
+charge a clk_core cycle            26.2 mW at 1.08 V over 8.695 ns is 211 pC
+=================================  ==========================================
+
+We keep decap in the rows beyond the floor. Its leakage does not register in
+the power budget, and the static drop (0.42% and 0.32%) leaves no reason to
+trade it away either. The static analysis does not see the drop within a
+cycle, which decap is there for. The 4.19 nF can supply a whole cycle's
+charge with a droop of 50 mV (4.7% of 1.08 V), while decap at the 4% floor
+(about 0.28 nF) would droop by far more than the supply before the pads'
+bond wires could respond.
+
 Test
 ----
 
