@@ -118,18 +118,52 @@ $(FINAL)/abaya_bf.gds: $(FINAL)/abaya_bf.def flow/stream.py flow/density_fill.py
 	@grep -E '^(STREAM|FILL)' $(FINAL)/gds.log
 
 # HAND-OFF VIEWS
-# Each corner's timing view is written in a session of its own.
+# Each corner's timing view is written in a session of its own, from sign-off's extraction of that corner.
+# Sign-off reads the layout that signoff/abaya_bf.toml names, which is build/flow's.
 HANDOFF := build/handoff
 CORNERS := slow typ fast
+SIGNOFF_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
 handoff: $(FINAL)/abaya_bf.gds
 	@mkdir -p $(HANDOFF)
-	for corner in $(CORNERS); do \
-		HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) $(RUN_LAYOUT) flow/handoff.tcl > $(HANDOFF)/$$corner.log 2>&1 \
-			|| { tail -20 $(HANDOFF)/$$corner.log; exit 1; }; \
+	signoff run signoff/abaya_bf.toml --only parasitics --out $(HANDOFF)/signoff -j 2 > $(HANDOFF)/parasitics.log 2>&1 \
+		|| { tail -20 $(HANDOFF)/parasitics.log; exit 1; }
+	for pair in $(SIGNOFF_CORNERS); do \
+		corner=$${pair%%:*}; \
+		HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(HANDOFF)/signoff/parasitics/$${pair#*:}.spef HANDOFF_DIR=$(HANDOFF) \
+			$(RUN_LAYOUT) flow/handoff.tcl > $(HANDOFF)/$$corner.log 2>&1 || { tail -20 $(HANDOFF)/$$corner.log; exit 1; }; \
 	done
 	cp $(FINAL)/abaya_bf.gds $(FINAL)/abaya_bf.v $(FINAL)/abaya_bf.def $(SDC) $(HANDOFF)/
 	@ls $(HANDOFF)
+
+# HAND-OFF READ-BACK
+# Each corner is read back in two sessions: the flat netlist with the cell views and the corner's SPEF,
+# then the LEF abstract and the block's Liberty view in a board wrapper, which compares the two.
+HANDOFF_CHECK := build/handoff_check
+readback = for side in flat view; do \
+	READBACK_CORNER=$(2) READBACK_SIDE=$$side READBACK_VIEWS=$(1) READBACK_DIR=$(3) $(RUN_LAYOUT) flow/handoff_readback.tcl \
+		> $(3)/$(2)_$$side.log 2>&1; status=$$?; \
+	grep "^READBACK" $(3)/$(2)_$$side.log; \
+	[ $$status -eq 0 ] || { grep -q "^READBACK \(FAIL\|MISSING\)" $(3)/$(2)_$$side.log || tail -5 $(3)/$(2)_$$side.log; exit 1; }; \
+	done
+
+.PHONY: handoff-check handoff-check-bad
+
+handoff-check:
+	@mkdir -p $(HANDOFF_CHECK)
+	@for corner in $(CORNERS); do \
+		( $(call readback,$(HANDOFF),$${corner},$(HANDOFF_CHECK)) ) || exit 1; \
+	done
+
+# The case scales the late clock-to-output tables of adc_gain[0] in the slow view by 1.1, which the read-back
+# must refuse.
+handoff-check-bad: CHECKS := $(HANDOFF_CHECK)
+handoff-check-bad:
+	@mkdir -p $(HANDOFF_CHECK)/arc_scaled/views
+	@for view in $(HANDOFF)/*; do ln -sf $$(realpath $$view) $(HANDOFF_CHECK)/arc_scaled/views/; done
+	rm -f $(HANDOFF_CHECK)/arc_scaled/views/abaya_bf_slow.lib
+	awk -f tests/cases/checks/liberty_arc_scaled.awk $(HANDOFF)/abaya_bf_slow.lib > $(HANDOFF_CHECK)/arc_scaled/views/abaya_bf_slow.lib
+	$(call expect_failure,sh -c '$(call readback,$(HANDOFF_CHECK)/arc_scaled/views,slow,$(HANDOFF_CHECK)/arc_scaled)',arc_scaled,READBACK FAIL slow adc_out adc_gain.0. max)
 
 # PICTURE
 picture: doc/layout_placed.png doc/layout_final.png
@@ -303,3 +337,4 @@ signoff: $(FINAL)/abaya_bf.gds
 	signoff run signoff/abaya_bf.toml -j 10 $(SIGNOFF_FLAGS); status=$$?; $(MAKE) -k checks checks-bad || status=1; exit $$status
 
 .PHONY: signoff
+

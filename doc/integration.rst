@@ -5,6 +5,46 @@ Abaya-BF is a complete die: the pad ring, seal ring and fill are part of the
 block, and nothing but the board sits around it. These notes are for the
 board and package designers and for whoever builds the die into a product.
 
+Pads
+----
+
+The die is 2,620 um square with 72 pads, each with a 70 x 70 um bond pad on
+its outer side. Signal ports are drawn on their bond pads in Metal5, the
+supply ports in TopMetal2. Pads are listed west and east from the south
+corner, north and south from the west corner, and the pitches are those of
+run r04's DEF.
+
+=====  =====  ==========  ==================================================
+Side   Pads   Pitch (um)  Pads in order
+=====  =====  ==========  ==================================================
+west   21     94.3        VSS, adc_ovr, adc_valid, adc_chan[0:2], IOVSS,
+                          adc_gain[0:1], adc_gain_ch[0], clk_adc,
+                          adc_gain_ch[1:2], adc_gain_stb, IOVDD,
+                          adc_data[15:11], VDD
+north  17     90, 165     adc_data[10:0] in the west half, then VDD, VSS,
+                          IOVDD, IOVSS, VDD, VSS in the east half
+east   21     94.3        scan_in[0:3], scan_en, test_mode, scan_out[0:3],
+                          IOVSS, rst_core_n, rst_adc_n, rst_ring_n,
+                          ring_sdi, ring_sfr, clk_ring, ring_sdo, ring_sfo,
+                          ring_irq, IOVDD
+south  13     152.3       VDD, VSS, IOVDD, IOVSS, VDD, VSS, clk_core, IOVDD,
+                          IOVSS, VDD, VSS, IOVDD, IOVSS
+=====  =====  ==========  ==================================================
+
+clk_adc is centred on the west edge and clk_core on the south edge (both at
+1,310 um). The pads are the kit's:
+
+=======================  =====  ==========================================
+Cell                     Count  Use
+=======================  =====  ==========================================
+``sg13g2_IOPadIn``       35     every input, the three clocks included
+``sg13g2_IOPadOut16mA``  13     every output, 16 mA drive
+``sg13g2_IOPadVdd``      6      core supply VDD
+``sg13g2_IOPadVss``      6      core ground VSS
+``sg13g2_IOPadIOVdd``    6      pad supply IOVDD
+``sg13g2_IOPadIOVss``    6      pad ground IOVSS
+=======================  =====  ==========================================
+
 Board
 -----
 
@@ -15,26 +55,56 @@ Board
   every output.
 * The register ring pins are budgeted at 45 ns of the 100 ns clk_ring period
   in both directions, with up to 10 pF on the outputs.
-* The three clocks are independent in operation. For scan shift the tester
-  drives all three clock pads from one 40 ns waveform.
+* Inputs are timed with a 1.0 ns edge into an ``sg13g2_buf_8`` standing for
+  the board's driver, and every minimum input and output delay is 0 ns.
 * Output pads are ``sg13g2_IOPadOut16mA``. Their Liberty limit of load
   capacitance is below 10 pF, but their timing tables reach it, and the
   outputs are timed at 10 pF.
+
+Clocks and resets
+-----------------
+
+================  =========  ===========  ==================================
+Clock             Function   Scan shift   Logic
+================  =========  ===========  ==================================
+clk_core          115 MHz    25 MHz       capture, correlator, peak, phase,
+                                          BIST, core side of the ring
+clk_adc           25 MHz     25 MHz       ADC front end, FIFO write side
+clk_ring          10 MHz     25 MHz       ring nodes, ``ring_irq``
+================  =========  ===========  ==================================
+
+The three clocks are independent in operation. For scan shift the tester
+drives all three clock pads from one 40 ns waveform.
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own clock, so its clock must run while it is low.
+
+==========  ========
+Reset       Minimum
+==========  ========
+rst_core_n  400 ns
+rst_adc_n   160 ns
+rst_ring_n  400 ns
+==========  ========
+
+The resets may be released in any order. What each reset clears, and what
+a reset of one domain alone does, is given in the interface description
+(Resets).
 
 Supplies
 --------
 
 The core is fed at six VDD and six VSS pads (1.2 V nominal, signed off at
-1.08 V) and the pad ring at six IOVDD and six IOVSS pads. Static IR drop in
-the core is held to 1.6% at the sustained full-correlation workload, which
-is 2% at 1.25 times that power.
+1.08 V) and the pad ring at six IOVDD and six IOVSS pads (the pad views of
+the slow corner are at 3.0 V). Static IR drop in the core is held to 1.6% at
+the sustained full-correlation workload, which is 2% at 1.25 times that
+power.
 
 Start-up
 --------
 
-1. Hold all three resets low for at least their minimum lengths (400 ns for
-   ``rst_core_n`` and ``rst_ring_n``, 160 ns for ``rst_adc_n``) with the clocks
-   running, then release them in any order.
+1. Hold all three resets low for at least their minimum lengths with the
+   clocks running, then release them in any order.
 2. Write GAIN_CONFIG if the defaults do not suit. The front end broadcasts
    all eight gain codes once the configuration has reached it.
 3. Enable capture, load both replicas (240 frames to REPLICA_DATA from
@@ -42,14 +112,159 @@ Start-up
 4. Arm a search with WINDOW_START, WINDOW_LENGTH and THRESHOLD, wait for
    ``ring_irq`` and read the results.
 
-BIST runs only with capture and the array disabled, and it overwrites every
-memory, so the replicas must be loaded again afterwards.
+Register ring
+-------------
 
-Test
+Configuration, results and BIST control are reached only through the ring.
+A frame of 59 bits enters on ``ring_sdi`` while ``ring_sfr`` is high and
+leaves on ``ring_sdo`` and ``ring_sfo`` six clk_ring periods later, with the
+acknowledge bit set when the access was done. ``ring_sfr`` must be low for
+at least one bit between frames. After ``rst_ring_n`` ends, a frame that was
+already running is dropped, and the earliest frame that is accepted has its
+bit 0 sampled at the third clk_ring edge after the release. The frame
+format and the registers are in the interface description (Register ring,
+Registers).
+
+Timing
+------
+
+Port slacks against the budgets above, with 5% on-chip variation, at the
+pins. Setup is worst at the slow corner and hold at the fast one.
+
+=================  ========  =================  =========  =========  ====
+Interface          Clock     Budget, max / min  Setup,     Hold,      Run
+                                                slow (ns)  fast (ns)
+=================  ========  =================  =========  =========  ====
+ADC inputs         clk_adc   26 / 0 ns          10.797     0.166      r04
+ADC gain outputs   clk_adc   26 / 0 ns, 10 pF   6.380      2.048      r04
+ring inputs        clk_ring  45 / 0 ns          47.585     0.144      r04
+ring outputs       clk_ring  45 / 0 ns, 10 pF   44.631     2.261      r04
+=================  ========  =================  =========  =========  ====
+
+The figures are the flat side of ``make handoff-check`` on run r04's layout.
+Sign-off's own timing of that layout, run by ``make handoff``, gives the same
+where it prints a port figure (6.380 ns setup on ``adc_gain[0]`` and
+5.388 ns hold on ``adc_gain_ch[2]``, both at the slow corner).
+
+IR
+--
+
+Run r04 measured 26.2 mW at the sustained full-correlation workload. The
+static drop at that power, fed only at the six VDD and six VSS pads, is
+0.42% on VDD (4.58 mV) and 0.32% on VSS (3.51 mV), against the limit of
+1.6%.
+
+BIST
 ----
 
-``test_mode`` and ``scan_en`` must be tied low in operation. Four scan chains
-run from ``scan_in[i]`` to ``scan_out[i]``. With ``scan_en`` low, each
-``scan_out`` follows a flop that is reset, so it is known once the resets
-end. In test mode the reset
-synchronizers are bypassed and the SRAMs are held disabled.
+Every SRAM has its own BIST engine (March C-, solid and checkerboard
+backgrounds). A write of the engine mask to BIST_START starts them, and
+BIST_STATUS gives done, failed and busy. BIST runs only with capture and the
+array disabled, and it overwrites every memory, so the replicas must be
+loaded again afterwards.
+
+Scan
+----
+
+``test_mode`` and ``scan_en`` must be tied low in operation. For shift both
+are high, and the three clock pads take one 40 ns waveform (25 MHz). Every
+flop is a scan flop (``sg13g2_sdfrbpq_1`` or ``_2``), and all but the 83
+spare flops lie on four chains from ``scan_in[i]`` to ``scan_out[i]``.
+
+=====  =====  =========  =====================================================
+Chain  Flops  Lockups    Domains in order
+=====  =====  =========  =====================================================
+0      2049   3          clk_core, clk_adc, clk_core, clk_adc
+1      2050   1          clk_core, clk_ring
+2      2050   1          clk_core, clk_ring
+3      2046   3          clk_core, clk_ring, clk_core, clk_ring
+=====  =====  =========  =====================================================
+
+Chain lengths and lockups are those of run r04 (8,195 flops). Where a chain
+passes into another domain, an ``sg13g2_dllrq_1`` lockup latch, open while
+the clock of the flop before it is low, holds that flop's value for half a
+cycle. In test mode the reset synchronizers are bypassed, so the reset pins
+reach the flops directly, and the SRAMs are held disabled. With ``scan_en``
+low, each ``scan_out`` follows a flop that is reset, so it is known once the
+resets end.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/handoff`` from the final
+layout, and ``make handoff-check`` reads them back.
+
+======================  ====================================  ==================================
+View                    File                                  Read back by make handoff-check
+======================  ====================================  ==================================
+GDS                     ``abaya_bf.gds``                      present only
+DEF                     ``abaya_bf.def``                      die area
+LEF abstract            ``abaya_bf.lef``                      size, pins, timed as the block
+Liberty, three corners  ``abaya_bf_{slow,typ,fast}.lib``      pins, timed as the block
+netlist                 ``abaya_bf.v``                        timed flat (slow, fast)
+netlist, supply pins    ``abaya_bf.pg.v``                     timed flat (typical), supply ports
+SPEF, three corners     ``abaya_bf_{slow,typ,fast}.spef``     timed flat
+SDC by mode             ``func.sdc``, ``shift.sdc``           func timed, shift present only
+======================  ====================================  ==================================
+
+Each Liberty view is written in a session with only its corner loaded, from
+``func`` constraints without the board's driving cell, which would otherwise
+be counted into every arc. The SPEF of each corner is sign-off's extraction
+of that corner, and the Liberty view of the corner is written with it. The
+netlist with supply pins keeps the decap cells, which the plain netlist
+leaves out, and both leave out the bond pads, pad fillers, corners and
+fill.
+
+For each corner the check runs two fresh sessions. The first times the flat
+netlist with the cell, pad and SRAM views and the corner's SPEF. The second
+reads the LEF abstract and the block's Liberty view as one instance in a
+board wrapper, checks that the LEF's size equals the die in the DEF and that
+its signal and supply pins and the Liberty pins equal the netlists' ports,
+and times the board. Both read ``func.sdc`` and compare each port's worst
+setup and hold slack.
+
+A port agrees when the two slacks differ by at most 1% of the period of the
+port's clock (0.4 ns on clk_adc, 1.0 ns on clk_ring) and lie on the same
+side of zero. We take the period rather than the slack because a view's
+error is an error in delay, which the board sees against a budget that is a
+share of the period, while 1% of a slack near zero (0.144 ns of hold on the
+ring inputs in run r04) would be 1.4 ps, below what the views' tables
+resolve. On run r04's layout the largest difference was 9 ps at the slow
+corner and 1 ps at the typical and fast ones, so the tolerance is far from
+binding. The check fails on a missing view, a port without a figure on
+either side, or a difference beyond the tolerance, and ``make
+handoff-check-bad`` shows it refuse a slow view with one output arc scaled
+by 1.1.
+
+Known limitations
+-----------------
+
+* The Liberty views hold the ``func`` mode only. Scan shift has no view and
+  is timed only flat, by sign-off.
+* In ``func`` the resets and scan ports are bounded only by
+  ``set_max_delay -ignore_clock_latency``, which a Liberty cell cannot hold,
+  so their view slacks differ from the flat ones by the clock latency inside
+  the die (up to 1.58 ns at the slow corner in run r04's layout). The check
+  lists these ports and does not judge them. The views also leave out path
+  exceptions with ``-through`` or ``-to``.
+* Sign-off's extraction gives the 48 nets between the signal pads and their
+  bond pads no parasitics, so the SPEF and the views count only the pads'
+  Liberty capacitance there. The flow's own extraction of the pad and bond
+  pad metal puts 1.62 pF on each of these nets, and slow views written from
+  it gave 5.222 ns of setup slack on ``adc_gain[0]`` against sign-off's
+  6.380 ns (run r04's layout). Neither was checked against the pad's
+  layout.
+* The slow and fast SPEF differ from the typical one only in their
+  capacitance unit (1.12 and 0.88 pF), so wire resistance is the same at
+  every corner.
+
+Not checked
+-----------
+
+* The GDS and the shift constraints are only checked to be present by the
+  read-back. The GDS is the flow's final GDS, which sign-off's DRC and LVS
+  read, copied unchanged.
+* The LEF abstract's pin shapes and obstructions are not compared with the
+  GDS.
+* Scan capture (``test_mode`` high, ``scan_en`` low) is not timed, and no
+  test patterns beyond the shift simulation through every chain exist.

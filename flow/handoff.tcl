@@ -21,11 +21,10 @@ close $source
 close $constraints
 
 # PARASITICS
-# The extraction rules hold one process model, so each corner's SPEF is the same extraction.
-source $rc_rules
-set_extraction_rules_file $rcx_rules
-extract_parasitics
-write_spef $handoff/${design_top}_$corner.spef
+# Each corner's SPEF is sign-off's extraction of that corner (maximum RC at the slow corner, minimum at
+# the fast one), so that the views are timed as sign-off times the layout. It leaves the nets between
+# the pads and their bond pads without parasitics.
+file copy -force $::env(HANDOFF_SPEF) $handoff/${design_top}_$corner.spef
 read_spef $handoff/${design_top}_$corner.spef
 
 # VIEWS
@@ -35,4 +34,9 @@ set_propagated_clock [all_clocks]
 write_timing_model -library_name ${design_top}_$corner $handoff/${design_top}_$corner.lib
 if {$corner eq "typ"} {
     write_abstract_lef -bloat_occupied_layers $handoff/$design_top.lef
+
+    # The netlist with supply pins keeps the decap cells, which hold devices on the core supply; it
+    # leaves out the bond pads, pad fillers, corners and fill.
+    write_verilog -include_pwr_gnd -remove_cells [concat bondpad_70x70 sg13g2_Corner $pad_fillers $fill_cells] \
+        $handoff/$design_top.pg.v
 }
