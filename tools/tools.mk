@@ -28,3 +28,8 @@ bench-4state:
 SCAN_SHIFT_SIMULATOR = poppy sim --top scan_shift_tb +define+FUNCTIONAL -nospecify --threads 4 $(TB_KIT_MODELS)
 RESET_X_SIMULATOR = poppy sim --top reset_x_tb +define+FUNCTIONAL --threads 4 $(TB_KIT_MODELS)
 RESET_X_NETLIST_SIMULATOR = poppy sim --top reset_x_tb +define+FUNCTIONAL +define+NETLIST -nospecify --threads 4 $(TB_KIT_MODELS)
+
+# BIST SIMULATION OF THE NETLIST
+# Zero delay with specify blocks off. Two cases run side by side, so each takes two threads.
+BIST_NETLIST_SIMULATOR = poppy sim --top bist_netlist_tb +define+FUNCTIONAL -nospecify --threads 2 --build-threads 2 \
+	$(TB_KIT_MODELS)
