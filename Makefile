@@ -245,11 +245,13 @@ CHECK_LAYOUT := python3 scripts/check_layout.py $(CHECK_LEFS)
 
 .PHONY: checks checks-bad check-scan-shift check-reset-x check-reset-x-netlist check-utilization check-spares \
 	check-decap check-tm2 check-scan-shift-bad check-reset-x-bad check-utilization-bad check-spares-bad \
-	check-decap-bad check-tm2-bad
+	check-decap-bad check-tm2-bad check-bist-netlist check-bist-netlist-bad
 
-checks: check-scan-shift check-reset-x check-reset-x-netlist check-utilization check-spares check-decap check-tm2
+checks: check-scan-shift check-reset-x check-reset-x-netlist check-utilization check-spares check-decap check-tm2 \
+	check-bist-netlist
 
-checks-bad: check-scan-shift-bad check-reset-x-bad check-utilization-bad check-spares-bad check-decap-bad check-tm2-bad
+checks-bad: check-scan-shift-bad check-reset-x-bad check-utilization-bad check-spares-bad check-decap-bad check-tm2-bad \
+	check-bist-netlist-bad
 
 # A check given a bad input must fail, and with the miss that the input was made for.
 define expect_failure
@@ -327,6 +329,19 @@ check-tm2: $(FINAL_GDS)
 
 check-tm2-bad:
 	$(call expect_failure,$(CHECK_LAYOUT) tm2 --map $(CHECK_PLATFORM)/sg13g2.map tests/cases/checks/tm2_close.def,tm2_close,MISS 4.00 um)
+
+# Two cases run side by side within the four threads of a check.
+check-bist-netlist: $(FINAL_DEF) tb/bist_netlist_tb.sv
+	python3 scripts/check_bist_netlist.py --simulator "$(BIST_NETLIST_SIMULATOR)" --parallel 2 \
+		--log-dir build/bist_netlist $(FINAL_NETLIST)
+
+# The case ties the fail flag of the result down engine low, so that its stuck bit goes unreported.
+check-bist-netlist-bad: $(FINAL_DEF) tb/bist_netlist_tb.sv
+	@mkdir -p $(CHECKS)
+	sed -f tests/cases/checks/result_dn_fail_tied.sed $(FINAL_NETLIST) > $(CHECKS)/result_dn_fail_tied.v
+	$(call expect_failure,python3 scripts/check_bist_netlist.py --simulator "$(BIST_NETLIST_SIMULATOR)" --parallel 2 \
+		--log-dir build/bist_netlist/result_dn_fail_tied \
+		$(CHECKS)/result_dn_fail_tied.v,result_dn_fail_tied,BIST ERROR result_dn: u_result_dn reported no failure)
 
 # SIGN-OFF
 # Rebuilds the layout from the sources, then runs the sign-off command and the project's own checks.
