@@ -248,10 +248,10 @@ CHECK_LAYOUT := python3 scripts/check_layout.py $(CHECK_LEFS)
 	check-decap-bad check-tm2-bad check-bist-netlist check-bist-netlist-bad
 
 checks: check-scan-shift check-reset-x check-reset-x-netlist check-utilization check-spares check-decap check-tm2 \
-	check-bist-netlist
+	check-bist-netlist check-fill-timing
 
 checks-bad: check-scan-shift-bad check-reset-x-bad check-utilization-bad check-spares-bad check-decap-bad check-tm2-bad \
-	check-bist-netlist-bad
+	check-bist-netlist-bad check-fill-timing-bad
 
 # A check given a bad input must fail, and with the miss that the input was made for.
 define expect_failure
@@ -314,6 +314,12 @@ check-decap-bad: $(FINAL_DEF)
 	sed -f tests/cases/checks/fill_removed.sed $(FINAL_DEF) > $(CHECKS)/fill_removed.def
 	$(call expect_failure,$(CHECK_LAYOUT) decap $(CHECKS)/fill_removed.def,fill_removed,MISS row)
 
+# Metal density of the final GDS by layer, which the specification's Metal fill section uses.
+fill-density: $(FINAL_GDS)
+	python3 scripts/fill_density.py $(FINAL_GDS) --def $(FINAL_DEF)
+
+.PHONY: fill-density
+
 # The decap cell's capacitance and leakage, which the specification's Decap section uses.
 decap-capacitance:
 	@mkdir -p $(CHECKS)
@@ -342,6 +348,37 @@ check-bist-netlist-bad: $(FINAL_DEF) tb/bist_netlist_tb.sv
 	$(call expect_failure,python3 scripts/check_bist_netlist.py --simulator "$(BIST_NETLIST_SIMULATOR)" --parallel 2 \
 		--log-dir build/bist_netlist/result_dn_fail_tied \
 		$(CHECKS)/result_dn_fail_tied.v,result_dn_fail_tied,BIST ERROR result_dn: u_result_dn reported no failure)
+
+# FILL TIMING
+# Sign-off extracts the database, which holds no density fill. Each net gets the fill's capacitance for
+# its routed length on each layer in a copy of each corner's SPEF, and both modes are timed again. The
+# layout and parasitics are those of the sign-off folder, so a new whole sign-off run is checked as is.
+FILL_SIGNOFF ?= build/signoff/abaya_bf
+FILL_TIMING ?= build/fill_timing
+FILL_CAPACITANCE ?= flow/fill_capacitance.txt
+FILL_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+
+.PHONY: check-fill-timing check-fill-timing-bad
+
+check-fill-timing: $(FILL_SIGNOFF)/layout/final.def flow/fill_timing.tcl scripts/fill_parasitics.py $(FILL_CAPACITANCE)
+	@mkdir -p $(FILL_TIMING)
+	@for corner in $(FILL_CORNERS); do \
+		python3 scripts/fill_parasitics.py --def $< --capacitance $(FILL_CAPACITANCE) \
+			--spef $(FILL_SIGNOFF)/parasitics/$$corner.spef --output $(FILL_TIMING)/$$corner.spef \
+			> $(FILL_TIMING)/$$corner.spef.log 2>&1 || { cat $(FILL_TIMING)/$$corner.spef.log; exit 1; }; \
+		grep '^FILL SPEF' $(FILL_TIMING)/$$corner.spef.log; \
+	done
+	@status=0; for mode in func shift; do for corner in $(FILL_CORNERS); do \
+		log=$(FILL_TIMING)/$${mode}_$$corner.log; \
+		FILL_MODE=$$mode FILL_CORNER=$$corner FILL_SIGNOFF=$(FILL_SIGNOFF) FILL_SPEF=$(FILL_TIMING)/$$corner.spef \
+			$(RUN_LAYOUT) flow/fill_timing.tcl > $$log 2>&1 || status=1; \
+		grep -E '^FILL (func|shift|MISS|ERROR) ' $$log || { tail -20 $$log; status=1; }; \
+	done; done; exit $$status
+
+# The case raises the added capacitance to ten times the derived figures, which must break setup.
+check-fill-timing-bad: $(FILL_SIGNOFF)/layout/final.def flow/fill_timing.tcl scripts/fill_parasitics.py
+	$(call expect_failure,$(MAKE) --no-print-directory check-fill-timing FILL_SIGNOFF=$(FILL_SIGNOFF) \
+		FILL_CAPACITANCE=tests/cases/checks/fill_capacitance_heavy.txt FILL_TIMING=$(CHECKS)/fill_heavy,fill_heavy,FILL MISS func slow setup)
 
 # SIGN-OFF
 # Rebuilds the layout from the sources, then runs the sign-off command and the project's own checks.

@@ -365,6 +365,107 @@ charge with a droop of 50 mV (4.7% of 1.08 V), while decap at the 4% floor
 (about 0.28 nF) would droop by far more than the supply before the pads'
 bond wires could respond.
 
+Metal fill
+~~~~~~~~~~
+
+Density fill is drawn into the GDS alone, in the top cell, after the final
+database is written, so the database that sign-off extracts holds none. The
+extractor would not see it there either. In a one-off probe on run r06's
+database, 259,018 fill shapes inserted with OpenROAD's density_fill left
+the SPEF of sign-off's extraction command unchanged but for its date. We
+therefore bound the fill's
+effect on timing and add it to sign-off's parasitics
+(``make check-fill-timing``).
+
+Each metal pass places rectangles with a gap between them (3 x 3 um squares
+at 0.8 um, then 1 x 4 um strips along the routing direction and 1 x 1.5 and
+1 x 1 um shapes at 0.45 um). A shape keeps one and a half gaps from drawn
+metal, so the nearest fill is 0.675 um from a wire, against the PDK's
+minimum of 0.42 um (MFil.c), and a one-off KLayout probe of the GDS found
+0.675 um as the least spacing on every layer. The PDK asks for 35% to 60% of each metal over the
+die (Mn.j, Mn.k), which every layer meets. TopMetal1 gets no fill, and no
+signal routes on it. The density of run r06's GDS, from ``make
+fill-density``:
+
+========  =========  ========  =========  ========  ========
+Layer     Die drawn  Die fill  Die total  Core      Core fill
+                                          drawn
+========  =========  ========  =========  ========  ========
+Metal1    35.7%      6.1%      41.8%      40.7%     1.3%
+Metal2    16.5%      28.3%     44.8%      14.4%     22.5%
+Metal3    33.3%      16.7%     50.0%      17.4%     21.2%
+Metal4    33.4%      18.0%     51.4%      17.8%     23.7%
+Metal5    30.3%      24.0%     54.3%      11.7%     35.0%
+========  =========  ========  =========  ========  ========
+
+The fill floats, but we count it as grounded, which gives the larger load.
+Two terms are added per um of wire:
+
+* Sidewall. Each side of a wire faces fill with the probability
+  p = core fill / (1 - core drawn), that is, the share of the empty area
+  that holds fill. The coupling to a neighbour at 0.675 um is the PDK
+  extraction rules' coupling at minimum spacing (IHP_rcx_patterns.rules,
+  the file that sign-off extracts with), scaled by the ratio of the
+  spacings. Coupling falls faster than that with spacing, so this is an
+  upper figure. The term is 2 p times that coupling.
+* Plate. A wire crosses fill on the layer below and above with the
+  probability given by that layer's core fill density. The coupling to a
+  full plane is the rise in an isolated wire's capacitance in the same
+  rules when the layer below (or above) is added as a plane, taking the
+  larger of the patterns with and without the plane on the other side.
+
+=======  =====  ===============  ========  =====  ==============
+Layer    p      Coupling at      Sidewall  Plate  Added (aF/um)
+                0.675 um
+=======  =====  ===============  ========  =====  ==============
+Metal1   0.02   35.7 aF/um       1.6       3.3    5
+Metal2   0.26   36.7 aF/um       19.3      4.6    24
+Metal3   0.26   37.4 aF/um       19.2      11.3   31
+Metal4   0.29   39.3 aF/um       22.7      14.3   37
+Metal5   0.40   38.8 aF/um       30.7      3.0    34
+=======  =====  ===============  ========  =====  ==============
+
+The figures are held in ``flow/fill_capacitance.txt``. The plate couplings
+per full plane are 23.1 (below) and 20.2 (above) aF/um on Metal2, 20.2 and
+28.3 on Metal3, 20.3 and 28.7 on Metal4, and 12.8 below Metal5. The
+sidewall figure checks against the PDK's interconnect file (sg13g2_typ.itf),
+which gives Metal2 to Metal5 as 0.49 um thick in oxide of relative
+permittivity 4.1, so the parallel-plate part alone is 26 aF/um at 0.675 um.
+Two one-off KLayout probes of the same GDS suggest that p and the plate
+densities are upper figures too. Only 8% to 16% of the edge length of the top cell's wires
+on Metal2 to Metal5 has fill within 1.5 um, and the signal wires lie over
+or under fill for 1% to 32% of their area, below the core fill density of
+that layer in every case.
+
+For every net, the added capacitance is its routed length on each layer in
+the final DEF times the layer's figure. It is spread over the net's ground
+capacitors in a copy of each corner's SPEF in proportion to their values,
+and in the file's own unit, so the corner's scale (1.12 slow, 0.88 fast)
+applies to it as to the extracted capacitance. Clock nets get it too. On
+run r06's layout this adds 100.2 pF over 3.15 m of wire, against 487.5 pF
+of extracted wire capacitance at the typical corner. Each session
+first times the design without fill and fails unless it repeats sign-off's
+worst slacks within 2 ps (they agree within 1 ps on run r06).
+``make check-fill-timing`` on run r06's sign-off folder gives these worst
+slacks (ns):
+
+=====  ======  =================  =================
+Mode   Corner  Setup, without     Hold, without
+               and with fill      and with fill
+=====  ======  =================  =================
+func   slow    +0.632, +0.265     +0.232, +0.230
+func   fast    +3.921, +3.840     +0.076, +0.082
+shift  slow    +15.149, +14.738   +0.314, +0.226
+shift  fast    +17.417, +17.276   +0.080, +0.082
+=====  ======  =================  =================
+
+The largest loss is in the functional mode at the slow corner. The worst
+path is the bounded crossing from a ring node into the core side of its
+port (set_max_delay of 6 ns, 0.632 to 0.265 ns), and the worst clk_core
+path drops from 0.832 to 0.269 ns. Every slack stays positive with the
+bound. The figures rest on the model above and not on an extraction with
+fill, because sign-off's extractor ignores fill shapes.
+
 Test
 ----
 
@@ -382,8 +483,11 @@ Test
   grid of at most 250 um pitch, in every SRAM pin channel and along the
   north-edge channel, covering at least 1.5% of the standard-cell area, so
   that no flop is more than 250 um (Manhattan) from a group.
-* Decap (at least 4% of the core row area) and fill go in after detailed
-  routing. Timing, IR drop and LVS are signed off on that database.
+* Decap (at least 4% of the core row area) and fill cells go in after
+  detailed routing, and timing, IR drop and LVS are signed off on that
+  database. Metal density fill is drawn into the GDS alone. LVS reads it
+  there, it floats and carries no current, and its load on timing is
+  bounded separately (Metal fill).
 
 Budgets
 -------
