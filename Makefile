@@ -390,3 +390,34 @@ signoff: $(FINAL)/abaya_bf.gds
 
 .PHONY: signoff
 
+# TIMING REPORT
+# Tables and worst paths from a whole sign-off run's timing reports, and the clock trees of the flow's final
+# database at each corner with that run's parasitics. Nothing is rebuilt: the run and the database must exist.
+TIMING_SIGNOFF ?= build/signoff/abaya_bf
+TIMING_TABLES := build/timing_tables
+TIMING_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+
+timing-report:
+	@mkdir -p $(TIMING_TABLES)
+	python3 scripts/timing_tables.py $(TIMING_SIGNOFF) $(TIMING_TABLES)/timing_tables.rst
+	python3 scripts/worst_paths.py $(TIMING_SIGNOFF) $(TIMING_TABLES)/worst_paths.rst --work $(TIMING_TABLES)/sessions
+	for pair in $(TIMING_CORNERS); do \
+		corner=$${pair%%:*}; \
+		CLOCK_CORNER=$$corner CLOCK_SPEF=$(TIMING_SIGNOFF)/parasitics/$${pair#*:}.spef CLOCK_REPORT=$(TIMING_TABLES)/clock_$$corner.txt \
+			$(RUN_LAYOUT) flow/clock_report.tcl > $(TIMING_TABLES)/clock_$$corner.log 2>&1 \
+			|| { tail -20 $(TIMING_TABLES)/clock_$$corner.log; exit 1; }; \
+	done
+	@cat $(TIMING_TABLES)/clock_*.txt
+
+# The case cuts the first arrival line of one setup report short, which the tables must refuse.
+timing-report-bad: CHECKS := $(TIMING_TABLES)/arrival_cut
+timing-report-bad:
+	rm -rf $(CHECKS) && mkdir -p $(CHECKS)
+	cp -rs $(abspath $(TIMING_SIGNOFF))/timing $(CHECKS)/timing
+	ln -s $(abspath $(TIMING_SIGNOFF))/report.json $(CHECKS)/report.json
+	rm $(CHECKS)/timing/func/slow_1p08V_125C/setup.rpt
+	sed -f tests/cases/timing/arrival_cut.sed $(TIMING_SIGNOFF)/timing/func/slow_1p08V_125C/setup.rpt \
+		> $(CHECKS)/timing/func/slow_1p08V_125C/setup.rpt
+	$(call expect_failure,python3 scripts/timing_tables.py $(CHECKS) $(CHECKS)/timing_tables.rst,arrival_cut,unparsed line)
+
+.PHONY: timing-report timing-report-bad
