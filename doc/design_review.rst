@@ -95,3 +95,22 @@ Case  Failing case                           Fix                                
       kept a configuration the registers no  reset ends.
       longer showed.
 ====  =====================================  ============================================  ==========================
+
+Found in verification
+---------------------
+
+Cases found later, while verifying the RTL, are kept in the same form.
+
+====  ========  =====================================  ====================================  ==========================
+Case  Severity  Failing case                           Fix                                   Covered by
+====  ========  =====================================  ====================================  ==========================
+V1    serious   A search stayed armed while the array  The peak unit aborts an armed search  bench ``restart`` (array
+                was enabled again after new samples,   when channel 0's first result of a    enabled again after a
+                or while a backlog over 16 was         pass does not follow the last lag it  long disable, backlog
+                skipped. A pass that skipped more      took, as on a stream restart          skip, both aborting)
+                than about 31 lags could write lags    (specification, Search).
+                n + 63 to n + 65 over a waiting
+                candidate's n - 1 to n + 1 before
+                they were read, and report them as
+                valid.
+====  ========  =====================================  ====================================  ==========================

@@ -68,6 +68,52 @@ codes: every channel keeps its code, and the automatic loop goes on from it.
 The gain pins never change on a reset alone: the output registers are reset
 at a clk_adc edge.
 
+Broadcast timing
+~~~~~~~~~~~~~~~~
+
+A configuration transfer is started by a reset or by a GAIN_CONFIG write.
+Counting as edge 0 the first clk_adc edge after the event, the front end
+loads the configuration at the edge in the Load column, and the channel 0
+code of its broadcast is on the pins right after the edge in the Channel 0
+column. Channel c follows c edges after channel 0.
+
+=================================  ===========  ===========
+Event                              Load         Channel 0
+=================================  ===========  ===========
+``rst_adc_n`` released             edge 4       edge 9
+``rst_core_n`` released            edge 2 to 4  edge 7 to 9
+node 1 raises the request of a     edge 2 to 4  edge 7 to 9
+GAIN_CONFIG write
+=================================  ===========  ===========
+
+Node 1 raises its request at clk_ring edge 51 of the write frame, where edge
+0 samples bit 0 on ``ring_sdi`` (node 1 takes bit 50, the first gap bit after
+the data, at edge 51). ``rst_core_n`` alone sends no codes, because the front
+end keeps running and the reset configuration is automatic. After both
+resets the channel 0 code leaves at the later of the two rows, each counted
+from its own release.
+
+The ``rst_adc_n`` row is exact. The front end leaves its reset at edge 1, and
+its request and far-side reset synchronizers take edges 2 and 3, so it loads
+at edge 4. The core's request is up long before, at most four clk_core
+periods after the release. In the other two rows the core raises the request
+five clk_core edges after the event (two synchronizer flops, two flops of the
+register write or of the far-side reset, and the request flop). That is 34.8
+to 43.5 ns, or up to 52.2 ns when a synchronizer flop resolves late, so the
+front end's synchronizer takes it at edge 0, 1 or 2 and loads two edges
+later. The code leaves five edges after the load: one to start the
+broadcast, three command stages and the output register. A release that
+falls in the setup and hold window of edge 0 can be taken one edge later,
+which moves the ``rst_adc_n`` row by one edge. The bounds of the other rows
+already include it.
+
+A sample follows the configuration that was loaded at or before the edge
+that captured it. With the channel 0 code on the pins right after edge B, a
+sample captured at edge B - 5 or later follows the new configuration and one
+captured at edge B - 6 or earlier the old one, so its step-down can still
+leave right after edge B - 2. The table holds when no earlier transfer or
+broadcast is running. A transfer that meets one is loaded after it ends.
+
 Register ring
 -------------
 
@@ -259,6 +305,9 @@ GAIN_CONFIG written twice quickly              the later value reaches the front
                                                last; transfers are never lost
 stream restart while a search is armed         the search is aborted, ready stays clear,
                                                aborted is set, valid bits clear
+array enabled again after new samples, or a    aborted as on a stream restart by the
+backlog over 16 skipped, while a search is     first pass that skips lags, once the
+armed                                          search has taken a result
 configuration registers written while the      taken at once, the order is free; results
 phase unit runs                                computed before and after the write differ
 =============================================  ===========================================

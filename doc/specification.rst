@@ -238,6 +238,18 @@ not yet become a candidate its three results are read at once (lag n + 1 has
 been written by then). An entry whose final maximum does not exceed
 THRESHOLD, or that saw no valid result in the window, gets the no-peak flag.
 
+A search needs an unbroken lag sequence. The unit keeps the lag after the
+last result it saw while armed, and when channel 0's first result of a pass
+has another lag, that pass has skipped lags and the search is aborted as on
+a stream restart. Lags are skipped when the array is enabled again after new
+samples arrived (T is set to sample_index) and when a backlog over 16 is
+skipped. A skip before the search's first result is not checked, because no
+maximum is held then. Without the abort, a pass that skips more than about
+31 lags could promote a waiting candidate at lag n, or close its window, and
+write lags n + 63 to n + 65 over the addresses of n - 1 to n + 1 before the
+unit reads them, because a channel keeps only 64 lags. The skipped lags of
+the window would also never be searched.
+
 Interpolation
 ~~~~~~~~~~~~~
 

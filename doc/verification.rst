@@ -26,14 +26,18 @@ ring         the registers of nodes 0 to 5, requests that meet, and the
 bist         every SRAM's BIST by mask, and the array refused until the
              replica is loaded again
 gain         the automatic gain loop and manual codes (gain and gain_manual
-             cases)
+             cases), and the clk_adc edge at which a GAIN_CONFIG write is
+             loaded, against its transfer and against its broadcast
 resets       each reset alone and together at its minimum length, in every
              ring cycle of a write, and in every clk_core cycle of a sample's
-             and a configuration's transfer between clk_adc and clk_core
+             and a configuration's transfer between clk_adc and clk_core,
+             and the start of the gain broadcast after a reset released at
+             every 1 ns step of a clk_adc period
 restart      a stream restart in mid-search, backlogs and the aborted flag,
              words sent while capture is disabled, channel 0 words that
              break the stream, and a resync word after a FIFO overflow
-             (clk_core is stopped for 0.8 us to cause it)
+             (clk_core is stopped for 0.8 us to cause it), and an array
+             enable and a backlog skip that skip lags and abort a search
 ===========  ==============================================================
 
 The reset sweeps start from random stream states (a fixed seed, so that a
@@ -48,7 +52,13 @@ Run r04 caught 28 of 30 mutants of all kinds and 16 of 20 control mutants.
 Each survivor was worked through against the RTL and tried in scratch runs
 that compared every output pin with the unmutated design, in the seven bench
 runs and in targeted cases. None changed a pin under any input that the
-specification allows, so no bench check can catch it.
+specification allowed then, so no bench check could catch it.
+
+Mutant 21 (the front end's configuration clock gate always open) loads a
+new configuration two clk_adc edges early. Since the interface states the
+load edge (ADC port, Broadcast timing), the gain run catches it. Run r08, on
+the RTL with the lag-skip abort, caught 29 of 30 and 16 of 20. The other
+survivors below are unchanged.
 
 =======  ==================================  ==========================================
 Mutant   Change                              Why no pin changes
@@ -59,12 +69,6 @@ Mutant   Change                              Why no pin changes
                                              clears it, and the read side is held clear
                                              from the same pin for longer. Only pulses
                                              far below the 160 ns minimum showed it.
-21       Front end's configuration clock     The registers copy the transfer word at
-         gate always open                    every clk_adc edge instead of only when it
-                                             is accepted. The word changes only when a
-                                             transfer starts, so a new GAIN_CONFIG acts
-                                             two clk_adc cycles earlier, which the
-                                             interface does not bound.
 91       ``element_q`` reload condition      The extra reloads bring the same element
          inverted                            values back before they are read, because
                                              peak entries stay frozen while the phase
@@ -80,16 +84,27 @@ Mutant   Change                              Why no pin changes
                                              those cycles. Only power changes.
 =======  ==================================  ==========================================
 
-Points the documents leave open
--------------------------------
+Points settled during verification
+----------------------------------
 
 The reset sweeps found cases where the documents did not say what must
-happen. Four were settled in the specification (Stream restart) and the
-interface (ADC port) as the design behaves, and the bench checks them: words
-read while capture is disabled are dropped, a channel 0 word that breaks the
-stream starts the next one, a loss while capture already waits for a frame
-start does not count again, and a transfer that turns manual mode off keeps
-every code. One is still open, and the bench assumes no rule for it:
-the delay from the end of a reset or a configuration transfer to the first
-code of the gain broadcast. The bench takes three clk_adc edges as a lower
-bound (a two-flop synchronizer and registered output pins).
+happen. Five were settled in the specification (Stream restart) and the
+interface (ADC port) as the design behaves, and the bench checks them:
+
+* words read while capture is disabled are dropped,
+* a channel 0 word that breaks the stream starts the next one,
+* a loss while capture already waits for a frame start does not count again,
+* a transfer that turns manual mode off keeps every code,
+* the clk_adc edges from a reset or a GAIN_CONFIG write to the configuration
+  load and to the first broadcast code (interface, Broadcast timing).
+
+The gain and resets runs check both ends of each bound of the last point, and
+the resets run fails unless it has seen the first code leave both after edge
+7 and after edge 9 of a transfer.
+
+Working through the peak unit showed one more weakness. A waiting candidate
+could read results that were already overwritten when the lag sequence
+skipped more than about 31 lags, which an array enable after new samples or
+a backlog skip can cause. The peak unit now aborts the search on any skip
+after its first result (specification, Search), and the restart run checks
+both causes. Both checks fail on the RTL before the change.

@@ -62,7 +62,8 @@ module peak_unit (
     end
 
     // SEARCH CONTROL
-    wire abort = armed & (abort_request | stream_restart);
+    reg  lag_break;
+    wire abort = armed & (abort_request | stream_restart | lag_break);
     wire clear = arm | abort | bist_clear;
     wire all_final;
     wire finished = armed & all_final & phase_done;
@@ -165,6 +166,32 @@ module peak_unit (
         ok_2 <= ok_1;
         inside_2 <= inside_1;
         past_2 <= past_1;
+    end
+
+    // LAG SEQUENCE
+    // Channel 0's first result of a pass must follow the last lag of the pass before. A pass that
+    // skipped lags, after a backlog skip or an array enable, aborts the search, because a waiting
+    // candidate could then read lags that the pass has already overwritten in the result memories.
+    reg         seen;
+    reg  [15:0] next_lag;
+
+    always @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            seen <= 1'b0;
+            lag_break <= 1'b0;
+        end else if (clear) begin
+            seen <= 1'b0;
+            lag_break <= 1'b0;
+        end else begin
+            seen <= seen | valid_1;
+            lag_break <= valid_1 & seen & (channel_1 == 3'd0) & (lag_1 != next_lag);
+        end
+    end
+
+    always @(posedge gated_clk) begin
+        if (valid_1) begin
+            next_lag <= lag_1 + 16'd1;
+        end
     end
 
     peak_magnitude u_magnitude_up (

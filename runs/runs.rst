@@ -14,4 +14,5 @@ r04   2026-12-25  GDS         3      +0.632     0          +0.076  0         0  
 r05   2026-12-25  bench       3      -          -          -       -         -           -
 r06   2026-12-25  GDS         3      +0.632     0          +0.076  0         0           41,117 (924,845)
 r07   2026-12-25  bench       3      -          -          -       -         -           -
+r08   2026-12-25  bench       3      -          -          -       -         -           -
 ====  ==========  ==========  =====  =========  =========  ======  ========  ==========  =====================

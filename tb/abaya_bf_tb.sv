@@ -512,6 +512,85 @@ module abaya_bf_tb;
             error($sformatf("adc_gain_stb is %b after a clk_adc edge inside rst_adc_n", adc_gain_stb));
     end
 
+    // BROADCAST TIMING
+    // A pin change right after a clk_adc rising edge is logged with the adc_cycle of that
+    // edge, so the first edge after an event gives edge 0 of the timing rules in the log.
+    localparam int ADC_RELEASE_CODE   = 9;     // rst_adc_n release to the first broadcast code
+    localparam int TRANSFER_CODE_MIN  = 7;     // rst_core_n release or node 1 request to that code
+    localparam int TRANSFER_CODE_MAX  = 9;
+    localparam int CONFIG_LOAD_MIN    = 2;     // the same events to the configuration load
+    localparam int CONFIG_LOAD_MAX    = 4;
+    localparam int LOAD_BEFORE_CODE   = 5;     // configuration load to the first broadcast code
+    localparam int WRITE_REQUEST_EDGE = 51;    // clk_ring edge of node 1's request, from bit 0
+
+    realtime adc_edge_ns;
+    longint  adc_edge_cycle;
+    realtime adc_release_ns;
+    realtime core_release_ns;
+    int      transfer_delays [TRANSFER_CODE_MIN:TRANSFER_CODE_MAX];
+
+    initial begin
+        adc_edge_ns = 0.0;
+        adc_edge_cycle = 0;
+        adc_release_ns = 0.0;
+        core_release_ns = 0.0;
+        for (int d = TRANSFER_CODE_MIN; d <= TRANSFER_CODE_MAX; d++)
+            transfer_delays[d] = 0;
+    end
+
+    always @(posedge clk_adc) begin
+        adc_edge_ns = $realtime;
+        adc_edge_cycle = adc_cycle;
+    end
+
+    always @(posedge rst_adc_n)
+        adc_release_ns = $realtime;
+
+    always @(posedge rst_core_n)
+        core_release_ns = $realtime;
+
+    // Log cycle of the first clk_adc edge after time at, in the past or the future. An edge at
+    // the same instant is a race, and the edge after it is given.
+    function automatic longint adc_edge_after(input realtime at, output logic race);
+        real periods;
+        longint whole;
+        periods = (at - adc_edge_ns) / ADC_PERIOD_NS;
+        whole = longint'($floor(periods + 1.0e-6));
+        race = (periods - real'(whole)) < 1.0e-6 && (periods - real'(whole)) > -1.0e-6;
+        return adc_edge_cycle + whole + 1;
+    endfunction
+
+    // The first code of a broadcast must leave between edges low and high after the first
+    // clk_adc edge after the event. After a race, that edge may be the one before.
+    task automatic check_code_delay(input longint code_cycle, input realtime event_ns, input int low, input int high,
+                                    input string what);
+        logic race;
+        longint first_edge;
+        longint delay;
+        first_edge = adc_edge_after(event_ns, race);
+        delay = code_cycle - first_edge;
+        if (delay < low - (race ? 1 : 0) || delay > high)
+            error($sformatf("%s: first broadcast code %0d clk_adc edges after the event, not %0d to %0d", what,
+                            delay, low, high));
+        else if (!race && low != high)
+            transfer_delays[delay]++;
+    endtask
+
+    // Both ends of the transfer bound must have been met by the time a run ends.
+    task automatic check_transfer_ends(input string what);
+        $display("%s: first broadcast code after edge 7 %0d times, edge 8 %0d, edge 9 %0d", what,
+                 transfer_delays[7], transfer_delays[8], transfer_delays[9]);
+        if (transfer_delays[TRANSFER_CODE_MIN] == 0 || transfer_delays[TRANSFER_CODE_MAX] == 0)
+            error($sformatf("%s: the first broadcast code never left after edge %0d or edge %0d", what,
+                            TRANSFER_CODE_MIN, TRANSFER_CODE_MAX));
+    endtask
+
+    // Node 1 raises its request for a write at clk_ring edge 51 of the frame, edge 0 being
+    // the rising edge that samples bit 0, half a period after the bench drives it.
+    function automatic realtime write_request_ns();
+        return tx_start_ns + RING_PERIOD_NS / 2.0 + WRITE_REQUEST_EDGE * RING_PERIOD_NS;
+    endfunction
+
     function automatic string gain_entry(input int index);
         return $sformatf("channel %0d code %0d at cycle %0d", gain_channel[index], gain_code[index], gain_cycle[index]);
     endfunction
@@ -557,6 +636,8 @@ module abaya_bf_tb;
     int          rx_bit_count;
     longint      rx_first_cycle;
     longint      tx_start;
+    realtime     tx_start_ns;
+    event        tx_begin;
     int          ring_latency;
 
     initial begin
@@ -613,8 +694,11 @@ module abaya_bf_tb;
         for (int i = 0; i < FRAME_BITS; i++) begin
             if (i != 0 || !now)
                 @(negedge clk_ring);
-            if (i == 0)
+            if (i == 0) begin
                 tx_start = ring_cycle;
+                tx_start_ns = $realtime;
+                -> tx_begin;
+            end
             ring_sfr = 1'b1;
             ring_sdi = bits[i];
         end
@@ -1740,6 +1824,28 @@ module abaya_bf_tb;
         ring_idle(30);
     endtask
 
+    // Writes GAIN_CONFIG and drives one over-range word on each channel, 0 to 7, captured at
+    // the clk_adc edges from the one before edge 0 of the write's transfer on. Edge 0 is
+    // returned as a log cycle.
+    task automatic timed_gain_config(input logic [31:0] value, output longint first_edge, input string what);
+        logic [63:0] bits;
+        int frame_index;
+        int length;
+        logic received;
+        logic race;
+        frame_index = rx_count;
+        host_send(frame_bits(1'b1, NODE_CAPTURE, REG_GAIN_CONFIG, value), 1'b0);
+        @(tx_begin);
+        first_edge = adc_edge_after(write_request_ns(), race);
+        for (int c = 0; c < 8; c++)
+            adc_queue_at(first_edge - 2 + c, c, 16'h7F00 - 16'(c * 1000), 1'b1);
+        wait (!job_pending);
+        ring_receive(frame_index, bits, length, received);
+        if (!received || bits[58] !== 1'b1)
+            error($sformatf("%s: GAIN_CONFIG write refused", what));
+        repeat (24) @(negedge clk_adc);
+    endtask
+
     // RUN: GAIN
     // All three resets at their minimum lengths, released at a clk_ring negedge.
     task automatic reset_all();
@@ -1803,6 +1909,10 @@ module abaya_bf_tb;
         int manual_drive_last;
         int manual_log_first;
         int manual_log_last;
+        longint first_edge;
+        longint broadcast_edge;
+        int load_channel;
+        int code_before [0:7];
 
         watchdog_ns = 20.0e6;
         drive_log_on = 1'b1;
@@ -1812,12 +1922,16 @@ module abaya_bf_tb;
         manual_log_first = gain_count;
         reset_all();
         expect_broadcast(manual_log_first, 16'hFFFF, "broadcast after all resets");
+        check_code_delay(gain_cycle[manual_log_first], core_release_ns, TRANSFER_CODE_MIN, TRANSFER_CODE_MAX,
+                         "broadcast after all resets");
         play_gain_case("gain_manual", manual_log_first, manual_drive_first, manual_drive_last, manual_log_last);
 
         // From a fresh start again, on R = 4
         log_first = gain_count;
         reset_all();
         expect_broadcast(log_first, 16'hFFFF, "broadcast before the timing scenarios");
+        check_code_delay(gain_cycle[log_first], core_release_ns, TRANSFER_CODE_MIN, TRANSFER_CODE_MAX,
+                         "broadcast before the timing scenarios");
         reg_write(NODE_CAPTURE, REG_CAPTURE_CONTROL, 32'h1);
         gain_config(32'h0040FFFF);
         expect_no_gain(log_first + 8, "automatic configuration");
@@ -1896,6 +2010,65 @@ module abaya_bf_tb;
         due = drive_cycle[drive_first + 4 * 8 + up_channel] + up_latency;
         $display("collision: step-up of channel %0d due at cycle %0d", up_channel, due);
         model_compare(log_first, gain_count, "step-up meeting step-downs");
+
+        // Configuration load. From manual codes 3, leaving manual mode must load at edge 2, 3 or
+        // 4 of the transfer: words captured before the load are ignored, and each one from the
+        // load on steps its channel down. Entering manual mode again must load five edges before
+        // the first broadcast code, so that a word captured at the load edge or later is ignored
+        // and one captured before it still steps down.
+        log_first = gain_count;
+        gain_config(32'h0041FFFF);
+        expect_broadcast(log_first, 16'hFFFF, "manual codes 3 before the timed writes");
+        log_first = gain_count;
+        timed_gain_config(32'h0040FFFF, first_edge, "leaving manual mode");
+        load_channel = 8 - (gain_count - log_first);
+        for (int c = 0; c < 8; c++)
+            code_before[c] = 3;
+        if (load_channel - 1 < CONFIG_LOAD_MIN || load_channel - 1 > CONFIG_LOAD_MAX) begin
+            error($sformatf("leaving manual mode: %0d step-downs, so the load came at edge %0d, not %0d to %0d",
+                            gain_count - log_first, load_channel - 1, CONFIG_LOAD_MIN, CONFIG_LOAD_MAX));
+            dump_gain(log_first, gain_count);
+        end else begin
+            $display("leaving manual mode: configuration load at edge %0d of the transfer", load_channel - 1);
+            for (int c = load_channel; c < 8; c++) begin
+                if (gain_channel[log_first + c - load_channel] != c || gain_code[log_first + c - load_channel] != 2 ||
+                    gain_cycle[log_first + c - load_channel] != first_edge - 1 + c + 4)
+                    error($sformatf("leaving manual mode: command %s, expected channel %0d code 2 at cycle %0d",
+                                    gain_entry(log_first + c - load_channel), c, first_edge - 1 + c + 4));
+                code_before[c] = 2;
+            end
+        end
+        log_first = gain_count;
+        timed_gain_config(32'h00411B1B, first_edge, "entering manual mode");
+        if (gain_count - log_first < 8) begin
+            error($sformatf("entering manual mode: %0d commands, no broadcast", gain_count - log_first));
+        end else begin
+            broadcast_edge = gain_cycle[gain_count - 8];
+            $display("entering manual mode: first broadcast code after edge %0d of the transfer",
+                     broadcast_edge - first_edge);
+            expect_broadcast(gain_count - 8, 16'h1B1B, "entering manual mode");
+            check_code_delay(broadcast_edge, write_request_ns(), TRANSFER_CODE_MIN, TRANSFER_CODE_MAX,
+                             "entering manual mode");
+            seen = log_first;
+            for (int c = 0; c < 8; c++) begin
+                longint capture;
+                capture = first_edge - 1 + c;
+                if (capture < broadcast_edge - LOAD_BEFORE_CODE) begin
+                    if (seen >= gain_count - 8 || gain_channel[seen] != c || gain_code[seen] != code_before[c] - 1 ||
+                        gain_cycle[seen] != capture + 4)
+                        error($sformatf("entering manual mode: channel %0d word captured %0d edges before the broadcast gave no step-down to code %0d at cycle %0d",
+                                        c, broadcast_edge - capture, code_before[c] - 1, capture + 4));
+                    else
+                        seen++;
+                end
+            end
+            if (seen != gain_count - 8) begin
+                error($sformatf("entering manual mode: %0d step-downs from words captured at or after the load",
+                                gain_count - 8 - seen));
+                dump_gain(log_first, gain_count);
+            end
+        end
+        ring_idle(20);
 
         // Manual mode
         log_first = gain_count;
@@ -2063,11 +2236,6 @@ module abaya_bf_tb;
     localparam int  REPLAY_FRAMES       = 20;       // raw frames 0 to 19 give model samples 1 and 2
     localparam real LAST_DATA_BIT_NS    = 5050.0;   // bit 49 of a frame reaches the capture node
 
-    // After a reset ends, the front end leaves its own reset, or sees the core's configuration
-    // request, through a two-flop synchronizer, and its output pins are registered. No code
-    // can then be logged before clk_adc negedge number release + 3.
-    localparam int  RELEASE_TO_CODE     = 3;
-
     int unsigned random_state;
 
     initial
@@ -2100,9 +2268,8 @@ module abaya_bf_tb;
     // with_frame, words go out on every clk_adc cycle while the front end must not take
     // them, either two frames from the first edge after rst_adc_n ends (the eight-cycle
     // broadcast cannot have ended when the second one starts) or one frame inside
-    // rst_core_n alone. The release cycles are clk_adc negedge numbers.
-    task automatic transfer_reset(input int kind, input logic with_frame, output longint adc_release,
-                                  output longint core_release);
+    // rst_core_n alone.
+    task automatic transfer_reset(input int kind, input logic with_frame);
         longint first;
         if (with_frame) begin
             if (kind == RESET_CORE)
@@ -2122,11 +2289,9 @@ module abaya_bf_tb;
             #(ADC_RESET_NS);
             rst_adc_n = 1'b1;
         end
-        adc_release = adc_cycle;
         if (kind == RESET_BOTH)
             #(CORE_RESET_NS - ADC_RESET_NS);
         rst_core_n = 1'b1;
-        core_release = adc_cycle;
     endtask
 
     // Every command from log entry first up to the last eight must carry the code of its
@@ -2160,8 +2325,6 @@ module abaya_bf_tb;
         int     n;
         int     short_frame;
         longint cycle;
-        longint adc_release;
-        longint core_release;
 
         sample_index(index, restarts);
         for (int offset = 0; offset < SAMPLE_SWEEP_CYCLES; offset++) begin
@@ -2195,7 +2358,7 @@ module abaya_bf_tb;
             // Reset at the offset
             repeat (offset) @(posedge clk_core);
             #1;
-            transfer_reset(kind, 1'b1, adc_release, core_release);
+            transfer_reset(kind, 1'b1);
 
             // Abort, or cleared status and a capture enable that aborts the new search
             if (kind == RESET_ADC) begin
@@ -2219,10 +2382,14 @@ module abaya_bf_tb;
                     error($sformatf("%s: SEARCH_STATUS %h after the reset", what, burst_value[0]));
                 wait_irq(1'b1, 40, $sformatf("%s: capture enable aborts the search", what));
             end
-            if (gain_count - log_first >= 8 &&
-                gain_cycle[log_first] < (kind == RESET_BOTH ? core_release : adc_release) + RELEASE_TO_CODE)
-                error($sformatf("%s: broadcast began at cycle %0d, too soon after the reset ended", what,
-                                gain_cycle[log_first]));
+            if (gain_count - log_first >= 8) begin
+                if (kind == RESET_BOTH)
+                    check_code_delay(gain_cycle[log_first], core_release_ns, TRANSFER_CODE_MIN, TRANSFER_CODE_MAX,
+                                     what);
+                else
+                    check_code_delay(gain_cycle[log_first], adc_release_ns, ADC_RELEASE_CODE, ADC_RELEASE_CODE,
+                                     what);
+            end
 
             // Stream from frame 0
             adc_drain();
@@ -2289,6 +2456,8 @@ module abaya_bf_tb;
         end
         wait (!job_pending);
         expect_broadcast(log_first, 16'hE4E6, "broadcast of the timed GAIN_CONFIG write");
+        check_code_delay(gain_cycle[log_first], write_request_ns(), TRANSFER_CODE_MIN, TRANSFER_CODE_MAX,
+                         "broadcast of the timed GAIN_CONFIG write");
         $display("configuration transfer: broadcast begins %0.1f ns after bit 0 of the GAIN_CONFIG write",
                  strobe_ns);
         if (strobe_ns < LAST_DATA_BIT_NS)
@@ -2314,10 +2483,10 @@ module abaya_bf_tb;
         logic   received;
         logic   manual;
         longint drive;
-        longint adc_release;
-        longint core_release;
         int     whole;
         int     cut;
+        int     first;
+        logic   race;
 
         whole = 0;
         cut = 0;
@@ -2345,7 +2514,7 @@ module abaya_bf_tb;
                     @(negedge clk_adc);
                 #(real'(3 + step % 5));
             end
-            transfer_reset(kind, 1'b0, adc_release, core_release);
+            transfer_reset(kind, 1'b0);
             wait (!job_pending);
             repeat (40) @(negedge clk_adc);
             ring_receive(frame_index, bits, length, received);
@@ -2380,14 +2549,17 @@ module abaya_bf_tb;
                     if (!received || bits[58] !== 1'b1)
                         error($sformatf("%s: GAIN_CONFIG write refused", what));
                     expect_broadcast(gain_count - 8, codes, what);
-                    if (gain_cycle[gain_count - 8] < adc_release + RELEASE_TO_CODE)
-                        error($sformatf("%s: last broadcast began too soon after rst_adc_n ended", what));
+                    first = log_first;
+                    while (first < gain_count && gain_cycle[first] < adc_edge_after(adc_release_ns, race))
+                        first++;
+                    check_code_delay(gain_cycle[first], adc_release_ns, ADC_RELEASE_CODE, ADC_RELEASE_CODE,
+                                     $sformatf("%s, first code after the reset", what));
                     code_zero = 2;
                     manual = 1'b1;
                 end else begin
                     expect_broadcast(gain_count - 8, 16'hFFFF, what);
-                    if (gain_cycle[gain_count - 8] < core_release + RELEASE_TO_CODE)
-                        error($sformatf("%s: last broadcast began too soon after rst_core_n ended", what));
+                    check_code_delay(gain_cycle[gain_count - 8], core_release_ns, TRANSFER_CODE_MIN,
+                                     TRANSFER_CODE_MAX, what);
                     code_zero = 3;
                     manual = 1'b0;
                 end
@@ -2733,6 +2905,8 @@ module abaya_bf_tb;
         if (ack !== 1'b1 || (value & 32'hFFFFF0FF) !== (ID_VALUE & 32'hFFFFF0FF))
             error($sformatf("first read after all resets: ack %b, ID %h", ack, value));
         expect_broadcast(log_first, 16'hFFFF, "broadcast after all resets");
+        check_code_delay(gain_cycle[log_first], core_release_ns, TRANSFER_CODE_MIN, TRANSFER_CODE_MAX,
+                         "broadcast after all resets");
         core_registers_at_reset("registers after all resets");
         wait_irq(1'b0, 2, "ring_irq after all resets");
         stream_pause();
@@ -2754,6 +2928,27 @@ module abaya_bf_tb;
         sweep_configuration_transfer(RESET_ADC, strobe_ns, code_zero, core_codes);
         sweep_configuration_transfer(RESET_CORE, strobe_ns, code_zero, core_codes);
         sweep_configuration_transfer(RESET_BOTH, strobe_ns, code_zero, core_codes);
+
+        // BROADCAST START AT EVERY CLK_ADC PHASE
+        // The releases move through a clk_adc period in steps of 1 ns. Between steps the
+        // clk_core phase moves as well, because the wait is not a whole number of its periods.
+        for (int step = 0; step < 80; step++) begin
+            int kind;
+            string what;
+            kind = step % 2 == 0 ? RESET_ADC : RESET_BOTH;
+            what = $sformatf("%s released %0.1f ns after a clk_adc edge", reset_name(kind), real'(step / 2) + 0.5);
+            log_first = gain_count;
+            @(posedge clk_adc);
+            #(real'(step / 2) + 0.5);
+            transfer_reset(kind, 1'b0);
+            repeat (24) @(negedge clk_adc);
+            expect_broadcast(log_first, 16'hFFFF, what);
+            if (kind == RESET_ADC)
+                check_code_delay(gain_cycle[log_first], adc_release_ns, ADC_RELEASE_CODE, ADC_RELEASE_CODE, what);
+            else
+                check_code_delay(gain_cycle[log_first], core_release_ns, TRANSFER_CODE_MIN, TRANSFER_CODE_MAX, what);
+        end
+        check_transfer_ends("resets");
     endtask
 
     // RUN: RESTART
@@ -2954,9 +3149,13 @@ module abaya_bf_tb;
         arm("armed before the abort");
         reg_write(NODE_PEAK, REG_SEARCH_CONTROL, 32'h2);
         expect_aborted("abort command");
-        arm("armed at the end");
 
-        // Enable after a long disable starts from the newest sample
+        // Enable after a long disable starts from the newest sample. The search has taken a
+        // pass before the disable, and the first pass after the enable skips lags, which must
+        // abort it.
+        arm("armed before the array is disabled");
+        reg_read(NODE_CORRELATOR, REG_ARRAY_STATUS, value);
+        wait_passes(int'(value[31:16]) + 1, 100, "a pass of the armed search");
         reg_write(NODE_CORRELATOR, REG_ARRAY_CONTROL, 32'h0);
         ring_idle(4000);
         stream_pause();
@@ -2971,10 +3170,13 @@ module abaya_bf_tb;
         check_pass_lag(index, passes_before, $sformatf("first pass after an enable at sample %0d", index));
         wait_passes(passes_before + 2, 100, "second pass after the enable");
         check_pass_lag(index, passes_before, $sformatf("second pass after an enable at sample %0d", index));
+        expect_aborted("array enabled again after a long disable");
 
-        // Backlog over 16 samples skips to the newest
+        // Backlog over 16 samples skips to the newest. The first passes of the burst follow
+        // each other, so the search takes them before the skip aborts it.
         stream_pause();
         wait_array_idle("before the burst");
+        arm("armed before the burst");
         reg_read(NODE_CORRELATOR, REG_PASS_LAG, value);
         lag_before = int'(value[15:0]);
         reg_read(NODE_CORRELATOR, REG_ARRAY_STATUS, value);
@@ -2994,6 +3196,7 @@ module abaya_bf_tb;
             error($sformatf("after the burst the newest lag %0d trails sample %0d", pass_lag, index));
         if (pass_lag - lag_before <= lanes * passes)
             error("no pass skipped to the newest sample during the burst");
+        expect_aborted("backlog skip");
     endtask
 
     // MAIN

@@ -864,9 +864,12 @@ module peak_phase_tb;
         write_register(3, 0, 32'd2);
         data_i[0][0][99] = 1000;
         send_result(0, 36);
-        access(3, 1'b1, 0, 32'd1, value, ok);
+        fork
+            access(3, 1'b1, 0, 32'd1, value, ok);
+            idle(1);
+        join
         check(ok === 1'b1, "arm after a result");
-        stream(36, 152);
+        stream(40, 152);
         wait_ready("arm after a result");
         check_results("arm after a result");
 
