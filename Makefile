@@ -248,10 +248,10 @@ CHECK_LAYOUT := python3 scripts/check_layout.py $(CHECK_LEFS)
 	check-decap-bad check-tm2-bad check-bist-netlist check-bist-netlist-bad
 
 checks: check-scan-shift check-reset-x check-reset-x-netlist check-utilization check-spares check-decap check-tm2 \
-	check-bist-netlist check-fill-timing
+	check-bist-netlist check-fill-timing ir-shift timing-report
 
 checks-bad: check-scan-shift-bad check-reset-x-bad check-utilization-bad check-spares-bad check-decap-bad check-tm2-bad \
-	check-bist-netlist-bad check-fill-timing-bad
+	check-bist-netlist-bad check-fill-timing-bad ir-shift-bad timing-report-bad
 
 # A check given a bad input must fail, and with the miss that the input was made for.
 define expect_failure
@@ -379,6 +379,34 @@ check-fill-timing: $(FILL_SIGNOFF)/layout/final.def flow/fill_timing.tcl scripts
 check-fill-timing-bad: $(FILL_SIGNOFF)/layout/final.def flow/fill_timing.tcl scripts/fill_parasitics.py
 	$(call expect_failure,$(MAKE) --no-print-directory check-fill-timing FILL_SIGNOFF=$(FILL_SIGNOFF) \
 		FILL_CAPACITANCE=tests/cases/checks/fill_capacitance_heavy.txt FILL_TIMING=$(CHECKS)/fill_heavy,fill_heavy,FILL MISS func slow setup)
+
+# SCAN SHIFT IR DROP
+# Static IR drop of the final layout at the slow corner in scan shift at 40 ns, for a random pattern and
+# for 0101, which toggles every flop in every cycle. The parasitics are those of a sign-off run on the
+# same layout. The figures are a report, and only a rail over 2% fails.
+IR_SHIFT := build/ir_shift
+IR_SHIFT_SPEF ?= build/signoff/abaya_bf/parasitics/slow_1p08V_125C.spef
+IR_SHIFT_PATTERNS := random alternating
+IR_SHIFT_RUN = IR_SPEF=$(IR_SHIFT_SPEF) IR_SDC=constraints/shift.sdc IR_LABEL=shift $(RUN_LAYOUT) flow/ir_shift.tcl
+
+.PHONY: ir-shift ir-shift-bad
+
+$(IR_SHIFT)/shift_%.vcd: $(FINAL_DEF) tb/scan_shift_tb.sv scripts/check_scan_shift.py
+	python3 scripts/check_scan_shift.py --simulator "$(SCAN_SHIFT_SIMULATOR)" --log $(IR_SHIFT)/scan_shift_$*.log \
+		--pattern $* --vcd $@ $(FINAL_NETLIST) $(SCAN_CHAINS) || { rm -f $@; exit 1; }
+
+ir-shift: $(foreach pattern,$(IR_SHIFT_PATTERNS),$(IR_SHIFT)/shift_$(pattern).vcd) flow/ir_shift.tcl $(IR_SHIFT_SPEF)
+	@status=0; for pattern in $(IR_SHIFT_PATTERNS); do \
+		IR_DIR=$(IR_SHIFT)/$$pattern IR_ACTIVITY=$(IR_SHIFT)/shift_$$pattern.vcd IR_LIMIT_PCT=2.0 $(IR_SHIFT_RUN) \
+			> $(IR_SHIFT)/$$pattern.log 2>&1 || status=1; \
+		grep -E '^(POWER|IR )' $(IR_SHIFT)/$$pattern.log; \
+		test $$(grep -c '^IR shift V[DS][DS] ' $(IR_SHIFT)/$$pattern.log) -eq 2 \
+			|| { tail -20 $(IR_SHIFT)/$$pattern.log; echo "ir-shift: figures missing for the $$pattern pattern"; exit 1; }; \
+	done; exit $$status
+
+# The limit is set below the drop of the random pattern, so the report must refuse the layout.
+ir-shift-bad: $(IR_SHIFT)/shift_random.vcd flow/ir_shift.tcl $(IR_SHIFT_SPEF)
+	$(call expect_failure,IR_DIR=$(IR_SHIFT)/tight_limit IR_ACTIVITY=$< IR_LIMIT_PCT=0.1 $(IR_SHIFT_RUN),ir_shift_tight_limit,IR ERROR VDD drops)
 
 # SIGN-OFF
 # Rebuilds the layout from the sources, then runs the sign-off command and the project's own checks.

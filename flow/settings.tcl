@@ -165,6 +165,7 @@ set max_fanout 8                    ;# the library's limit, on clocks and tie ne
 # TOOL OPTIONS
 # Options that only the layout tool knows come from the tool layer, which names the file.
 set hold_repair_options {}
+set vcd_options {}
 if {[info exists ::env(LAYOUT_OPTIONS)]} {
     source $::env(LAYOUT_OPTIONS)
 }

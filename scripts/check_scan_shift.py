@@ -47,6 +47,10 @@ def main():
     parser.add_argument("--simulator", required=True, help="simulator command, to which the sources and plusargs are added")
     parser.add_argument("--log", required=True, help="simulation log")
     parser.add_argument("--spare-prefix", default="spare_")
+    parser.add_argument("--pattern", choices=["random", "alternating"], default="random",
+                        help="bits shifted into every chain: the chain's own LFSR stream, or 0101")
+    parser.add_argument("--vcd", help="dump of the nets over the last shift cycles, for power")
+    parser.add_argument("--vcd-cycles", type=int, default=200, help="shift cycles in the dump")
     parser.add_argument("netlist")
     parser.add_argument("chains", help="chain record of the stitcher")
     arguments = parser.parse_args()
@@ -65,6 +69,13 @@ def main():
     lengths = [len(chains[chain]) for chain in range(CHAINS)]
     command = shlex.split(arguments.simulator) + [str(TESTBENCH), arguments.netlist]
     command += [f"+chain_length_{chain}={length}" for chain, length in enumerate(lengths)]
+    if arguments.pattern != "random":
+        command.append(f"+pattern={arguments.pattern}")
+    if arguments.vcd:
+        vcd = Path(arguments.vcd).resolve()
+        vcd.parent.mkdir(parents=True, exist_ok=True)
+        vcd.unlink(missing_ok=True)
+        command += [f"+vcd={vcd}", f"+vcd_cycles={arguments.vcd_cycles}"]
     Path(arguments.log).parent.mkdir(parents=True, exist_ok=True)
     with open(arguments.log, "w") as log:
         try:
@@ -86,6 +97,16 @@ def main():
         fail(f"no pass line in {arguments.log}")
     print(f"scan shift passed: chains of {', '.join(map(str, lengths))} flops, each shifted through "
           f"with its own pattern and checked bit for bit at scan_out")
+
+    # ACTIVITY DUMP
+    if arguments.vcd:
+        window = re.search(r"^SCAN VCD \S+ pattern (\w+) cycles (\d+) from ([\d.]+) ns to ([\d.]+) ns$", text, re.M)
+        if not window or not vcd.is_file() or vcd.stat().st_size == 0:
+            fail(f"the simulation wrote no dump {vcd}, see {arguments.log}")
+        pattern, cycles, start, end = window.groups()
+        if pattern != arguments.pattern or int(cycles) != arguments.vcd_cycles:
+            fail(f"the dump holds {cycles} cycles of the {pattern} pattern, not {arguments.vcd_cycles} of {arguments.pattern}")
+        print(f"scan shift dump: {vcd}, {pattern} pattern, {cycles} cycles from {start} to {end} ns")
 
 
 if __name__ == "__main__":

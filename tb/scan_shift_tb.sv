@@ -52,10 +52,20 @@ module scan_shift_tb;
 
     // PATTERN
     // Each chain gets its own stream from a 16-bit LFSR, so a chain that is one flop short or long, or
-    // that carries another chain's bits, disagrees within a few bits.
-    int   length [CHAINS];
-    int   cycles;
-    logic pattern [CHAINS][$];
+    // that carries another chain's bits, disagrees within a few bits. +pattern=alternating shifts 0101
+    // into every chain instead, which toggles every flop in every cycle, the worst case of a tester.
+    int    length [CHAINS];
+    int    cycles;
+    logic  pattern [CHAINS][$];
+    string pattern_kind;
+
+    // ACTIVITY DUMP
+    // +vcd=FILE dumps the nets of the netlist over the last +vcd_cycles shift cycles, once every flop
+    // carries the pattern. The dump starts and ends on a falling clock edge, so that it spans whole cycles.
+    string   vcd_file;
+    int      vcd_cycles;
+    bit      vcd_wanted;
+    realtime vcd_start;
 
     function automatic logic [15:0] lfsr_step(input logic [15:0] state);
         return {state[14:0], state[15] ^ state[13] ^ state[12] ^ state[10]};
@@ -75,12 +85,24 @@ module scan_shift_tb;
             cycles = 2 * length[chain] + EXTRA > cycles ? 2 * length[chain] + EXTRA : cycles;
             state[chain] = 16'hACE1 + 16'(chain * 4099);
         end
+
+        if (!$value$plusargs("pattern=%s", pattern_kind))
+            pattern_kind = "random";
+        if (pattern_kind != "random" && pattern_kind != "alternating")
+            $fatal(1, "SCAN ERROR unknown +pattern=%s", pattern_kind);
         for (int chain = 0; chain < CHAINS; chain++) begin
             for (int bit_index = 0; bit_index < cycles; bit_index++) begin
-                pattern[chain].push_back(state[chain][0]);
+                pattern[chain].push_back(pattern_kind == "alternating" ? logic'(bit_index % 2) : state[chain][0]);
                 state[chain] = lfsr_step(state[chain]);
             end
         end
+
+        vcd_wanted = $value$plusargs("vcd=%s", vcd_file);
+        if (!$value$plusargs("vcd_cycles=%d", vcd_cycles))
+            vcd_cycles = 200;
+        for (int chain = 0; chain < CHAINS; chain++)
+            if (vcd_wanted && (vcd_cycles < 1 || cycles - vcd_cycles < length[chain]))
+                $fatal(1, "SCAN ERROR +vcd_cycles=%0d does not fit behind the fill of chain %0d", vcd_cycles, chain);
 
         // A reset pulse in test mode clears every flop, since the reset pins reach the flops directly.
         test_mode = 1'b1;
@@ -96,6 +118,11 @@ module scan_shift_tb;
         // n + length, sampled at the falling edge that follows.
         errors = 0;
         for (int edge_index = 1; edge_index <= cycles; edge_index++) begin
+            if (vcd_wanted && edge_index == cycles - vcd_cycles + 1) begin
+                $dumpfile(vcd_file);
+                $dumpvars(1, dut);
+                vcd_start = $realtime;
+            end
             for (int chain = 0; chain < CHAINS; chain++)
                 scan_in[chain] = pattern[chain][edge_index - 1];
             @(negedge clk);
@@ -110,6 +137,14 @@ module scan_shift_tb;
                                  chain, edge_index, scan_out[chain], pattern[chain][edge_index - length[chain]]);
                 end
             end
+        end
+
+        // The last values are written again at the end, so that the dump's last time closes the window.
+        if (vcd_wanted) begin
+            $dumpall;
+            $dumpflush;
+            $display("SCAN VCD %s pattern %s cycles %0d from %0.3f ns to %0.3f ns", vcd_file, pattern_kind,
+                     vcd_cycles, vcd_start, $realtime);
         end
 
         for (int chain = 0; chain < CHAINS; chain++)
