@@ -475,7 +475,15 @@ The largest loss is in the functional mode at the slow corner. The worst
 path is the bounded crossing from a ring node into the core side of its
 port (set_max_delay of 6 ns, 0.632 to 0.265 ns), and the worst clk_core
 path drops from 0.832 to 0.269 ns. Every slack stays positive with the
-bound. The figures rest on the model above and not on an extraction with
+bound.
+
+The loss is largest where a drive-1 or drive-2 cell drives a long wire.
+After the peak unit's lag-skip change, the rebuilt layout lost 0.84 ns on
+one clk_core path in the phase unit, whose four rebuffers of drive 1 each
+drove 0.15 to 0.24 pF, and the bound read -0.227 ns. The ECO stage therefore
+gives every drive-1 or drive-2 driver of a net routed longer than 500 um the
+drive-4 cell of its function (599 cells on that layout), and the bound then
+reads +0.177 ns at the slow corner with +0.447 ns before the fill's load. The figures rest on the model above and not on an extraction with
 fill, because sign-off's extractor ignores fill shapes.
 
 Test

@@ -28,11 +28,34 @@ proc pin_signatures {} {
     return $signatures
 }
 
+# WEAK DRIVERS ON LONG WIRES
+# The density fill is drawn into the GDS alone and adds up to 37 aF per um to every routed wire, which
+# this database does not see. A drive-1 or drive-2 cell on a long wire loses most to it, so each such
+# driver is given the drive-4 cell of its function, where the library has one.
+set weak {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [set wire [$net getWire]] eq "NULL"
+            || [$wire getLength] < [expr {round($long_wire * [$block getDefUnits])}]} {
+        continue
+    }
+    foreach pin [$net getITerms] {
+        if {![$pin isOutputSignal]} {
+            continue
+        }
+        set master [[$pin getInst] getMaster]
+        if {[regexp {^(sg13g2_[a-z0-9]+)_[12]$} [$master getName] -> function]
+                && [[ord::get_db] findMaster ${function}_4] ne "NULL"} {
+            lappend weak [$pin getInst] ${function}_4
+        }
+    }
+}
+puts "ECO [expr {[llength $weak] / 2}] weak drivers on wires over $long_wire um"
+
 # The ECO runs only where the routed design misses a limit or one of the margins, of which routing
-# takes a little. Sign-off extracts at its maximum RC, which costs long wires a few percent more than
-# here. Otherwise the routed database passes on unchanged.
+# takes a little, or has weak drivers on long wires. Sign-off extracts at its maximum RC, which costs
+# long wires a few percent more than here. Otherwise the routed database passes on unchanged.
 set needed [expr {[dict get $found setup] < $setup_margin || [dict get $found hold] < $hold_margin
-    || [dict get $found limits] > 0}]
+    || [dict get $found limits] > 0 || [llength $weak] > 0}]
 if {!$needed} {
     puts "ECO nothing to repair"
     save_stage 11_eco
@@ -49,6 +72,9 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 global_route -start_incremental
+foreach {inst master} $weak {
+    replace_cell [$inst getName] $master
+}
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options

@@ -129,6 +129,7 @@ set place_seed 1
 set sram_clock_skew 0.15            ;# ns, largest offset of an SRAM clock pin from the mean of its read registers
 set hold_margin 0.1                 ;# ns, which hold into the SRAMs needs at sign-off
 set setup_margin 0.5                ;# ns, kept for the wires to come and for sign-off's maximum RC
+set long_wire 500.0                 ;# um, routed length beyond which a drive-1 or -2 driver is upsized
 
 # DECAP AND FILL
 set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
