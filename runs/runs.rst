@@ -15,4 +15,5 @@ r05   2026-12-25  bench       3      -          -          -       -         -  
 r06   2026-12-25  GDS         3      +0.632     0          +0.076  0         0           41,117 (924,845)
 r07   2026-12-25  bench       3      -          -          -       -         -           -
 r08   2026-12-25  bench       3      -          -          -       -         -           -
+r09   2026-12-25  GDS         3      +0.447     0          +0.079  0         -           41,019 (938,304)
 ====  ==========  ==========  =====  =========  =========  ======  ========  ==========  =====================
