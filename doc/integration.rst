@@ -12,7 +12,7 @@ The die is 2,620 um square with 72 pads, each with a 70 x 70 um bond pad on
 its outer side. Signal ports are drawn on their bond pads in Metal5, the
 supply ports in TopMetal2. Pads are listed west and east from the south
 corner, north and south from the west corner, and the pitches are those of
-run r04's DEF.
+run r10's DEF.
 
 =====  =====  ==========  ==================================================
 Side   Pads   Pitch (um)  Pads in order
@@ -128,40 +128,92 @@ Registers).
 Timing
 ------
 
-Port slacks against the budgets above, with 5% on-chip variation, at the
-pins. Setup is worst at the slow corner and hold at the fast one.
+Port margins against the budgets above at the pins, with 5% on-chip
+variation, from sign-off's timing of run r10 (``runs/r10_timing.rst``, which
+has every corner and both modes). Setup is worst at the slow corner and hold
+at the fast one.
 
-=================  ========  =================  =========  =========  ====
-Interface          Clock     Budget, max / min  Setup,     Hold,      Run
+=================  ========  =================  =========  =========
+Interface          Clock     Budget, max / min  Setup,     Hold,
                                                 slow (ns)  fast (ns)
-=================  ========  =================  =========  =========  ====
-ADC inputs         clk_adc   26 / 0 ns          10.797     0.166      r04
-ADC gain outputs   clk_adc   26 / 0 ns, 10 pF   6.380      2.048      r04
-ring inputs        clk_ring  45 / 0 ns          47.585     0.144      r04
-ring outputs       clk_ring  45 / 0 ns, 10 pF   44.631     2.261      r04
-=================  ========  =================  =========  =========  ====
+=================  ========  =================  =========  =========
+ADC inputs         clk_adc   26 / 0 ns          10.823     0.247
+ADC gain outputs   clk_adc   26 / 0 ns, 10 pF   6.107      2.093
+ring inputs        clk_ring  45 / 0 ns          46.325     0.100
+ring outputs       clk_ring  45 / 0 ns, 10 pF   44.398     1.994
+scan inputs        shift     10 / 0 ns          26.719     0.171
+scan outputs       shift     10 / 0 ns, 10 pF   21.842     2.127
+=================  ========  =================  =========  =========
 
-The figures are the flat side of ``make handoff-check`` on run r04's layout.
-Sign-off's own timing of that layout, run by ``make handoff``, gives the same
-where it prints a port figure (6.380 ns setup on ``adc_gain[0]`` and
-5.388 ns hold on ``adc_gain_ch[2]``, both at the slow corner).
+The ADC gain outputs use 47.8% of the 14 ns clk_adc output window at the
+slow corner (6.693 ns at the pin, 56.4% with the 1.2 ns uncertainty), 29.4%
+at typical and 20.2% at fast. In the functional mode the scan ports are
+bounded by 10 ns of path delay only (margins 6.069 ns in, 4.255 ns out at
+the slow corner).
+
+Clock insertion delay at the slow corner, over every clock sink of the final
+database (``runs/r10_clocks.txt``), is 1.85 to 2.11 ns on clk_core (skew
+0.259 ns, SRAM clock pins within 0.116 ns), 1.28 to 1.45 ns on clk_adc and
+1.06 to 1.16 ns on clk_ring.
 
 IR
 --
 
-Run r04 measured 26.2 mW at the sustained full-correlation workload. The
+Run r10 measured 26.2 mW at the sustained full-correlation workload. The
 static drop at that power, fed only at the six VDD and six VSS pads, is
-0.42% on VDD (4.58 mV) and 0.32% on VSS (3.51 mV), against the limit of
+0.46% on VDD (4.93 mV) and 0.33% on VSS (3.56 mV), against the limit of
 1.6%.
+
+Scan shift at 25 MHz on all three clock pads draws more core current when
+every flop toggles in every cycle, because the functional logic behind the
+flops is not gated in shift (``make ir-shift``, run r10, slow corner):
+
+=========================  ==========  ==============  ==============
+Shift pattern              Core power  VDD drop        VSS drop
+=========================  ==========  ==============  ==============
+random, each chain's LFSR  19.0 mW     2.82 mV, 0.26%  2.78 mV, 0.26%
+0101, every flop toggles   28.0 mW     4.10 mV, 0.38%  4.05 mV, 0.37%
+=========================  ==========  ==============  ==============
+
+Both are far below the 2% per rail. The drop is mostly from the pads to the
+core, so it scales with the current. A tester must shift at 40 ns (25 MHz),
+the only frequency at which shift timing is signed off, with ``test_mode``,
+``scan_en`` and the resets high. The output pads toggle into the board's
+10 pF as well, 8.4 mW with random data and 16.5 mW with 0101; that current
+is in the pad ring, which was not analysed.
 
 BIST
 ----
 
 Every SRAM has its own BIST engine (March C-, solid and checkerboard
-backgrounds). A write of the engine mask to BIST_START starts them, and
-BIST_STATUS gives done, failed and busy. BIST runs only with capture and the
-array disabled, and it overwrites every memory, so the replicas must be
-loaded again afterwards.
+backgrounds), started over the register ring:
+
+=============  ===========  ===============================================
+Register       Node, index  Use
+=============  ===========  ===============================================
+BIST_START     5, 0         engine mask: bits 7:0 sample rings 0 to 7, bit 8
+                            the replica, bit 9 result up, bit 10 result down
+BIST_STATUS    5, 1         bit 31 busy while any engine runs, then done in
+                            bits 10:0 and failed in bits 26:16 in the mask's
+                            order, held until the next start
+=============  ===========  ===============================================
+
+The write of BIST_START is acknowledged only while capture and the array are
+disabled, the array is idle and no BIST runs. Each engine makes 5,120 reads
+and 5,120 writes on its macro's BIST port, and all selected engines run
+together, so a full BIST takes as long as one engine: 10,245 clk_core cycles
+on each port in the netlist simulation, 89.1 us at 115 MHz. Polled over the
+ring every 8.6 us, busy read clear 100.4 us after the BIST_START frame began.
+BIST overwrites every memory, so the replicas must be loaded again
+afterwards.
+
+``make check-bist-netlist`` runs this on the final netlist at zero delay
+with the kit's cell, pad and SRAM models. It starts all 11 engines, needs
+every one done without failure, and in 11 more cases forces one data output
+bit of one SRAM stuck and needs exactly that engine's failure bit. The
+stuck bit is forced at the macro's output, so the cases prove each engine's
+compare and its path to BIST_STATUS, not the march's coverage inside the
+array.
 
 Scan
 ----
@@ -174,13 +226,14 @@ spare flops lie on four chains from ``scan_in[i]`` to ``scan_out[i]``.
 =====  =====  =========  =====================================================
 Chain  Flops  Lockups    Domains in order
 =====  =====  =========  =====================================================
-0      2049   3          clk_core, clk_adc, clk_core, clk_adc
-1      2050   1          clk_core, clk_ring
-2      2050   1          clk_core, clk_ring
-3      2046   3          clk_core, clk_ring, clk_core, clk_ring
+0      2054   3          clk_core, clk_adc, clk_core, clk_adc
+1      2054   1          clk_core, clk_ring
+2      2054   1          clk_core, clk_ring
+3      2051   3          clk_core, clk_ring, clk_core, clk_ring
 =====  =====  =========  =====================================================
 
-Chain lengths and lockups are those of run r04 (8,195 flops). Where a chain
+Chain lengths and lockups are those of run r10 (8,213 flops), whose scan
+shift simulation on the final netlist passed every chain bit for bit. Where a chain
 passes into another domain, an ``sg13g2_dllrq_1`` lockup latch, open while
 the clock of the flop before it is low, holds that flop's value for half a
 cycle. In test mode the reset synchronizers are bypassed, so the reset pins
@@ -227,11 +280,11 @@ A port agrees when the two slacks differ by at most 1% of the period of the
 port's clock (0.4 ns on clk_adc, 1.0 ns on clk_ring) and lie on the same
 side of zero. We take the period rather than the slack because a view's
 error is an error in delay, which the board sees against a budget that is a
-share of the period, while 1% of a slack near zero (0.144 ns of hold on the
-ring inputs in run r04) would be 1.4 ps, below what the views' tables
-resolve. On run r04's layout the largest difference was 9 ps at the slow
-corner and 1 ps at the typical and fast ones, so the tolerance is far from
-binding. The check fails on a missing view, a port without a figure on
+share of the period, while 1% of a slack near zero (0.100 ns of hold on the
+ring inputs at the fast corner in run r10) would be 1 ps, below what the
+views' tables resolve. On run r10's views, written by ``make handoff`` in
+the release clone, the largest difference was 9 ps at the slow corner and
+1 ps at the typical and fast ones, so the tolerance is far from binding. The check fails on a missing view, a port without a figure on
 either side, or a difference beyond the tolerance, and ``make
 handoff-check-bad`` shows it refuse a slow view with one output arc scaled
 by 1.1.
@@ -244,7 +297,7 @@ Known limitations
 * In ``func`` the resets and scan ports are bounded only by
   ``set_max_delay -ignore_clock_latency``, which a Liberty cell cannot hold,
   so their view slacks differ from the flat ones by the clock latency inside
-  the die (up to 1.58 ns at the slow corner in run r04's layout). The check
+  the die (up to 1.70 ns at the slow corner in run r10's views). The check
   lists these ports and does not judge them. The views also leave out path
   exceptions with ``-through`` or ``-to``.
 * Sign-off's extraction gives the 48 nets between the signal pads and their

@@ -518,6 +518,8 @@ Item                         Figure
 cells, first estimate        23,200 + 2,200 per lane, 32,000 at four lanes
 cells, first synthesis       43,886 at four lanes, about 2,650 per lane
 cells, at RTL freeze         41,117 at three lanes (run r03)
+cells, release 1.0           41,019 after the peak unit's lag-skip abort
+                             (run r09)
 flops                        about 6,500, all scan
 macro area                   983,276 um2
 standard-cell area           about 0.69 mm2 after scan, 0.80 mm2 routed

@@ -57,8 +57,9 @@ specification allowed then, so no bench check could catch it.
 Mutant 21 (the front end's configuration clock gate always open) loads a
 new configuration two clk_adc edges early. Since the interface states the
 load edge (ADC port, Broadcast timing), the gain run catches it. Run r08, on
-the RTL with the lag-skip abort, caught 29 of 30 and 16 of 20. The other
-survivors below are unchanged.
+the RTL with the lag-skip abort, caught 29 of 30 and 16 of 20, and the
+release run r10 gave the same with the same five survivors, which are
+unchanged below.
 
 =======  ==================================  ==========================================
 Mutant   Change                              Why no pin changes

@@ -16,4 +16,5 @@ r06   2026-12-25  GDS         3      +0.632     0          +0.076  0         0  
 r07   2026-12-25  bench       3      -          -          -       -         -           -
 r08   2026-12-25  bench       3      -          -          -       -         -           -
 r09   2026-12-25  GDS         3      +0.447     0          +0.079  0         -           41,019 (938,304)
+r10   2026-12-25  GDS         3      +0.447     0          +0.079  0         0           41,019 (938,304)
 ====  ==========  ==========  =====  =========  =========  ======  ========  ==========  =====================
