@@ -179,10 +179,11 @@ Both are far below the 2% per rail. With 0101 the core draws more than at
 the workload (28.0 against 26.2 mW), and on VSS the drop is then larger than
 the functional one (0.37% against 0.33%). What limits it is the total core
 current, since most of the drop lies between the pads and the core (3.22 mV
-of the 4.10 mV on VDD is the average), and the worst pins sit where the
-Metal1 rails run on past the last TopMetal1 strap to an SRAM's halo, beside
-``u_result_up``. A strap over those row ends would take off that extra part
-if margin were ever needed. A tester must shift at 40 ns (25 MHz),
+of the 4.10 mV on VDD is the average). The worst pins lie in the peak unit
+at (1464, 1304) um on VDD and at the replica's BIST engine at (1173, 1739)
+um on VSS. On the layout before, the worst pins were where Metal1 rails run
+on past the last TopMetal1 strap to an SRAM's halo; a strap over such row
+ends would take off that extra part if margin were ever needed. A tester must shift at 40 ns (25 MHz),
 the only frequency at which shift timing is signed off, with ``test_mode``,
 ``scan_en`` and the resets high. The output pads toggle into the board's
 10 pF as well, 8.4 mW with random data and 16.5 mW with 0101; that current
