@@ -317,6 +317,16 @@ Known limitations
 * The slow and fast SPEF differ from the typical one only in their
   capacitance unit (1.12 and 0.88 pF), so wire resistance is the same at
   every corner.
+* On the same activity, the layout tool's power analysis gives the flops
+  about half the internal power that sign-off's does (19.6 against 26.2 mW
+  in all on run r06's layout, where a hand count from the Liberty clock-pin
+  energy agrees with the lower figure). The power and IR figures here and
+  the grid's budget use sign-off's higher figure, and the shift figures the
+  layout tool's, so the shift drop may be low by up to that ratio; it would
+  still be under 0.6%.
+* The density fill's load on timing is a bound from the fill rules and the
+  drawn density, counting floating fill as grounded, since sign-off's
+  extraction reads no fill (specification, Metal fill).
 
 Not checked
 -----------
