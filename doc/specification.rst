@@ -483,7 +483,8 @@ one clk_core path in the phase unit, whose four rebuffers of drive 1 each
 drove 0.15 to 0.24 pF, and the bound read -0.227 ns. The ECO stage therefore
 gives every drive-1 or drive-2 driver of a net routed longer than 500 um the
 drive-4 cell of its function (599 cells on that layout), and the bound then
-reads +0.177 ns at the slow corner with +0.447 ns before the fill's load. The figures rest on the model above and not on an extraction with
+reads +0.177 ns at the slow corner with +0.447 ns before the fill's load
+(release run r10). The figures rest on the model above and not on an extraction with
 fill, because sign-off's extractor ignores fill shapes.
 
 Test
