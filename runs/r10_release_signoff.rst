@@ -77,7 +77,8 @@ the slow corner and its SRAM pins lie within 0.116 ns of each other.
 Not checked
 -----------
 
-* The extra DRC rules (run r11). The fill's effect on timing is the bound of
+* The extra DRC rules, which run r11 then ran clean on the same GDS. The
+  fill's effect on timing is the bound of
   the specification (Metal fill), not an extraction with fill.
 * The IR drop in shift is the layout tool's grid analysis, not sign-off's.
   A one-off probe with the open tool on the previous layout read 0.60% and

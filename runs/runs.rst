@@ -17,4 +17,5 @@ r07   2026-12-25  bench       3      -          -          -       -         -  
 r08   2026-12-25  bench       3      -          -          -       -         -           -
 r09   2026-12-25  GDS         3      +0.447     0          +0.079  0         -           41,019 (938,304)
 r10   2026-12-25  GDS         3      +0.447     0          +0.079  0         0           41,019 (938,304)
+r11   2026-12-25  DRC         3      -          -          -       -         0           -
 ====  ==========  ==========  =====  =========  =========  ======  ========  ==========  =====================
