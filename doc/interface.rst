@@ -4,6 +4,16 @@ Abaya-BF interface
 This is what the chip shows at its pins and through its register ring. It is
 written to verify from: every number that a testbench needs is here once.
 
+Revisions
+---------
+
+Two revisions of the chip exist. Revision 2 was made from revision 1 by a
+change in metal alone and adds one interrupt source: with IRQ_ENABLE bit 1
+set, ``ring_irq`` is also asserted while the memory self-test is complete.
+Its ID register reads version 2. Pins, clocks, timing, every other register
+and every other field are the same in both revisions. Where this document
+does not name a revision, it describes both.
+
 Pins
 ----
 
@@ -27,7 +37,7 @@ ring_sdi       in   1      clk_ring  ring data in
 ring_sfr       in   1      clk_ring  ring frame in (high for every bit of a frame)
 ring_sdo       out  1      clk_ring  ring data out
 ring_sfo       out  1      clk_ring  ring frame out
-ring_irq       out  1      clk_ring  result set ready or aborted (level)
+ring_irq       out  1      clk_ring  interrupt level (see Interrupt)
 test_mode      in   1      static    0 in function
 scan_en        in   1      static    0 in function
 scan_in        in   4      -         scan chain inputs
@@ -177,11 +187,14 @@ Node 0, chip
 ====  ==========  ====  ===========  ===================================================
 Reg   Name        Type  Reset        Fields
 ====  ==========  ====  ===========  ===================================================
-0     ID          RO    0xABAF0301   31:16 0xABAF, 11:8 LANES (3), 7:0 version 1
+0     ID          RO    0xABAF0301,  31:16 0xABAF, 11:8 LANES (3), 7:0 version (1 in
+                        0xABAF0302   revision 1, 2 in revision 2)
 1     SCRATCH     RW    0            31:0 free
 2     STATUS      RO    -            0 ready, 1 aborted, 2 replica loaded, 3 capture
                                      enabled, 4 array enabled, 5 array busy, 6 BIST busy
-3     IRQ_ENABLE  RW    1            0 ``ring_irq`` follows ready or aborted
+3     IRQ_ENABLE  RW    1            0 ``ring_irq`` follows ready or aborted,
+                                     1 ``ring_irq`` follows BIST complete (revision 2;
+                                     in revision 1 it reads 0 and writes are ignored)
 ====  ==========  ====  ===========  ===================================================
 
 Node 1, capture
@@ -284,6 +297,35 @@ Reg   Name         Type  Reset  Fields
 1     BIST_STATUS  RO    0      10:0 done, 26:16 failed, 31 busy
 ====  ===========  ====  =====  ==============================================
 
+Interrupt
+---------
+
+``ring_irq`` is a level. It is high while IRQ_ENABLE bit 0 is set and the
+search is ready or aborted (SEARCH_STATUS bits 1 and 2), or, in revision 2,
+while IRQ_ENABLE bit 1 is set and BIST is complete. The core registers the
+level and two clk_ring flops synchronize it to the pin.
+
+BIST is complete from the end of a BIST run until the next BIST_START that
+starts an engine, or until ``rst_core_n``. A run ends when BIST_STATUS busy
+falls, and the done bits of the engines that it started are then set. A
+BIST_START write that is refused, or that names no engine, leaves the state
+as it is. IRQ_ENABLE bit 1 only masks the level: clearing it does not clear
+BIST complete, and setting it again shows a run that ended before.
+
+Every run takes the same time, since all engines test 512 words with the
+same march: busy falls right after the 10,249th clk_core edge after the edge
+that takes the start (busy rises right after that edge). Node 5 raises the
+request of the BIST_START write at clk_ring edge 55 of the frame (counted as
+in Broadcast timing), and the core takes the start at the fourth clk_core
+edge after it, or the fifth when the request synchronizer resolves late.
+
+The level follows its sources two clk_core edges after busy falls or the
+start is taken, and one edge after an IRQ_ENABLE write is taken. ``ring_irq``
+then changes right after the second or third clk_ring edge that follows the
+clk_core edge of the event: the second when the first clk_ring edge comes
+after the level has changed, the third otherwise. The latency from the busy
+fall to ``ring_irq`` is therefore at most three clk_ring periods (300 ns).
+
 Requests that meet
 ------------------
 
@@ -342,3 +384,18 @@ A reset of one domain alone:
 * ``rst_ring_n``: frames are lost and handshakes cancelled. Core registers
   keep their values and a register write is either done whole or not at all.
   ``ring_irq`` follows the ready flag again after the reset.
+
+In revision 2, the BIST-complete level behaves as follows under a reset of
+one domain alone:
+
+* ``rst_adc_n``: no effect. A running self-test goes on, and BIST complete
+  and IRQ_ENABLE keep their values.
+* ``rst_core_n``: BIST complete and IRQ_ENABLE bit 1 clear at once, and so
+  does the registered level, so ``ring_irq`` falls right after the second or
+  third clk_ring edge after the reset is asserted. A self-test that is
+  running stops and never sets BIST complete; the done bits read 0.
+* ``rst_ring_n``: ``ring_irq`` is low during the reset. The core keeps BIST
+  complete and IRQ_ENABLE, a running self-test goes on, and ``ring_irq``
+  shows the level again right after the fourth or fifth clk_ring edge after
+  the release (two edges for the reset's own synchronizer, two for the
+  interrupt's).
