@@ -25,6 +25,7 @@ CASE_LINE = re.compile(r"^BIST CASE (none|\d+): (?:no bit stuck|(\S+) A_DOUT\[(\
 STATUS_LINE = re.compile(r"^BIST STATUS ([0-9a-fxz]{8}) after (\d+) polls, ([\d.]+) us from the start$", re.M)
 ENGINE_LINE = re.compile(r"^BIST ENGINE (\d+) (\S+) done ([01xz]) failed ([01xz]) enabled (\d+) cycles "
                          r"reads (\d+) writes (\d+) unknown (\d+)$", re.M)
+IRQ_LINE = re.compile(r"^BIST IRQ ring_irq ([01xz]) after the run$", re.M)
 DELAY_LINE = re.compile(r"^BIST DELAY ring_sdo ([\d.]+) ns after clk_ring at most, (\w+) models$", re.M)
 
 
@@ -32,11 +33,11 @@ class CaseError(Exception):
     pass
 
 
-def simulate(simulator, netlist, name, log, timeout):
+def simulate(simulator, testbench, netlist, name, log, timeout):
     """Runs one case and returns the simulator's status and the log text."""
     engine = CASES[name]
     stuck = "none" if engine is None else str(engine)
-    command = shlex.split(simulator) + [str(TESTBENCH), netlist, f"+stuck={stuck}"]
+    command = shlex.split(simulator) + [str(testbench), netlist, f"+stuck={stuck}"]
     with open(log, "w") as output:
         try:
             process = subprocess.Popen(command, stdout=output, stderr=subprocess.STDOUT, start_new_session=True)
@@ -51,7 +52,7 @@ def simulate(simulator, netlist, name, log, timeout):
     return status, Path(log).read_text(errors="replace")
 
 
-def judge(name, status, text, log):
+def judge(name, status, text, log, interrupt):
     """Checks one case's log and returns its summary."""
     engine = CASES[name]
     errors = [line for line in text.splitlines() if line.startswith("BIST ERROR")]
@@ -100,6 +101,14 @@ def judge(name, status, text, log):
                             f"on its BIST port, expected {MARCH_READS} each")
         cycles.add(int(enabled))
 
+    # Revision 2 raises ring_irq at the end of the run when IRQ_ENABLE bit 1 is set.
+    if interrupt:
+        irq = IRQ_LINE.search(text)
+        if irq is None:
+            raise CaseError(f"no ring_irq line in {log}")
+        if irq.group(1) != "1":
+            raise CaseError(f"ring_irq is {irq.group(1)} after the run with IRQ_ENABLE bit 1 set")
+
     delay = DELAY_LINE.search(text)
     if delay is None:
         raise CaseError(f"no delay line in {log}")
@@ -115,7 +124,7 @@ def judge(name, status, text, log):
     else:
         outcome = f"{ENGINES[engine]} failed{stuck}, the other {len(ENGINES) - 1} passed"
     return (f"BIST_STATUS {found.group(1)}, {outcome}, {span} clk_core cycles on each BIST port, "
-            f"busy clear {float(found.group(3)):.1f} us after the start")
+            f"busy clear {float(found.group(3)):.1f} us after the start" + (", ring_irq set" if interrupt else ""))
 
 
 def run_case(arguments, name):
@@ -124,8 +133,8 @@ def run_case(arguments, name):
     started = time.monotonic()
     text = ""
     try:
-        status, text = simulate(arguments.simulator, arguments.netlist, name, log, arguments.timeout)
-        summary = judge(name, status, text, log)
+        status, text = simulate(arguments.simulator, arguments.testbench, arguments.netlist, name, log, arguments.timeout)
+        summary = judge(name, status, text, log, arguments.interrupt)
         passed = True
         summary = f"{summary}, {time.monotonic() - started:.0f} s"
     except (CaseError, OSError) as error:
@@ -142,6 +151,8 @@ def main():
     parser.add_argument("--log-dir", required=True, help="folder for the simulation log of each case")
     parser.add_argument("--parallel", type=int, default=1, help="cases that run side by side")
     parser.add_argument("--timeout", type=int, default=300, help="seconds for one case")
+    parser.add_argument("--testbench", default=str(TESTBENCH), help="bench, release 1.0's by default")
+    parser.add_argument("--interrupt", action="store_true", help="every case must end with ring_irq set (revision 2)")
     parser.add_argument("netlist")
     arguments = parser.parse_args()
 

@@ -206,10 +206,30 @@ def utilization(arguments):
 
 
 # SPARE CELLS
+def used_spares(path, prefix):
+    """Spare cells that an ECO has put to use: an output that drives a net, or an input other than the
+    clock on a net that is not one of the groups' tie nets."""
+    text = Path(path).read_text()
+    tie = re.compile(rf"^{re.escape(prefix)}\d+_(low|high)_\d+_net$")
+    used = set()
+    for name, connections in re.findall(rf"^\s*sg13g2_\w+\s+\\?({re.escape(prefix)}\d+_\S+)\s*\((.*?)\);",
+                                         text, re.M | re.S):
+        for pin, net in re.findall(r"\.(\w+)\s*\(\s*\\?([^()\s]*)\s*\)", connections):
+            if not net or pin == "CLK" or tie.match(net):
+                continue
+            used.add(name)
+    return used
+
+
 def spares(arguments):
     sites, macros, design = load(arguments)
     units = design["units"]
     prefix = re.compile(rf"^{re.escape(arguments.prefix)}(\d+)_")
+    used = used_spares(arguments.netlist, arguments.prefix) if arguments.netlist else set()
+    if arguments.netlist:
+        print(f"spare cells in use, read from {arguments.netlist}: {len(used)}")
+        for name in sorted(used):
+            print(f"  in use: {name}")
     groups, cell_area, spare_area, flops = {}, 0.0, 0.0, []
     for name, component in design["components"].items():
         kind = role(component["master"], macros)
@@ -218,6 +238,10 @@ def spares(arguments):
         area = area_um2(component["master"], macros)
         cell_area += area
         group = prefix.match(name)
+        if group and name in used:
+            if FLOP.match(component["master"]):
+                flops.append((name, component))
+            continue
         if group:
             if component["place"] is None:
                 raise CheckError(f"spare cell {name} is not placed")
@@ -237,7 +261,9 @@ def spares(arguments):
         kinds = {kind for kind, pattern in SPARE_KINDS.items() for _, component in members
                  if pattern.search(component["master"])}
         for kind in SPARE_KINDS:
-            if kind not in kinds:
+            if kind not in kinds and any(name.startswith(f"{arguments.prefix}{group}_") for name in used):
+                print(f"note: spare group {group} has no free {kind} left")
+            elif kind not in kinds:
                 misses.append(f"spare group {group} has no {kind}")
         boxes = [box_of(component, macros, units) for _, component in members]
         centres[group] = (sum(box[0] + box[2] for box in boxes) / 2 / len(boxes),
@@ -423,6 +449,7 @@ def main():
     command.add_argument("--prefix", default="spare_", help="instance name prefix, followed by the group number")
     command.add_argument("--share", type=float, default=1.5, help="least spare area, percent of standard cells")
     command.add_argument("--reach", type=float, default=250.0, help="um, Manhattan, from every flop to a group")
+    command.add_argument("--netlist", help="netlist of the layout; spares that it uses are not counted")
     command.set_defaults(check=spares)
 
     command = commands.add_parser("decap", help="decap share and empty sites in the rows")

@@ -33,13 +33,14 @@ def read_chains(path):
     return chains
 
 
-def netlist_flops(path, spare_prefix):
-    """Scan flop instances of the netlist, less the spare flops, which sit on no chain."""
+def netlist_flops(path, spare_prefix, listed):
+    """Scan flop instances of the netlist, less the spare flops that sit on no chain. A spare flop that
+    an ECO has put to use is on a chain of the record."""
     text = Path(path).read_text()
     names = re.findall(r"^\s*sg13g2_sdf\w+\s+\\?(\S+)\s*\(", text, re.M)
     if not names:
         fail(f"no scan flop in {path}")
-    return {name for name in names if not name.startswith(spare_prefix)}
+    return {name for name in names if not name.startswith(spare_prefix) or name in listed}
 
 
 def main():
@@ -56,8 +57,8 @@ def main():
     arguments = parser.parse_args()
 
     chains = read_chains(arguments.chains)
-    flops = netlist_flops(arguments.netlist, arguments.spare_prefix)
     listed = {name for names in chains.values() for name in names}
+    flops = netlist_flops(arguments.netlist, arguments.spare_prefix, listed)
     for name in sorted(flops - listed)[:10]:
         print(f"MISS {name}: scan flop of the netlist on no chain of the record")
     for name in sorted(listed - flops)[:10]:
