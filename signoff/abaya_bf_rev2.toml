@@ -10,10 +10,11 @@ def = "build/rev2/final/abaya_bf.def"
 gds = "build/rev2/final/abaya_bf.gds"
 
 # REVISION 2
+# The layers listed are held as they were. Metal1 to Metal5 and Via1 to Via4 carry the change and are left out.
 [frozen]
-start = "build/flow/13_final.odb"
+start = "build/flow/final/abaya_bf.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "revision 2 rewires spare cells of release 1.0's final database in Metal1 to Metal5 alone"
 
 [[goal]]
