@@ -421,7 +421,11 @@ puts "REV2 [llength $used] spare cells used"
 
 detailed_route -output_drc $build_dir/reports/14_rev2_drc.rpt -verbose 1
 require_clean_route $build_dir/reports/14_rev2_drc.rpt
-check_antennas -report_file $build_dir/reports/14_rev2_antennas.rpt
+# No diode may be added, so a rerouted net that breaks an antenna rule stops the stage.
+set antenna_violations [check_antennas -report_file $build_dir/reports/14_rev2_antennas.rpt]
+if {$antenna_violations > 0} {
+    error "$antenna_violations antenna violations after the ECO, see $build_dir/reports/14_rev2_antennas.rpt"
+}
 save_stage 14_rev2_eco
 
 set_extraction_rules_file $rcx_rules

@@ -14,7 +14,11 @@ write_verilog -remove_cells [concat bondpad_70x70 sg13g2_Corner $pad_fillers $de
 
 # CHECKS
 check_placement
-check_antennas -report_file $build_dir/reports/15_antennas.rpt
+# No diode may be added, so a rerouted net that breaks an antenna rule stops the stage.
+set antenna_violations [check_antennas -report_file $build_dir/reports/15_antennas.rpt]
+if {$antenna_violations > 0} {
+    error "$antenna_violations antenna violations after the ECO, see $build_dir/reports/15_antennas.rpt"
+}
 drt::check_drc -output_file $build_dir/reports/15_route_drc.rpt
 require_clean_route $build_dir/reports/15_route_drc.rpt
 

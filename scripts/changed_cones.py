@@ -2,6 +2,7 @@
 """Lists the registers, macro inputs and ports whose logic cones differ between two flat netlists."""
 
 import argparse
+import fnmatch
 import hashlib
 import re
 import sys
@@ -219,6 +220,8 @@ def main():
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--ignore", action="append", default=[], help="sink pins left out, such as CLK")
     parser.add_argument("--names", help="instance names of the second netlist to read as RTL register names, a pair a line")
+    parser.add_argument("--allow", action="append", help="sinks that may differ (glob); with it, any other changed "
+                        "or removed sink fails the run")
     parser.add_argument("--output", required=True)
     parser.add_argument("base")
     parser.add_argument("patched")
@@ -250,6 +253,14 @@ def main():
     for kind, keys in (("changed", changed), ("new", added), ("removed", removed)):
         for key in keys:
             print(f"CONES {kind} {key}")
+    if arguments.allow is not None:
+        unexpected = [key for key in changed + removed
+                      if not any(fnmatch.fnmatchcase(key, pattern) for pattern in arguments.allow)]
+        if unexpected:
+            print(f"CONES FAIL {len(unexpected)} sinks differ beyond those allowed, first {unexpected[0]}")
+            return 1
+        print("CONES PASS no sink differs beyond those allowed")
+    return 0
 
 
 if __name__ == "__main__":
