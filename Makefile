@@ -120,26 +120,28 @@ $(FINAL)/abaya_bf.gds: $(FINAL)/abaya_bf.def flow/stream.py flow/density_fill.py
 # HAND-OFF VIEWS
 # Each corner's timing view is written in a session of its own, from sign-off's extraction of that corner.
 # Sign-off reads the layout that signoff/abaya_bf.toml names, which is build/flow's.
-HANDOFF := build/handoff
+HANDOFF ?= build/handoff
+HANDOFF_CONFIG ?= signoff/abaya_bf.toml
+HANDOFF_FINAL ?= $(FINAL)
 CORNERS := slow typ fast
 SIGNOFF_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
-handoff: $(FINAL)/abaya_bf.gds
+handoff: $(HANDOFF_FINAL)/abaya_bf.gds
 	@mkdir -p $(HANDOFF)
-	signoff run signoff/abaya_bf.toml --only parasitics --out $(HANDOFF)/signoff -j 2 > $(HANDOFF)/parasitics.log 2>&1 \
+	signoff run $(HANDOFF_CONFIG) --only parasitics --out $(HANDOFF)/signoff -j 2 > $(HANDOFF)/parasitics.log 2>&1 \
 		|| { tail -20 $(HANDOFF)/parasitics.log; exit 1; }
 	for pair in $(SIGNOFF_CORNERS); do \
 		corner=$${pair%%:*}; \
 		HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(HANDOFF)/signoff/parasitics/$${pair#*:}.spef HANDOFF_DIR=$(HANDOFF) \
 			$(RUN_LAYOUT) flow/handoff.tcl > $(HANDOFF)/$$corner.log 2>&1 || { tail -20 $(HANDOFF)/$$corner.log; exit 1; }; \
 	done
-	cp $(FINAL)/abaya_bf.gds $(FINAL)/abaya_bf.v $(FINAL)/abaya_bf.def $(SDC) $(HANDOFF)/
+	cp $(HANDOFF_FINAL)/abaya_bf.gds $(HANDOFF_FINAL)/abaya_bf.v $(HANDOFF_FINAL)/abaya_bf.def $(SDC) $(HANDOFF)/
 	@ls $(HANDOFF)
 
 # HAND-OFF READ-BACK
 # Each corner is read back in two sessions: the flat netlist with the cell views and the corner's SPEF,
 # then the LEF abstract and the block's Liberty view in a board wrapper, which compares the two.
-HANDOFF_CHECK := build/handoff_check
+HANDOFF_CHECK ?= build/handoff_check
 readback = for side in flat view; do \
 	READBACK_CORNER=$(2) READBACK_SIDE=$$side READBACK_VIEWS=$(1) READBACK_DIR=$(3) $(RUN_LAYOUT) flow/handoff_readback.tcl \
 		> $(3)/$(2)_$$side.log 2>&1; status=$$?; \
@@ -527,11 +529,11 @@ $(REV2_FINAL)/abaya_bf.def: $(REV2)/14_rev2_eco.odb flow/rev2_final.tcl $(SDC) $
 
 # The ECO netlist against the synthesis of the patched RTL, by random simulation of every cone. The
 # spare flops are read under the names of the registers that they now hold.
+# The scan outputs differ because only the layout has chains.
 rev2-cones: $(REV2_FINAL)/abaya_bf.def
 	python3 scripts/changed_cones.py $(CONE_LIBS) --ignore SCD --ignore SCE --names $(REV2)/register_map.txt \
-		--output $(REV2)/cones_eco.txt $(REV2)/synth/abaya_bf.v $(REV2_FINAL)/abaya_bf.v | grep -v '^CONES new'
-	@test "$$(grep -v '^new' $(REV2)/cones_eco.txt | grep -cv '^changed port scan_out')" = 0 \
-		|| { echo "rev2-cones: the ECO netlist differs from the patched RTL's synthesis"; exit 1; }
+		--allow 'port scan_out*' --output $(REV2)/cones_eco.txt $(REV2)/synth/abaya_bf.v $(REV2_FINAL)/abaya_bf.v \
+		> $(REV2)/cones_eco.log; status=$$?; grep -v '^CONES new' $(REV2)/cones_eco.log; exit $$status
 
 # GDS
 # Cells, seal ring and every shape below Metal1 are release 1.0's. Metal fill is redrawn only around
@@ -554,6 +556,23 @@ $(REV2_FINAL)/abaya_bf.gds: $(REV2_FINAL)/abaya_bf.def $(FINAL)/abaya_bf.gds flo
 	mv $(REV2_FINAL)/abaya_bf.filled.gds $@
 	@grep -E '^(STREAM|FILL)' $(REV2_FINAL)/gds.log
 
+# BASE LAYERS
+# A metal-only revision keeps every layer but Metal1 to Metal5 and Via1 to Via4 exactly as released.
+RELEASE_GDS ?= $(FINAL)/abaya_bf.gds
+PYTHON_EXE ?= python3
+
+.PHONY: check-base-layers check-base-layers-bad
+
+check-base-layers: $(FINAL_GDS) $(RELEASE_GDS)
+	$(PYTHON_EXE) scripts/check_base_layers.py $(RELEASE_GDS) $(FINAL_GDS)
+
+# The case moves one inverter of the top cell by one site.
+check-base-layers-bad: $(RELEASE_GDS)
+	@mkdir -p $(CHECKS)
+	klayout -zz -r tests/cases/checks/move_one_cell.py -rd input=$(RELEASE_GDS) -rd output=$(CHECKS)/move_one_cell.gds \
+		-rd cell=sg13g2_inv_1
+	$(call expect_failure,$(PYTHON_EXE) scripts/check_base_layers.py $(RELEASE_GDS) $(CHECKS)/move_one_cell.gds,move_one_cell,BASE LAYERS FAIL instances: cell abaya_bf places sg13g2_inv_1)
+
 # SIGN-OFF OF REVISION 2
 # The own checks run on the revision's layout, netlist, chain record and sign-off folder.
 REV2_CHECK_VARS := FLOW_BUILD=$(REV2) FINAL_DEF=$(REV2_FINAL)/abaya_bf.def FINAL_NETLIST=$(REV2_FINAL)/abaya_bf.v \
@@ -570,3 +589,25 @@ signoff-rev2: rev2-gds rev2-sources
 rev2-checks: rev2-gds rev2-sources
 	$(MAKE) -k $(REV2_CHECK_VARS) check-scan-shift check-reset-x check-reset-x-netlist check-utilization check-spares \
 		check-decap check-tm2 check-bist-netlist check-fill-timing ir-shift timing-report check-base-layers rev2-cones
+
+# The revision's own checks refuse release 1.0's netlist and GDS: no interrupt after BIST, cones that differ
+# from the patched RTL's synthesis, and one cell moved below Metal1.
+rev2-checks-bad: rev2-sources $(FINAL)/abaya_bf.gds
+	$(call expect_failure,$(MAKE) --no-print-directory check-bist-netlist FINAL_NETLIST=$(FINAL)/abaya_bf.v \
+		BIST_NETLIST_TB=$(REV2)/tb/bist_netlist_tb.sv BIST_NETLIST_FLAGS=--interrupt \
+		BIST_NETLIST_LOGS=$(REV2)/checks/bist_release_1_0,bist_release_1_0,ring_irq is 0 after the run)
+	$(call expect_failure,python3 scripts/changed_cones.py $(CONE_LIBS) --ignore SCD --ignore SCE --allow 'port scan_out*' \
+		--output $(REV2)/checks/cones_release_1_0.txt $(REV2)/synth/abaya_bf.v $(FINAL)/abaya_bf.v,cones_release_1_0,CONES FAIL)
+	$(MAKE) --no-print-directory CHECKS=$(REV2)/checks check-base-layers-bad
+
+# HAND-OFF VIEWS OF REVISION 2
+REV2_HANDOFF_VARS := HANDOFF=$(REV2)/handoff HANDOFF_CONFIG=signoff/abaya_bf_rev2.toml HANDOFF_FINAL=$(REV2_FINAL) \
+	FLOW_BUILD=$(REV2) HANDOFF_CHECK=$(REV2)/handoff_check
+
+.PHONY: rev2-handoff rev2-handoff-check
+
+rev2-handoff: rev2-gds rev2-sources
+	$(MAKE) --no-print-directory $(REV2_HANDOFF_VARS) handoff
+
+rev2-handoff-check:
+	$(MAKE) --no-print-directory $(REV2_HANDOFF_VARS) handoff-check

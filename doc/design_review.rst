@@ -114,3 +114,45 @@ V1    serious   A search stayed armed while the array  The peak unit aborts an a
                 they were read, and report them as
                 valid.
 ====  ========  =====================================  ====================================  ==========================
+
+Revision 2
+----------
+
+The change for revision 2 (interface, Revisions) was worked through in the
+same way before its ECO script was written, with the cases below.
+
+====  ========  =====================================  ====================================  ==========================
+Case  Severity  Failing case                           Fix                                   Covered by
+====  ========  =====================================  ====================================  ==========================
+E1    serious   A BIST-complete level derived from     BIST complete is a register of its    bench ``irq`` (refused
+                the done bits alone would stay set     own, set by the clear pulse at the    start, starts of no
+                through a start of other engines, and  end of a run and held only while      engine, accepted start,
+                a level held across rst_core_n would   busy is low, with rst_core_n as its   rst_core_n, and each
+                raise ring_irq with nothing done. A    reset. A start that names no engine   reset alone in the middle
+                rst_ring_n alone must not lose it.     raises no busy and leaves it set      of a run)
+                                                       (interface, Interrupt).
+E2    serious   A spare flop on a clock gate's branch  The script takes only spare flops     ECO stage (clock source
+                or another domain's tree would break   whose clock net comes from clk_core   traced), sign-off
+                the registers' timing and scan; off    through buffers alone, and stitches   ``clocks``, ``frozen``
+                every chain it would leave the design  each into a chain link between two    clock_tree, ``make
+                without full scan.                     clk_core flops on its own leaf.       check-scan-shift``
+E3    serious   Synthesis folded the ID constants      The new ID bits are forced after the  bench ``irq`` (ID),
+                into node 0's read multiplexer, so no  multiplexer: bit 0 low and bit 1      sign-off ``equiv`` and
+                net carries ID bit 0 or bit 1 alone.   high when address 0 is read, with     ``rtl``, ``make
+                                                       the read strobe from reg_ok's next    rev2-cones``
+                                                       state.
+E4    serious   Redrawing the density fill over the    The ECO's GDS keeps release 1.0's     ``make
+                whole die would move Activ and         fill shapes and redraws metal fill    check-base-layers``
+                GatPoly fill, a change below Metal1.   only in windows around changed        (GDS below Metal1 equal
+                                                       metal.                                to 1.0's), sign-off
+                                                                                             ``drc``
+E5    moderate  A rerouted net, longer than before,    The stage runs the antenna check on   ECO stage
+                can break an antenna rule, and no      the rerouted database and the         (``check_antennas``),
+                diode may be added.                    router's layer choice; a violation    sign-off ``antenna``
+                                                       stops it.
+E6    serious   In scan shift the three clocks are     Four spare mux2 with the select tied  sign-off ``slack`` (shift
+                one, and clk_ring's tree reaches the   low delay the write data, as two      hold at the fast corner)
+                ring node 0.4 ns before clk_core's     delay cells do for bit 0.
+                leaf at the new enable flop: hold
+                failed by 0.042 ns on the first ECO.
+====  ========  =====================================  ====================================  ==========================

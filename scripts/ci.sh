@@ -21,19 +21,24 @@ step() {
 
 # Sign-off's own verdict line decides, since --only ends on SIGNOFF PARTIAL.
 signoff_step() {
-    local out=$1
-    shift
-    signoff run signoff/abaya_bf.toml -j 8 --out $out "$@" | tee $out.txt
+    local config=$1
+    local out=$2
+    shift 2
+    signoff run $config -j 8 --out $out "$@" | tee $out.txt
     tail -1 $out.txt | grep -q "^SIGNOFF PARTIAL"
 }
 
 step model make model-test
-step function signoff_step build/ci/signoff_function --only lock,design,bench,coverage,mutants
+step function signoff_step signoff/abaya_bf.toml build/ci/signoff_function --only lock,design,bench,coverage,mutants
 step flow make place
 step floorplan make check-floorplan
 step floorplan_refuses_bad_input make check-floorplan-bad
 step equivalence make equivalence
-step early signoff_step build/ci/signoff_early --early build/flow/6_detail_place.def
+step early signoff_step signoff/abaya_bf.toml build/ci/signoff_early --early build/flow/6_detail_place.def
+
+# Revision 2: the patched RTL and bench, as its sign-off configuration names them
+step rev2_sources make rev2-sources
+step rev2_function signoff_step signoff/abaya_bf_rev2.toml build/ci/signoff_rev2_function --only lock,design,bench,coverage,mutants
 
 echo "ci: $passed passed, $failed failed"
 [ $failed -eq 0 ]
