@@ -13,3 +13,17 @@ abaya_bf,setup_slack_ns,0.447129
 abaya_bf,synth_cells,41019
 abaya_bf,timed_endpoints,36739
 abaya_bf,wire_length_um,3.21299e+06
+abaya_bf-rev2,bench_sample_cycles,1280
+abaya_bf-rev2,cell_area_um2,938304
+abaya_bf-rev2,core_area_um2,3.58606e+06
+abaya_bf-rev2,die_area_um2,6.8644e+06
+abaya_bf-rev2,excepted_endpoints,1868
+abaya_bf-rev2,exceptions,18
+abaya_bf-rev2,hold_slack_ns,0.078826
+abaya_bf-rev2,max_delays_ns,16
+abaya_bf-rev2,period_ns,8.695
+abaya_bf-rev2,power_mw,26.1766
+abaya_bf-rev2,setup_slack_ns,0.447128
+abaya_bf-rev2,synth_cells,40985
+abaya_bf-rev2,timed_endpoints,36751
+abaya_bf-rev2,wire_length_um,3.21901e+06
