@@ -421,13 +421,14 @@ ir-shift-bad: $(IR_SHIFT)/shift_random.vcd flow/ir_shift.tcl $(IR_SHIFT_SPEF)
 # Rebuilds the layout from the sources, then runs the sign-off command and the project's own checks.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 10
 
 signoff: $(FINAL)/abaya_bf.gds rev2-gds
 	@status=0; $(MAKE) --no-print-directory signoff-rev1 || status=1; $(MAKE) --no-print-directory signoff-rev2 || status=1; \
 		exit $$status
 
 signoff-rev1: $(FINAL)/abaya_bf.gds
-	signoff run signoff/abaya_bf.toml -j 10 $(SIGNOFF_FLAGS); status=$$?; $(MAKE) -k checks checks-bad || status=1; exit $$status
+	signoff run signoff/abaya_bf.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); status=$$?; $(MAKE) -k checks checks-bad || status=1; exit $$status
 
 .PHONY: signoff signoff-rev1
 
@@ -573,6 +574,11 @@ check-base-layers-bad: $(RELEASE_GDS)
 		-rd cell=sg13g2_inv_1
 	$(call expect_failure,$(PYTHON_EXE) scripts/check_base_layers.py $(RELEASE_GDS) $(CHECKS)/move_one_cell.gds,move_one_cell,BASE LAYERS FAIL instances: cell abaya_bf places sg13g2_inv_1)
 
+# The region that the ECO changed, with its new nets highlighted.
+doc/layout_rev2_region.png: $(REV2_FINAL)/abaya_bf.def flow/rev2_picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
+		openroad -gui -exit -no_splash flow/rev2_picture.tcl > $(REV2)/picture.log 2>&1
+
 # SIGN-OFF OF REVISION 2
 # The own checks run on the revision's layout, netlist, chain record and sign-off folder.
 REV2_CHECK_VARS := FLOW_BUILD=$(REV2) FINAL_DEF=$(REV2_FINAL)/abaya_bf.def FINAL_NETLIST=$(REV2_FINAL)/abaya_bf.v \
@@ -583,7 +589,7 @@ REV2_CHECK_VARS := FLOW_BUILD=$(REV2) FINAL_DEF=$(REV2_FINAL)/abaya_bf.def FINAL
 	BIST_NETLIST_TB=$(REV2)/tb/bist_netlist_tb.sv BIST_NETLIST_FLAGS=--interrupt
 
 signoff-rev2: rev2-gds rev2-sources
-	signoff run signoff/abaya_bf_rev2.toml -j 10 $(SIGNOFF_FLAGS); status=$$?; $(MAKE) -k rev2-checks rev2-checks-bad || status=1; \
+	signoff run signoff/abaya_bf_rev2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); status=$$?; $(MAKE) -k rev2-checks rev2-checks-bad || status=1; \
 		exit $$status
 
 rev2-checks: rev2-gds rev2-sources
