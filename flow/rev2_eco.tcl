@@ -62,20 +62,22 @@ proc pin_net {inst pin} {
     return $net
 }
 
-# The net ahead of the delay cells that hold repair put in front of a register, which the new logic
-# taps for setup. The new paths get their own hold margin.
-proc ahead_of_hold {net} {
+# The output of the delay cells that hold repair put behind a register output, where there are any.
+# In scan shift clk_ring's tree reaches node 0 about 0.4 ns before clk_core's leaves reach the chip
+# registers, so the address reaches the new logic through them.
+proc behind_hold {net} {
     while {1} {
-        set driver ""
+        set next ""
         foreach pin [$net getITerms] {
-            if {[$pin isOutputSignal]} {
-                set driver [$pin getInst]
+            set inst [$pin getInst]
+            if {[$pin isInputSignal] && [string match hold* [$inst getName]]} {
+                set next [[$inst findITerm X] getNet]
             }
         }
-        if {$driver eq "" || ![string match hold* [$driver getName]]} {
+        if {$next eq ""} {
             return $net
         }
-        set net [[$driver findITerm A] getNet]
+        set net $next
     }
 }
 
@@ -143,13 +145,13 @@ proc new_net {name} {
 # Every input of the new logic is a register output or the next-state net of a register. The read
 # strobe comes from reg_ok, whose next state is reg_req and an accepted access: for a read that is a
 # readable address, and for a write SCRATCH or IRQ_ENABLE, so a write with address bit 1 set is
-# IRQ_ENABLE.
+# IRQ_ENABLE. It is taken behind the delay cells in front of reg_ok, which scan shift needs for hold.
 set reg_req [pin_net [register $node.u_port.reg_req] Q]
 set reg_write [pin_net [register $node.u_node.command\[9\]] Q]
-set address_0 [pin_net [register $node.u_node.command\[0\]] Q]
-set address_1 [pin_net [register $node.u_node.command\[1\]] Q]
+set address_0 [behind_hold [pin_net [register $node.u_node.command\[0\]] Q]]
+set address_1 [behind_hold [pin_net [register $node.u_node.command\[1\]] Q]]
 set wdata_1 [pin_net [register $node.u_node.data\[1\]] Q]
-set accepted [ahead_of_hold [pin_net [register $chip.reg_ok] D]]
+set accepted [pin_net [register $chip.reg_ok] D]
 set bist_busy [pin_net [register u_core.u_bist_control.bist_busy] Q]
 set bist_clear [pin_net [register u_core.u_bist_control.bist_clear] Q]
 set rdata_0_reg [register $chip.reg_rdata\[0\]]
@@ -308,16 +310,24 @@ move_pin $irq_level_reg D $irq_next
 # READ DATA
 # Synthesis folded the ID constants into node 0's read multiplexer, so the new ID is made after it:
 # bit 0 is forced low and bit 1 high whenever address 0 is read. IRQ_ENABLE bit 1 joins bit 1 for
-# address 3. A read is a strobe of reg_ok without a write.
+# address 3. The strobe of reg_ok comes last, through the decode of the whole address, so bit 1
+# takes it only two gates ahead of its register and selects the address before it. A strobe at
+# address 0 is always a read, since ID cannot be written, and at address 3 the write bit clears the
+# select. In scan shift the write bit's register runs on clk_ring's early tree, so it enters five
+# gates ahead of the register.
 set address_zero [gate sg13g2_nor2_1 address_zero [list $address_1 $address_0]]
-set address_three_n [gate sg13g2_nand2_1 address_three_n [list $address_1 $address_0]]
-set accepted_n [gate sg13g2_inv_1 accepted_n [list $accepted]]
-set read [gate sg13g2_nor2_1 read [list $accepted_n $reg_write]]
-set id_read_n [gate sg13g2_nand2_1 id_read_n [list $read $address_zero] [list $rdata_1_reg]]
-set enable_read_n [gate sg13g2_nand2_1 enable_read_n [list $read $irq_enable_bist] [list $rdata_1_reg]]
-set enable_read [gate sg13g2_nor2_1 enable_read [list $enable_read_n $address_three_n] [list $rdata_1_reg]]
-set rdata_1_rest_n [gate sg13g2_nor2_1 rdata_1_rest_n [list $rdata_1_old $enable_read] [list $rdata_1_reg]]
-set rdata_1_next [gate sg13g2_nand2_1 rdata_1_next [list $rdata_1_rest_n $id_read_n] [list $rdata_1_reg]]
+set address_three [gate sg13g2_mux2_1 address_three [list $address_1 $address_0]]
+set enable_select [gate sg13g2_mux2_1 enable_select [list $irq_enable_bist $address_three]]
+set read_cell [take_spare sg13g2_mux2_1 enable_read [list [driver_of $enable_select] [driver_of $reg_write]]]
+move_pin $read_cell S $reg_write
+move_pin $read_cell A0 $enable_select
+set enable_read [new_net enable_read]
+move_pin $read_cell X $enable_read
+set read_select_n [gate sg13g2_nor2_1 read_select_n [list $address_zero $enable_read] [list $rdata_1_reg]]
+set read_select [gate sg13g2_inv_1 read_select [list $read_select_n] [list $rdata_1_reg]]
+set strobe_n [gate sg13g2_nand2_1 strobe_n [list $accepted $read_select] [list $rdata_1_reg]]
+set rdata_1_old_n [gate sg13g2_inv_1 rdata_1_old_n [list $rdata_1_old] [list $rdata_1_reg]]
+set rdata_1_next [gate sg13g2_nand2_1 rdata_1_next [list $rdata_1_old_n $strobe_n] [list $rdata_1_reg]]
 move_pin $rdata_1_reg D $rdata_1_next
 set rdata_0_old_n [gate sg13g2_inv_1 rdata_0_old_n [list $rdata_0_old] [list $rdata_0_reg]]
 set rdata_0_next [gate sg13g2_nor2_1 rdata_0_next [list $rdata_0_old_n $address_zero] [list $rdata_0_reg]]
