@@ -100,6 +100,25 @@ the slow corner are at 3.0 V). Static IR drop in the core is held to 1.6% at
 the sustained full-correlation workload, which is 2% at 1.25 times that
 power.
 
+Revisions
+---------
+
+Revision 2 differs from revision 1 in metal alone. Its pads, pins, clocks,
+timing budgets and register map are the same, and it adds one interrupt
+source (interface, Revisions and Interrupt). Firmware tells the two apart
+by the ID register:
+
+========  ============  ===================================================
+Revision  ID            Interrupt sources
+========  ============  ===================================================
+1         0xABAF0301    ready or aborted (IRQ_ENABLE bit 0)
+2         0xABAF0302    ready or aborted (bit 0), BIST complete (bit 1)
+========  ============  ===================================================
+
+Revision 1 also reads IRQ_ENABLE bit 1 back as 0 after it is written as 1,
+so a driver that writes it before reading the ID still sees which
+revision answered.
+
 Start-up
 --------
 
@@ -214,6 +233,16 @@ ring every 8.6 us, busy read clear 100.4 us after the BIST_START frame began.
 BIST overwrites every memory, so the replicas must be loaded again
 afterwards.
 
+On revision 2, firmware need not poll. It writes IRQ_ENABLE with bit 1 set
+(2, or 3 to keep the search interrupt), writes BIST_START and waits for
+``ring_irq``, which rises at most three clk_ring periods after busy falls.
+Since ``ring_irq`` also follows ready and aborted while bit 0 is set, the
+handler reads BIST_STATUS (busy clear) or SEARCH_STATUS to find the source.
+The level stays until the next BIST_START that starts an engine or
+``rst_core_n``, so the handler clears IRQ_ENABLE bit 1 before it enables
+capture and arms a search. On revision 1 the bit reads 0 and firmware
+polls as above.
+
 ``make check-bist-netlist`` runs this on the final netlist at zero delay
 with the kit's cell, pad and SRAM models. It starts all 11 engines, needs
 every one done without failure, and in 11 more cases forces one data output
@@ -240,7 +269,12 @@ Chain  Flops  Lockups    Domains in order
 =====  =====  =========  =====================================================
 
 Chain lengths and lockups are those of run r10 (8,213 flops), whose scan
-shift simulation on the final netlist passed every chain bit for bit. Where a chain
+shift simulation on the final netlist passed every chain bit for bit. In
+revision 2 the spare flops ``spare_11_flop`` (IRQ_ENABLE bit 1) and
+``spare_75_flop`` (BIST complete) join chain 1 in its clk_core stretch, so
+chain 1 holds 2,056 flops and the test program must shift two more bits
+through it. The record is ``build/rev2/scan_chains.txt``, which the ECO
+stage writes. Where a chain
 passes into another domain, an ``sg13g2_dllrq_1`` lockup latch, open while
 the clock of the flop before it is low, holds that flop's value for half a
 cycle. In test mode the reset synchronizers are bypassed, so the reset pins
@@ -252,7 +286,10 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views into ``build/handoff`` from the final
-layout, and ``make handoff-check`` reads them back.
+layout, and ``make handoff-check`` reads them back. For revision 2,
+``make rev2-handoff`` and ``make rev2-handoff-check`` do the same from the
+ECO's layout into ``build/rev2/handoff``. The views of the two revisions
+have the same pins and the same port timing within a few picoseconds.
 
 ======================  ====================================  ==================================
 View                    File                                  Read back by make handoff-check

@@ -510,6 +510,59 @@ Test
   there, it floats and carries no current, and its load on timing is
   bounded separately (Metal fill).
 
+Revision 2
+----------
+
+Revision 2 adds one interrupt source, BIST complete, and sets the ID's
+version field to 2 (interface, Revisions and Interrupt). Release 1.0 is
+taken as fabricated, so revision 2 is a change in metal alone on its final
+database, and release 1.0's sources and layout still build unchanged.
+
+* The RTL and testbench changes are patches in ``eco/``, which make applies
+  to copies under ``build/rev2``. In the chip node a new register holds BIST
+  complete: ``complete <= bist_clear | (complete & ~bist_busy)``. The BIST
+  node's clear pulse marks the end of a run, and busy rises on the edge
+  after a start is taken, so the level falls with it. IRQ_ENABLE bit 1 is
+  written with bit 0. The registered interrupt level becomes
+  ``(enable[0] & (ready | aborted)) | (enable[1] & complete)`` and keeps its
+  two-flop synchronizer into clk_ring, so no crossing is added.
+* Synthesis of the patched RTL is compared with release 1.0's cone by cone
+  (``scripts/changed_cones.py``, random simulation of every register's next
+  state, every macro input and every port). Three next states change
+  (``reg_rdata[0]``, ``reg_rdata[1]`` and ``irq_level`` of the chip node)
+  and two registers are new. The ECO stage (``flow/rev2_eco.tcl``) builds
+  exactly these and stops on any other list.
+* Each gate of the new logic takes the free spare cell of its kind nearest
+  the cells that it joins. The two flops are the spare flops nearest the
+  chip registers whose clock net comes from clk_core through buffers alone,
+  so the clock tree keeps its cells and sinks. Their resets come from the
+  reset net of the nearest chip register.
+* Synthesis folded the ID constants into node 0's read multiplexer, so no
+  net carries ID bit 0 or 1 alone. The new bits are forced after the
+  multiplexer instead: bit 0 low and bit 1 high whenever address 0 is read.
+  The read strobe is reg_ok's next state, which holds the decode of the
+  whole address and arrives last, so bit 1 selects the address and the
+  write bit first and takes the strobe two gates before its register. The
+  first ECO put the strobe six drive-1 gates in three spare groups ahead of
+  the register, and that path missed the 6 ns crossing bound by 0.123 ns
+  once the fill's load was added (run r12).
+* In scan shift all three clocks are one, and clk_ring's tree reaches
+  node 0's registers about 0.4 ns before clk_core's leaves reach the chip
+  registers. The new logic therefore takes the address bits behind the
+  delay cells that hold repair put after them in release 1.0, and four
+  spare mux2, whose select stays tied low, delay the write data of bit 1,
+  as two delay cells do for bit 0.
+* Each new flop joins a chain between two clk_core flops on its own clock
+  leaf. Both landed in chain 1, which grows from 2,054 to 2,056 flops.
+* Only the touched nets lose their wires and are routed again, and the
+  router may move neighbouring wires in Metal1 to Metal5 to make room. No
+  cell is added, removed, moved or resized. TopMetal1, TopMetal2 and every
+  layer below Metal1 keep release 1.0's shapes, and any antenna violation
+  stops the stage, since no diode may be added.
+* The GDS keeps release 1.0's fill. Metal fill is redrawn only in windows
+  5 um around metal that changed, which is 1.2 um of the densest pass's
+  spacing to drawn metal plus room for one 3 um square and its gap.
+
 Budgets
 -------
 

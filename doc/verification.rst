@@ -40,6 +40,28 @@ restart      a stream restart in mid-search, backlogs and the aborted flag,
              enable and a backlog skip that skip lags and abort a search
 ===========  ==============================================================
 
+Revision 2 runs the same bench with ``eco/tb.patch`` applied, which
+expects ID 0xABAF0302 and IRQ_ENABLE bit 1 in the runs above and adds one
+run:
+
+===========  ==============================================================
+Run          What it checks
+===========  ==============================================================
+irq          the ID, IRQ_ENABLE reset value and all four bit patterns,
+             ``ring_irq`` for ready and aborted with bit 0 set and clear,
+             for the end of a BIST run with bit 1 set (exactly in the clk_ring
+             edge window of the interface) and never with it clear, a
+             stored completion shown when bit 1 is set again, a refused
+             start and starts of no engine that leave it, an accepted start
+             and ``rst_core_n`` that drop it (exactly in their windows), and
+             each reset alone in the middle of a run
+===========  ==============================================================
+
+Every change of ``ring_irq`` in the irq run must come right after a clk_ring
+edge. The windows are worked out from the logged clock edges after each
+event, so both ends are exact. On the 1.0 RTL the run fails with 19 errors,
+the first being the ID.
+
 The reset sweeps start from random stream states (a fixed seed, so that a
 failing state comes back). Random flop contents at power-up are left to the
 sign-off command's gate-level runs, which start from three random states and
