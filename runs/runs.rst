@@ -20,4 +20,5 @@ r10   2026-12-25  GDS         3      +0.447     0          +0.079  0         0  
 r11   2026-12-25  DRC         3      -          -          -       -         0           -
 r12   2026-12-25  ECO GDS     3      +0.447     0          +0.079  -         0           40,985 (938,304)
 r13   2026-12-25  record      3      +0.447     0          +0.079  -         -           40,985 (938,304)
+r14   2026-12-25  ECO GDS     3      +0.447     0          +0.079  -         0           40,985 (938,304)
 ====  ==========  ==========  =====  =========  =========  ======  ========  ==========  =====================
