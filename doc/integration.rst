@@ -289,7 +289,8 @@ Hand-off views
 layout, and ``make handoff-check`` reads them back. For revision 2,
 ``make rev2-handoff`` and ``make rev2-handoff-check`` do the same from the
 ECO's layout into ``build/rev2/handoff``. The views of the two revisions
-have the same pins and the same port timing within a few picoseconds.
+have the same pins, and their port slacks differ by at most 10 ps at any
+corner (run r14).
 
 ======================  ====================================  ==================================
 View                    File                                  Read back by make handoff-check

@@ -79,6 +79,15 @@ Group  Cells                                                        Function
 leaf. ``doc/layout_rev2_region.png`` shows the region with the new nets
 highlighted.
 
+Hand-off views
+--------------
+
+``make handoff`` and ``make rev2-handoff`` wrote both revisions' views in
+the same clone (``r14_handoff.txt``). Both read-backs passed at the three
+corners: the largest difference between a view's port slack and flat timing
+was 9 ps for each revision, and the two revisions' port slacks differ by at
+most 10 ps. The read-back refused the slow view with one arc scaled by 1.1.
+
 Not checked here
 ----------------
 
