@@ -79,6 +79,20 @@ Group  Cells                                                        Function
 leaf. ``doc/layout_rev2_region.png`` shows the region with the new nets
 highlighted.
 
+The bench on the release 1.0 RTL
+--------------------------------
+
+In the same clone the patched bench was built against the unpatched
+``rtl/`` and its ``irq`` run was repeated: it ends in BENCH FAIL with 19
+errors, the first of them::
+
+    ERROR at 7713 ns: ID reads abaf0301
+    ERROR at 61313 ns: IRQ_ENABLE written with bits 1:0 = 10 (node 0 register 3): read 00000000, expected 00000002 under mask ffffffff
+    ERROR at 478113 ns: end of a run: ring_irq did not go to 1 right after clk_ring edge 948 to 948 of the BIST_START frame
+
+The same run passes on the patched RTL and, in sign-off's ``bench`` and
+``gatesim`` checks of this run, on the resynthesized and the ECO netlists.
+
 Hand-off views
 --------------
 
