@@ -503,7 +503,9 @@ Test
 * Spare cell groups (NAND2, NOR2, MUX2, INV, one scan flop, ties) lie on a
   grid of at most 250 um pitch, in every SRAM pin channel and along the
   north-edge channel, covering at least 1.5% of the standard-cell area, so
-  that no flop is more than 250 um (Manhattan) from a group.
+  that no flop is more than 250 um (Manhattan) from a group. Revision 2
+  uses 26 of them, and the unused ones still cover 1.85% within 217.7 um
+  of every flop (run r14).
 * Decap (at least 4% of the core row area) and fill cells go in after
   detailed routing, and timing, IR drop and LVS are signed off on that
   database. Metal density fill is drawn into the GDS alone. LVS reads it
