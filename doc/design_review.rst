@@ -155,10 +155,10 @@ E6    serious   In scan shift the three clocks are     Four spare mux2 with the 
                 ring node 0.4 ns before clk_core's     delay cells do for bit 0.
                 leaf at the new enable flop: hold
                 failed by 0.042 ns on the first ECO.
-E7    serious   Found on run r12: six drive-1 spares  Bit 1 selects the address and the     ``make check-fill-timing``
-                in three groups behind reg_ok's       write bit first and takes the strobe  (+0.177 ns, run r14);
-                strobe missed the 6 ns ring crossing  two gates before its register; the    sign-off ``slack`` (shift
-                by 0.123 ns with the fill's load. A   address comes behind release 1.0's    hold)
-                shorter path then failed hold in      delay cells after node 0's command
-                scan shift by 0.025 ns.               bits.
+E7    serious   Found on run r12: six drive-1 spares   Bit 1 selects the address and the     ``make check-fill-timing``
+                in three groups behind reg_ok's        write bit first and takes the strobe  (+0.177 ns, run r14);
+                strobe missed the 6 ns ring crossing   two gates before its register; the    sign-off ``slack`` (shift
+                by 0.123 ns with the fill's load. A    address comes behind release 1.0's    hold)
+                shorter path then failed hold in       delay cells after node 0's command
+                scan shift by 0.025 ns.                bits.
 ====  ========  =====================================  ====================================  ==========================
