@@ -21,4 +21,5 @@ r11   2026-12-25  DRC         3      -          -          -       -         0  
 r12   2026-12-25  ECO GDS     3      +0.447     0          +0.079  -         0           40,985 (938,304)
 r13   2026-12-25  record      3      +0.447     0          +0.079  -         -           40,985 (938,304)
 r14   2026-12-25  ECO GDS     3      +0.447     0          +0.079  -         0           40,985 (938,304)
+r15   2026-12-25  DRC         3      -          -          -       -         0           -
 ====  ==========  ==========  =====  =========  =========  ======  ========  ==========  =====================
