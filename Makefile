@@ -196,7 +196,7 @@ clean-flow:
 # TESTBENCH
 # The kit's cell and pad models do not compile in Verilator, so tb/kit_cells.sv stands in for them here;
 # sign-off brings its own models of kit cells.
-TB_RUNS := workload peak ring bist gain resets restart
+TB_RUNS := workload peak ring bist gain resets restart irq
 SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 TB_SRAMS := $(foreach size,512x16 512x32 512x64,$(SRAM_VERILOG)/RM_IHPSG13_1P_$(size)_c2_bm_bist.v) \
 	$(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
@@ -343,7 +343,7 @@ check-tm2-bad:
 # Two cases run side by side within the four threads of a check.
 BIST_NETLIST_LOGS ?= build/bist_netlist
 BIST_NETLIST_TB ?= tb/bist_netlist_tb.sv
-BIST_NETLIST_FLAGS ?=
+BIST_NETLIST_FLAGS ?= --interrupt
 
 check-bist-netlist: $(FINAL_DEF) $(BIST_NETLIST_TB)
 	python3 scripts/check_bist_netlist.py --simulator "$(BIST_NETLIST_SIMULATOR)" --parallel 2 \
@@ -423,14 +423,10 @@ ir-shift-bad: $(IR_SHIFT)/shift_random.vcd flow/ir_shift.tcl $(IR_SHIFT_SPEF)
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 10
 
-signoff: $(FINAL)/abaya_bf.gds rev2-gds
-	@status=0; $(MAKE) --no-print-directory signoff-rev1 || status=1; $(MAKE) --no-print-directory signoff-rev2 || status=1; \
-		exit $$status
-
-signoff-rev1: $(FINAL)/abaya_bf.gds
+signoff: $(FINAL)/abaya_bf.gds
 	signoff run signoff/abaya_bf.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); status=$$?; $(MAKE) -k checks checks-bad || status=1; exit $$status
 
-.PHONY: signoff signoff-rev1
+.PHONY: signoff
 
 # TIMING REPORT
 # Tables and worst paths from a whole sign-off run's timing reports, and the clock trees of the flow's final
@@ -463,157 +459,3 @@ timing-report-bad:
 	$(call expect_failure,python3 scripts/timing_tables.py $(CHECKS) $(CHECKS)/timing_tables.rst,arrival_cut,unparsed line)
 
 .PHONY: timing-report timing-report-bad
-
-# REVISION 2
-# Revision 2 is a change in metal alone on release 1.0's final database, which the stages above build.
-# Its RTL and testbench changes are patches in eco/, applied to copies here that eco/design.json names.
-REV2 := build/rev2
-REV2_RTL := $(patsubst rtl/%,$(REV2)/rtl/%,$(RTL))
-REV2_FINAL := $(REV2)/final
-REV2_SIGNOFF := build/signoff/abaya_bf-rev2
-CONE_LIBS := $(foreach lib,$(shell echo 'source flow/settings.tcl; puts [join $$libs(slow)]' | tclsh),--liberty $(lib))
-
-.PHONY: rev2-sources rev2-gds rev2-cones signoff-rev2 rev2-checks rev2-checks-bad
-
-rev2-sources: $(REV2)/rtl/.patched $(REV2)/tb/.patched
-
-$(REV2)/rtl/.patched: $(RTL) eco/rtl.patch
-	rm -rf $(REV2)/rtl && mkdir -p $(REV2) && cp -r rtl $(REV2)/rtl
-	patch -s -p1 -d $(REV2) < eco/rtl.patch
-	touch $@
-
-$(REV2)/tb/.patched: tb/abaya_bf_tb.sv tb/bist_netlist_tb.sv eco/tb.patch eco/bist_netlist_tb.patch
-	rm -rf $(REV2)/tb && mkdir -p $(REV2)/tb && cp tb/abaya_bf_tb.sv tb/bist_netlist_tb.sv $(REV2)/tb/
-	patch -s -p1 -d $(REV2) < eco/tb.patch
-	patch -s -p1 -d $(REV2) < eco/bist_netlist_tb.patch
-	touch $@
-
-$(REV2)/synth/abaya_bf.v: $(REV2)/rtl/.patched constraints/func.sdc tools/synth.tcl $(STAGE_DEPS)
-	@mkdir -p $(REV2)/synth
-	$(SYNTHESIZE) $(REV2)/synth $(REV2_RTL) > $(REV2)/synth/synth.log 2>&1 || { tail -30 $(REV2)/synth/synth.log; exit 1; }
-
-# The patched bench on the patched RTL, with the runs that eco/design.json lists.
-REV2_TB_RUNS := $(TB_RUNS) irq
-
-$(REV2)/tb/obj/Vabaya_bf_tb: $(REV2)/rtl/.patched $(REV2)/tb/.patched tb/kit_cells.sv
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-SPECIFYIGN -Wno-ZERODLY \
-		+define+FUNCTIONAL --top-module abaya_bf_tb -Mdir $(REV2)/tb/obj -j 4 \
-		$(REV2)/tb/abaya_bf_tb.sv tb/kit_cells.sv $(REV2_RTL) $(TB_SRAMS) > $(REV2)/tb/build.log 2>&1 \
-		|| { tail -30 $(REV2)/tb/build.log; exit 1; }
-
-rev2-bench: $(REV2)/tb/obj/Vabaya_bf_tb
-	@fail=0; for run in $(REV2_TB_RUNS); do \
-		$(REV2)/tb/obj/Vabaya_bf_tb +test=$$run +period_ns=8.695 > $(REV2)/tb/$$run.log 2>&1; \
-		echo "$$run: $$(grep '^BENCH' $(REV2)/tb/$$run.log | tail -1)"; \
-		grep -q '^BENCH PASS' $(REV2)/tb/$$run.log || fail=1; \
-	done; exit $$fail
-
-.PHONY: rev2-bench
-
-# The registers, macro inputs and ports whose logic differs between the two syntheses, which the ECO
-# script builds from spare cells.
-$(REV2)/cones.txt: $(BUILD)/synth/abaya_bf.v $(REV2)/synth/abaya_bf.v scripts/changed_cones.py
-	python3 scripts/changed_cones.py $(CONE_LIBS) --output $@ $(BUILD)/synth/abaya_bf.v $(REV2)/synth/abaya_bf.v
-
-$(REV2)/14_rev2_eco.odb: $(FINAL)/abaya_bf.def $(REV2)/cones.txt flow/rev2_eco.tcl $(SDC) $(STAGE_DEPS)
-	REV2_START=$(BUILD)/13_final.odb REV2_CONES=$(REV2)/cones.txt REV2_CHAINS=$(BUILD)/scan_chains.txt FLOW_BUILD=$(REV2) \
-		$(RUN_LAYOUT) flow/rev2_eco.tcl > $(REV2)/14_rev2_eco.log 2>&1 || { tail -30 $(REV2)/14_rev2_eco.log; exit 1; }
-	@grep -E '^(REV2|TIMING|LIMITS)' $(REV2)/14_rev2_eco.log | cut -c 1-160
-
-# The report scripts of release 1.0 read the stage 13_final of their build folder, so the revision's
-# folder gives that name to its final database.
-$(REV2_FINAL)/abaya_bf.def: $(REV2)/14_rev2_eco.odb flow/rev2_final.tcl $(SDC) $(STAGE_DEPS)
-	FLOW_BUILD=$(REV2) $(RUN_LAYOUT) flow/rev2_final.tcl > $(REV2)/15_rev2_final.log 2>&1 \
-		|| { tail -30 $(REV2)/15_rev2_final.log; exit 1; }
-	ln -sf 14_rev2_eco.odb $(REV2)/13_final.odb
-	@grep -E '^(TIMING|LIMITS)|ANT-000' $(REV2)/15_rev2_final.log
-
-# The ECO netlist against the synthesis of the patched RTL, by random simulation of every cone. The
-# spare flops are read under the names of the registers that they now hold.
-# The scan outputs differ because only the layout has chains.
-rev2-cones: $(REV2_FINAL)/abaya_bf.def
-	python3 scripts/changed_cones.py $(CONE_LIBS) --ignore SCD --ignore SCE --names $(REV2)/register_map.txt \
-		--allow 'port scan_out*' --output $(REV2)/cones_eco.txt $(REV2)/synth/abaya_bf.v $(REV2_FINAL)/abaya_bf.v \
-		> $(REV2)/cones_eco.log; status=$$?; grep -v '^CONES new' $(REV2)/cones_eco.log; exit $$status
-
-# GDS
-# Cells, seal ring and every shape below Metal1 are release 1.0's. Metal fill is redrawn only around
-# the metal that changed.
-rev2-gds: $(REV2_FINAL)/abaya_bf.gds
-
-$(REV2_FINAL)/abaya_bf.gds: $(REV2_FINAL)/abaya_bf.def $(FINAL)/abaya_bf.gds flow/stream.py flow/eco_fill.py $(STAGE_DEPS)
-	klayout -zz -r flow/stream.py -rd def_file=$< -rd map_file=$(call setting,layer_map) \
-		-rd lef_files="$(call setting,tech_lef) $(call setting,cell_lef) $(call setting,pad_lefs) $(call setting,sram_lefs)" \
-		-rd gds_files="$(call setting,cell_gds) $(call setting,sram_gds)" -rd bond_pad=$(call setting,bond_pad_gds) \
-		-rd bond_pad_output=$(REV2_FINAL)/bondpad_70x70.gds \
-		-rd output=$(REV2_FINAL)/abaya_bf.streamed.gds > $(REV2_FINAL)/gds.log 2>&1 || { tail -20 $(REV2_FINAL)/gds.log; exit 1; }
-	side=$$(awk '/^UNITS/ {unit = $$4} /^DIEAREA/ {print $$7 / unit; exit}' $<); \
-	$(KLAYOUT_KIT) -r $(call setting,kit_scripts)/sealring.py -rd width=$$side -rd height=$$side \
-		-rd input=$(abspath $(REV2_FINAL))/abaya_bf.streamed.gds -rd output=$(abspath $(REV2_FINAL))/abaya_bf.sealed.gds \
-		>> $(REV2_FINAL)/gds.log 2>&1 || { tail -20 $(REV2_FINAL)/gds.log; exit 1; }
-	klayout -zz -r flow/eco_fill.py -rd reference=$(FINAL)/abaya_bf.gds -rd input=$(REV2_FINAL)/abaya_bf.sealed.gds \
-		-rd output=$(REV2_FINAL)/abaya_bf.filled.gds -rd seal_offset=$(call setting,seal_offset) \
-		-rd threads=$(call setting,route_threads) >> $(REV2_FINAL)/gds.log 2>&1 || { tail -20 $(REV2_FINAL)/gds.log; exit 1; }
-	mv $(REV2_FINAL)/abaya_bf.filled.gds $@
-	@grep -E '^(STREAM|FILL)' $(REV2_FINAL)/gds.log
-
-# BASE LAYERS
-# A metal-only revision keeps every layer but Metal1 to Metal5 and Via1 to Via4 exactly as released.
-RELEASE_GDS ?= $(FINAL)/abaya_bf.gds
-PYTHON_EXE ?= python3
-
-.PHONY: check-base-layers check-base-layers-bad
-
-check-base-layers: $(FINAL_GDS) $(RELEASE_GDS)
-	$(PYTHON_EXE) scripts/check_base_layers.py $(RELEASE_GDS) $(FINAL_GDS)
-
-# The case moves one inverter of the top cell by one site.
-check-base-layers-bad: $(RELEASE_GDS)
-	@mkdir -p $(CHECKS)
-	klayout -zz -r tests/cases/checks/move_one_cell.py -rd input=$(RELEASE_GDS) -rd output=$(CHECKS)/move_one_cell.gds \
-		-rd cell=sg13g2_inv_1
-	$(call expect_failure,$(PYTHON_EXE) scripts/check_base_layers.py $(RELEASE_GDS) $(CHECKS)/move_one_cell.gds,move_one_cell,BASE LAYERS FAIL instances: cell abaya_bf places sg13g2_inv_1)
-
-# The region that the ECO changed, with its new nets highlighted.
-doc/layout_rev2_region.png: $(REV2_FINAL)/abaya_bf.def flow/rev2_picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
-		openroad -gui -exit -no_splash flow/rev2_picture.tcl > $(REV2)/picture.log 2>&1
-
-# SIGN-OFF OF REVISION 2
-# The own checks run on the revision's layout, netlist, chain record and sign-off folder.
-REV2_CHECK_VARS := FLOW_BUILD=$(REV2) FINAL_DEF=$(REV2_FINAL)/abaya_bf.def FINAL_NETLIST=$(REV2_FINAL)/abaya_bf.v \
-	FINAL_GDS=$(REV2_FINAL)/abaya_bf.gds SCAN_CHAINS=$(REV2)/scan_chains.txt CHECKS=$(REV2)/checks \
-	FILL_SIGNOFF=$(REV2_SIGNOFF) FILL_TIMING=$(REV2)/fill_timing IR_SHIFT=$(REV2)/ir_shift \
-	IR_SHIFT_SPEF=$(REV2_SIGNOFF)/parasitics/slow_1p08V_125C.spef TIMING_SIGNOFF=$(REV2_SIGNOFF) \
-	TIMING_TABLES=$(REV2)/timing_tables BIST_NETLIST_LOGS=$(REV2)/bist_netlist RESET_X_RTL="$(REV2_RTL)" \
-	BIST_NETLIST_TB=$(REV2)/tb/bist_netlist_tb.sv BIST_NETLIST_FLAGS=--interrupt
-
-signoff-rev2: rev2-gds rev2-sources
-	signoff run signoff/abaya_bf_rev2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); status=$$?; $(MAKE) -k rev2-checks rev2-checks-bad || status=1; \
-		exit $$status
-
-rev2-checks: rev2-gds rev2-sources
-	$(MAKE) -k $(REV2_CHECK_VARS) check-scan-shift check-reset-x check-reset-x-netlist check-utilization check-spares \
-		check-decap check-tm2 check-bist-netlist check-fill-timing ir-shift timing-report check-base-layers rev2-cones
-
-# The revision's own checks refuse release 1.0's netlist and GDS: no interrupt after BIST, cones that differ
-# from the patched RTL's synthesis, and one cell moved below Metal1.
-rev2-checks-bad: rev2-sources $(FINAL)/abaya_bf.gds
-	$(call expect_failure,$(MAKE) --no-print-directory check-bist-netlist FINAL_NETLIST=$(FINAL)/abaya_bf.v \
-		BIST_NETLIST_TB=$(REV2)/tb/bist_netlist_tb.sv BIST_NETLIST_FLAGS=--interrupt \
-		BIST_NETLIST_LOGS=$(REV2)/checks/bist_release_1_0,bist_release_1_0,ring_irq is 0 after the run)
-	$(call expect_failure,python3 scripts/changed_cones.py $(CONE_LIBS) --ignore SCD --ignore SCE --allow 'port scan_out*' \
-		--output $(REV2)/checks/cones_release_1_0.txt $(REV2)/synth/abaya_bf.v $(FINAL)/abaya_bf.v,cones_release_1_0,CONES FAIL)
-	$(MAKE) --no-print-directory CHECKS=$(REV2)/checks check-base-layers-bad
-
-# HAND-OFF VIEWS OF REVISION 2
-REV2_HANDOFF_VARS := HANDOFF=$(REV2)/handoff HANDOFF_CONFIG=signoff/abaya_bf_rev2.toml HANDOFF_FINAL=$(REV2_FINAL) \
-	FLOW_BUILD=$(REV2) HANDOFF_CHECK=$(REV2)/handoff_check
-
-.PHONY: rev2-handoff rev2-handoff-check
-
-rev2-handoff: rev2-gds rev2-sources
-	$(MAKE) --no-print-directory $(REV2_HANDOFF_VARS) handoff
-
-rev2-handoff-check:
-	$(MAKE) --no-print-directory $(REV2_HANDOFF_VARS) handoff-check

@@ -85,7 +85,8 @@
       "+test=bist",
       "+test=gain",
       "+test=resets",
-      "+test=restart"
+      "+test=restart",
+      "+test=irq"
     ]
   },
   "spec": "doc/specification.rst",

@@ -856,7 +856,8 @@ module abaya_core #(
         .capture_enabled (capture_enabled),
         .array_enabled   (array_enabled),
         .array_busy      (array_busy),
-        .bist_busy       (bist_busy)
+        .bist_busy       (bist_busy),
+        .bist_clear      (bist_clear)
     );
 
 endmodule

@@ -55,7 +55,8 @@ module register_ring #(
     input  wire        capture_enabled,
     input  wire        array_enabled,
     input  wire        array_busy,
-    input  wire        bist_busy
+    input  wire        bist_busy,
+    input  wire        bist_clear
 );
 
     localparam NODES = 6;
@@ -118,6 +119,7 @@ module register_ring #(
         .array_enabled   (array_enabled),
         .array_busy      (array_busy),
         .bist_busy       (bist_busy),
+        .bist_clear      (bist_clear),
         .irq_level       (irq_level)
     );
 

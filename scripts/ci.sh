@@ -36,9 +36,5 @@ step floorplan_refuses_bad_input make check-floorplan-bad
 step equivalence make equivalence
 step early signoff_step signoff/abaya_bf.toml build/ci/signoff_early --early build/flow/6_detail_place.def
 
-# Revision 2: the patched RTL and bench, as its sign-off configuration names them
-step rev2_sources make rev2-sources
-step rev2_function signoff_step signoff/abaya_bf_rev2.toml build/ci/signoff_rev2_function --only lock,design,bench,coverage,mutants
-
 echo "ci: $passed passed, $failed failed"
 [ $failed -eq 0 ]
