@@ -417,6 +417,31 @@ ir-shift: $(foreach pattern,$(IR_SHIFT_PATTERNS),$(IR_SHIFT)/shift_$(pattern).vc
 ir-shift-bad: $(IR_SHIFT)/shift_random.vcd flow/ir_shift.tcl $(IR_SHIFT_SPEF)
 	$(call expect_failure,IR_DIR=$(IR_SHIFT)/tight_limit IR_ACTIVITY=$< IR_LIMIT_PCT=0.1 $(IR_SHIFT_RUN),ir_shift_tight_limit,IR ERROR VDD drops)
 
+# POWER REPORTS
+# Power by unit and kind, and the clock gates with the flops left ungated, from a whole sign-off run's power
+# results on the final netlist of the same layout. POWER_COMPARE names an earlier run and its netlist.
+POWER_SIGNOFF ?= build/signoff/abaya_bf
+POWER_REPORTS := build/power
+POWER_COMPARE ?=
+UNGATED_REASONS ?= flow/ungated_reasons.txt
+
+.PHONY: power-breakdown gating-report gating-report-bad
+
+power-breakdown: $(POWER_SIGNOFF)/power/instances.tsv
+	python3 scripts/power_breakdown.py $(POWER_SIGNOFF) $(FINAL_NETLIST) --output $(POWER_REPORTS)/power_breakdown.rst \
+		$(if $(POWER_COMPARE),--compare $(POWER_COMPARE))
+
+gating-report: $(POWER_SIGNOFF)/power/instances.tsv $(UNGATED_REASONS)
+	python3 scripts/gating_report.py $(POWER_SIGNOFF) $(FINAL_NETLIST) --reasons $(UNGATED_REASONS) \
+		--output $(POWER_REPORTS)/gating_report.rst
+
+# The case ties the enable of the peak unit's gate high, which the workload's activity alone would not show.
+gating-report-bad: $(POWER_SIGNOFF)/power/instances.tsv $(UNGATED_REASONS)
+	@mkdir -p $(CHECKS)
+	sed -f tests/cases/checks/gate_enable_tied_high.sed $(FINAL_NETLIST) > $(CHECKS)/gate_enable_tied_high.v
+	$(call expect_failure,python3 scripts/gating_report.py $(POWER_SIGNOFF) $(CHECKS)/gate_enable_tied_high.v \
+		--reasons $(UNGATED_REASONS),gate_enable_tied_high,GATING FAIL u_core.u_peak_unit.u_clock_gate.u_cell: enable always high)
+
 # SIGN-OFF
 # Rebuilds the layout from the sources, then runs the sign-off command and the project's own checks.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
