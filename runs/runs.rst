@@ -22,5 +22,5 @@ r12   2026-12-25  ECO GDS     3      +0.447     0          +0.079  -         0  
 r13   2026-12-25  record      3      +0.447     0          +0.079  -         -           40,985 (938,304)
 r14   2026-12-25  ECO GDS     3      +0.447     0          +0.079  -         0           40,985 (938,304)
 r15   2026-12-25  DRC         3      -          -          -       -         0           -
-====  ==========  ==========  =====  =========  =========  ======  ========  ======r16   2026-12-25  power       3      -          -          -       -         -           40,985 (938,304)
-====  =====================
+r16   2026-12-25  power       3      -          -          -       -         -           40,985 (938,304)
+====  ==========  ==========  =====  =========  =========  ======  ========  ==========  =====================
