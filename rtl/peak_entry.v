@@ -2,6 +2,7 @@
 module peak_entry (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        clear,
     input  wire        take,        // strictly larger maximum
     input  wire        promote,     // stood for 32 lags, or window closed
@@ -60,17 +61,42 @@ module peak_entry (
     assign reading = state == READ;
 
     // PEAK DATA
-    always @(posedge clk) begin
-        if (take) begin
-            level <= level_in;
-            lag <= lag_in;
-        end
-        if (finish) begin
-            fraction <= fraction_in;
-        end
-        if (value_write) begin
-            value <= value_in;
-        end
+    wire maximum_clk;
+    wire fraction_clk;
+    wire value_clk;
+
+    clock_gate u_maximum_gate (
+        .clk         (clk),
+        .enable      (take),
+        .test_enable (scan_en),
+        .gated_clk   (maximum_clk)
+    );
+
+    clock_gate u_fraction_gate (
+        .clk         (clk),
+        .enable      (finish),
+        .test_enable (scan_en),
+        .gated_clk   (fraction_clk)
+    );
+
+    clock_gate u_value_gate (
+        .clk         (clk),
+        .enable      (value_write),
+        .test_enable (scan_en),
+        .gated_clk   (value_clk)
+    );
+
+    always @(posedge maximum_clk) begin
+        level <= level_in;
+        lag <= lag_in;
+    end
+
+    always @(posedge fraction_clk) begin
+        fraction <= fraction_in;
+    end
+
+    always @(posedge value_clk) begin
+        value <= value_in;
     end
 
 endmodule

@@ -2,6 +2,7 @@
 module peak_interpolator (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        abort,
     input  wire [15:0] pending,     // entries waiting for their reads
     output reg  [3:0]  index,
@@ -136,22 +137,74 @@ module peak_interpolator (
     wire [28:0] trial = {1'b0, remainder} - divisor;
     wire        accept = ~trial[28];
 
-    always @(posedge clk) begin
-        if (state == LEVEL && read == 2'd0) begin
-            level_before <= read_level;
-        end
-        if (state == LEVEL && read == 2'd1) begin
-            level_centre <= read_level;
-        end
-        if (state == LEVEL && read == 2'd2) begin
-            negative <= numerator[26];
-            remainder <= {1'b0, numerator_abs};
-            divisor <= curvature;
-        end
-        if (state == DIVIDE) begin
+    wire before_load = (state == LEVEL) & (read == 2'd0);
+    wire centre_load = (state == LEVEL) & (read == 2'd1);
+    wire divisor_load = (state == LEVEL) & (read == 2'd2);
+    wire dividing = state == DIVIDE;
+    wire level_before_clk;
+    wire level_centre_clk;
+    wire divisor_clk;
+    wire remainder_clk;
+    wire quotient_clk;
+
+    clock_gate u_level_before_gate (
+        .clk         (clk),
+        .enable      (before_load),
+        .test_enable (scan_en),
+        .gated_clk   (level_before_clk)
+    );
+
+    clock_gate u_level_centre_gate (
+        .clk         (clk),
+        .enable      (centre_load),
+        .test_enable (scan_en),
+        .gated_clk   (level_centre_clk)
+    );
+
+    clock_gate u_divisor_gate (
+        .clk         (clk),
+        .enable      (divisor_load),
+        .test_enable (scan_en),
+        .gated_clk   (divisor_clk)
+    );
+
+    clock_gate u_remainder_gate (
+        .clk         (clk),
+        .enable      (divisor_load | dividing),
+        .test_enable (scan_en),
+        .gated_clk   (remainder_clk)
+    );
+
+    clock_gate u_quotient_gate (
+        .clk         (clk),
+        .enable      (dividing),
+        .test_enable (scan_en),
+        .gated_clk   (quotient_clk)
+    );
+
+    always @(posedge level_before_clk) begin
+        level_before <= read_level;
+    end
+
+    always @(posedge level_centre_clk) begin
+        level_centre <= read_level;
+    end
+
+    always @(posedge divisor_clk) begin
+        negative <= numerator[26];
+        divisor <= curvature;
+    end
+
+    always @(posedge remainder_clk) begin
+        if (dividing) begin
             remainder <= {accept ? trial[26:0] : remainder[26:0], 1'b0};
-            quotient <= {quotient[6:0], accept};
+        end else begin
+            remainder <= {1'b0, numerator_abs};
         end
+    end
+
+    always @(posedge quotient_clk) begin
+        quotient <= {quotient[6:0], accept};
     end
 
     // FRACTION

@@ -45,19 +45,57 @@ module peak_unit (
     wire control_write = write_access & (reg_addr == 6'd0);
     wire arm = control_write & reg_wdata[0] & ~reg_wdata[1];
     wire abort_request = control_write & reg_wdata[1];
+    wire window_start_write = write_access & (reg_addr == 6'd1);
+    wire window_length_write = write_access & (reg_addr == 6'd2);
+    wire threshold_write = write_access & (reg_addr == 6'd3);
+    wire window_start_clk;
+    wire window_length_clk;
+    wire threshold_clk;
 
-    always @(posedge clk or negedge rst_n) begin
+    // Gates of banks with a reset also open while rst_n is low, so that the reset values load on
+    // clock edges even where rst_n is already low at power-up and never falls.
+    clock_gate u_window_start_gate (
+        .clk         (clk),
+        .enable      (window_start_write | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (window_start_clk)
+    );
+
+    clock_gate u_window_length_gate (
+        .clk         (clk),
+        .enable      (window_length_write | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (window_length_clk)
+    );
+
+    clock_gate u_threshold_gate (
+        .clk         (clk),
+        .enable      (threshold_write | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (threshold_clk)
+    );
+
+    always @(posedge window_start_clk or negedge rst_n) begin
         if (!rst_n) begin
             window_start <= 16'd0;
+        end else begin
+            window_start <= reg_wdata[15:0];
+        end
+    end
+
+    always @(posedge window_length_clk or negedge rst_n) begin
+        if (!rst_n) begin
             window_length <= 16'd1;
+        end else begin
+            window_length <= reg_wdata[15:0];
+        end
+    end
+
+    always @(posedge threshold_clk or negedge rst_n) begin
+        if (!rst_n) begin
             threshold <= 27'd0;
-        end else if (write_access) begin
-            case (reg_addr)
-                6'd1: window_start <= reg_wdata[15:0];
-                6'd2: window_length <= reg_wdata[15:0];
-                6'd3: threshold <= reg_wdata[26:0];
-                default: ;
-            endcase
+        end else begin
+            threshold <= reg_wdata[26:0];
         end
     end
 
@@ -188,10 +226,17 @@ module peak_unit (
         end
     end
 
-    always @(posedge gated_clk) begin
-        if (valid_1) begin
-            next_lag <= lag_1 + 16'd1;
-        end
+    wire next_lag_clk;
+
+    clock_gate u_next_lag_gate (
+        .clk         (gated_clk),
+        .enable      (valid_1),
+        .test_enable (scan_en),
+        .gated_clk   (next_lag_clk)
+    );
+
+    always @(posedge next_lag_clk) begin
+        next_lag <= lag_1 + 16'd1;
     end
 
     peak_magnitude u_magnitude_up (
@@ -239,12 +284,21 @@ module peak_unit (
         end
     endgenerate
 
-    always @(posedge gated_clk or negedge rst_n) begin
+    wire closed_clk;
+
+    clock_gate u_closed_gate (
+        .clk         (gated_clk),
+        .enable      (clear | close | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (closed_clk)
+    );
+
+    always @(posedge closed_clk or negedge rst_n) begin
         if (!rst_n) begin
             closed <= 8'd0;
         end else if (clear) begin
             closed <= 8'd0;
-        end else if (close) begin
+        end else begin
             closed[channel_2] <= 1'b1;
         end
     end
@@ -266,6 +320,7 @@ module peak_unit (
             peak_entry u_entry (
                 .clk         (gated_clk),
                 .rst_n       (rst_n),
+                .scan_en     (scan_en),
                 .clear       (clear),
                 .take        (take[i % 2] & selected),
                 .promote     (promote[i % 2] & selected),
@@ -299,6 +354,7 @@ module peak_unit (
     peak_interpolator u_interpolator (
         .clk         (gated_clk),
         .rst_n       (rst_n),
+        .scan_en     (scan_en),
         .abort       (clear | replace),
         .pending     (reading),
         .index       (engine_index),

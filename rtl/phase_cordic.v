@@ -1,6 +1,7 @@
 // Shared add-and-shift datapath for the conjugate product, the vectoring CORDIC and the lag correction.
 module phase_cordic (
     input  wire        clk,
+    input  wire        scan_en,
     input  wire        load_x,        // x = product
     input  wire        add_x,         // x = x + product
     input  wire        load_y,        // y = product
@@ -60,25 +61,50 @@ module phase_cordic (
     wire [31:0] y_next = y_subtract ? y_base - y_operand : y_base + y_operand;
     wire        y_write = load_y | subtract_y | iterate | (rotate & x[31]);
 
-    always @(posedge clk) begin
-        if (x_write) begin
-            x <= x_next;
-        end
-        if (y_write) begin
-            y <= y_next;
-        end
+    wire x_clk;
+    wire y_clk;
+
+    clock_gate u_x_gate (
+        .clk         (clk),
+        .enable      (x_write),
+        .test_enable (scan_en),
+        .gated_clk   (x_clk)
+    );
+
+    clock_gate u_y_gate (
+        .clk         (clk),
+        .enable      (y_write),
+        .test_enable (scan_en),
+        .gated_clk   (y_clk)
+    );
+
+    always @(posedge x_clk) begin
+        x <= x_next;
+    end
+
+    always @(posedge y_clk) begin
+        y <= y_next;
     end
 
     // ANGLE
     wire [15:0] start_angle = x[31] ? (y_negative ? 16'hc000 : 16'h4000) : 16'h0000;
     wire [15:0] angle_step = {2'b00, arctangent};
 
-    always @(posedge clk) begin
+    wire angle_clk;
+
+    clock_gate u_angle_gate (
+        .clk         (clk),
+        .enable      (rotate | iterate | correct),
+        .test_enable (scan_en),
+        .gated_clk   (angle_clk)
+    );
+
+    always @(posedge angle_clk) begin
         if (rotate) begin
             angle <= start_angle;
         end else if (iterate) begin
             angle <= y_negative ? angle - angle_step : angle + angle_step;
-        end else if (correct) begin
+        end else begin
             angle <= angle - product[15:0];
         end
     end

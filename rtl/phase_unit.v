@@ -33,18 +33,49 @@ module phase_unit (
     reg [15:0] delay_scale;
     reg [15:0] phase_per_lag;
 
+    wire write_access = reg_req & reg_write;
+    wire delay_scale_write = write_access & (reg_addr == 6'd1);
+    wire phase_per_lag_write = write_access & (reg_addr == 6'd2);
+    wire delay_scale_clk;
+    wire phase_per_lag_clk;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             reference <= 3'd0;
+        end else if (write_access & (reg_addr == 6'd0)) begin
+            reference <= reg_wdata[2:0];
+        end
+    end
+
+    // Gates of banks with a reset also open while rst_n is low, so that the reset values load on
+    // clock edges even where rst_n is already low at power-up and never falls.
+    clock_gate u_delay_scale_gate (
+        .clk         (clk),
+        .enable      (delay_scale_write | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (delay_scale_clk)
+    );
+
+    clock_gate u_phase_per_lag_gate (
+        .clk         (clk),
+        .enable      (phase_per_lag_write | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (phase_per_lag_clk)
+    );
+
+    always @(posedge delay_scale_clk or negedge rst_n) begin
+        if (!rst_n) begin
             delay_scale <= 16'd0;
+        end else begin
+            delay_scale <= reg_wdata[15:0];
+        end
+    end
+
+    always @(posedge phase_per_lag_clk or negedge rst_n) begin
+        if (!rst_n) begin
             phase_per_lag <= 16'd0;
-        end else if (reg_req & reg_write) begin
-            case (reg_addr)
-                6'd0: reference <= reg_wdata[2:0];
-                6'd1: delay_scale <= reg_wdata[15:0];
-                6'd2: phase_per_lag <= reg_wdata[15:0];
-                default: ;
-            endcase
+        end else begin
+            phase_per_lag <= reg_wdata[15:0];
         end
     end
 
@@ -115,21 +146,35 @@ module phase_unit (
         end
     end
 
-    always @(posedge gated_clk or negedge rst_n) begin
+    wire index_clk;
+
+    clock_gate u_index_gate (
+        .clk         (gated_clk),
+        .enable      (clear | next_entry | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (index_clk)
+    );
+
+    always @(posedge index_clk or negedge rst_n) begin
         if (!rst_n) begin
             index <= 4'd0;
+        end else if (clear) begin
+            index <= 4'd0;
+        end else begin
+            index <= index + 4'd1;
+        end
+    end
+
+    always @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
             operation <= 3'd0;
             step <= 4'd0;
             done <= 1'b0;
         end else if (clear) begin
-            index <= 4'd0;
             operation <= 3'd0;
             step <= 4'd0;
             done <= 1'b0;
         end else begin
-            if (next_entry) begin
-                index <= index + 4'd1;
-            end
             if (next_entry & (index == 4'd15)) begin
                 done <= 1'b1;
             end
@@ -172,16 +217,46 @@ module phase_unit (
     reg  [14:0] reference_q;
     reg  [15:0] lag_difference;
 
-    always @(posedge gated_clk) begin
-        if (state == CHECK_ELEMENT) begin
-            element_i <= normal_i[14:0];
-            element_q <= normal_q[14:0];
-            lag_difference <= peak_lag;
-        end
+    wire element_clk;
+    wire reference_clk;
+    wire lag_difference_clk;
+
+    clock_gate u_element_gate (
+        .clk         (gated_clk),
+        .enable      (state == CHECK_ELEMENT),
+        .test_enable (scan_en),
+        .gated_clk   (element_clk)
+    );
+
+    clock_gate u_reference_gate (
+        .clk         (gated_clk),
+        .enable      (state == CHECK_REFERENCE),
+        .test_enable (scan_en),
+        .gated_clk   (reference_clk)
+    );
+
+    clock_gate u_lag_difference_gate (
+        .clk         (gated_clk),
+        .enable      (checking),
+        .test_enable (scan_en),
+        .gated_clk   (lag_difference_clk)
+    );
+
+    always @(posedge element_clk) begin
+        element_i <= normal_i[14:0];
+        element_q <= normal_q[14:0];
+    end
+
+    always @(posedge reference_clk) begin
+        reference_i <= normal_i[14:0];
+        reference_q <= normal_q[14:0];
+    end
+
+    always @(posedge lag_difference_clk) begin
         if (state == CHECK_REFERENCE) begin
-            reference_i <= normal_i[14:0];
-            reference_q <= normal_q[14:0];
             lag_difference <= lag_difference - peak_lag;
+        end else begin
+            lag_difference <= peak_lag;
         end
     end
 
@@ -228,6 +303,7 @@ module phase_unit (
 
     phase_cordic u_cordic (
         .clk        (gated_clk),
+        .scan_en    (scan_en),
         .load_x     (apply & (operation == 3'd0)),
         .add_x      (apply & (operation == 3'd1)),
         .load_y     (apply & (operation == 3'd2)),
@@ -245,12 +321,21 @@ module phase_unit (
     wire [255:0] angle_table;
     wire [255:0] delay_table;
 
-    always @(posedge gated_clk or negedge rst_n) begin
+    wire valid_clk;
+
+    clock_gate u_valid_gate (
+        .clk         (gated_clk),
+        .enable      (clear | store | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (valid_clk)
+    );
+
+    always @(posedge valid_clk or negedge rst_n) begin
         if (!rst_n) begin
             valid <= 16'd0;
         end else if (clear) begin
             valid <= 16'd0;
-        end else if (store) begin
+        end else begin
             valid[index] <= 1'b1;
         end
     end
@@ -258,14 +343,20 @@ module phase_unit (
     genvar i;
     generate
         for (i = 0; i < 16; i = i + 1) begin : result
-            reg [15:0] angle_value;
-            reg [15:0] delay_value;
+            reg  [15:0] angle_value;
+            reg  [15:0] delay_value;
+            wire        result_clk;
 
-            always @(posedge gated_clk) begin
-                if (store & (index == i)) begin
-                    angle_value <= angle;
-                    delay_value <= product[31:16];
-                end
+            clock_gate u_result_gate (
+                .clk         (gated_clk),
+                .enable      (store & (index == i)),
+                .test_enable (scan_en),
+                .gated_clk   (result_clk)
+            );
+
+            always @(posedge result_clk) begin
+                angle_value <= angle;
+                delay_value <= product[31:16];
             end
 
             assign angle_table[16*i +: 16] = angle_value;
