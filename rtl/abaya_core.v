@@ -299,6 +299,7 @@ module abaya_core #(
     sample_ring u_ring_0 (
         .clk       (clk_core),
         .rst_n     (core_rst_n),
+        .scan_en   (scan_en),
         .test_mode (test_mode),
         .wr_en     (ring_wr_en[0]),
         .wr_addr   (ring_wr_addr),
@@ -318,6 +319,7 @@ module abaya_core #(
     sample_ring u_ring_1 (
         .clk       (clk_core),
         .rst_n     (core_rst_n),
+        .scan_en   (scan_en),
         .test_mode (test_mode),
         .wr_en     (ring_wr_en[1]),
         .wr_addr   (ring_wr_addr),
@@ -337,6 +339,7 @@ module abaya_core #(
     sample_ring u_ring_2 (
         .clk       (clk_core),
         .rst_n     (core_rst_n),
+        .scan_en   (scan_en),
         .test_mode (test_mode),
         .wr_en     (ring_wr_en[2]),
         .wr_addr   (ring_wr_addr),
@@ -356,6 +359,7 @@ module abaya_core #(
     sample_ring u_ring_3 (
         .clk       (clk_core),
         .rst_n     (core_rst_n),
+        .scan_en   (scan_en),
         .test_mode (test_mode),
         .wr_en     (ring_wr_en[3]),
         .wr_addr   (ring_wr_addr),
@@ -375,6 +379,7 @@ module abaya_core #(
     sample_ring u_ring_4 (
         .clk       (clk_core),
         .rst_n     (core_rst_n),
+        .scan_en   (scan_en),
         .test_mode (test_mode),
         .wr_en     (ring_wr_en[4]),
         .wr_addr   (ring_wr_addr),
@@ -394,6 +399,7 @@ module abaya_core #(
     sample_ring u_ring_5 (
         .clk       (clk_core),
         .rst_n     (core_rst_n),
+        .scan_en   (scan_en),
         .test_mode (test_mode),
         .wr_en     (ring_wr_en[5]),
         .wr_addr   (ring_wr_addr),
@@ -413,6 +419,7 @@ module abaya_core #(
     sample_ring u_ring_6 (
         .clk       (clk_core),
         .rst_n     (core_rst_n),
+        .scan_en   (scan_en),
         .test_mode (test_mode),
         .wr_en     (ring_wr_en[6]),
         .wr_addr   (ring_wr_addr),
@@ -432,6 +439,7 @@ module abaya_core #(
     sample_ring u_ring_7 (
         .clk       (clk_core),
         .rst_n     (core_rst_n),
+        .scan_en   (scan_en),
         .test_mode (test_mode),
         .wr_en     (ring_wr_en[7]),
         .wr_addr   (ring_wr_addr),

@@ -113,32 +113,78 @@ module correlator #(
     wire [15:0] backlog = sample_index - newest_lag;
     wire        pass_start = array_enabled & ~array_busy & (backlog >= LANE_COUNT);
     wire [15:0] next_lag = (backlog > 16'd16) ? sample_index : newest_lag + LANE_COUNT;
+    wire        array_start = write_strobe & (reg_addr == ARRAY_CONTROL) & reg_wdata[0] & ~array_enabled;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             array_enabled <= 1'b0;
             array_busy <= 1'b0;
-            newest_lag <= 16'd0;
-            pass_lag <= 16'd0;
-            completed_lag <= 16'd0;
-            full_at_start <= 8'd0;
         end else begin
             if (write_strobe & (reg_addr == ARRAY_CONTROL)) begin
                 array_enabled <= reg_wdata[0];
             end
-            if (write_strobe & (reg_addr == ARRAY_CONTROL) & reg_wdata[0] & ~array_enabled) begin
-                newest_lag <= sample_index;
-            end
             if (pass_start) begin
                 array_busy <= 1'b1;
-                newest_lag <= next_lag;
-                pass_lag <= next_lag;
-                full_at_start <= fill_full;
             end
             if (pass_done) begin
                 array_busy <= 1'b0;
-                completed_lag <= pass_lag;
             end
+        end
+    end
+
+    // NEWEST LAG
+    wire newest_lag_clk;
+
+    clock_gate u_newest_lag_gate (
+        .clk         (clk),
+        .enable      (array_start | pass_start),
+        .test_enable (scan_en),
+        .gated_clk   (newest_lag_clk)
+    );
+
+    always @(posedge newest_lag_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            newest_lag <= 16'd0;
+        end else if (pass_start) begin
+            newest_lag <= next_lag;
+        end else begin
+            newest_lag <= sample_index;
+        end
+    end
+
+    // PASS START AND END
+    wire pass_start_clk;
+    wire pass_done_clk;
+
+    clock_gate u_pass_start_gate (
+        .clk         (clk),
+        .enable      (pass_start),
+        .test_enable (scan_en),
+        .gated_clk   (pass_start_clk)
+    );
+
+    always @(posedge pass_start_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pass_lag <= 16'd0;
+            full_at_start <= 8'd0;
+        end else begin
+            pass_lag <= next_lag;
+            full_at_start <= fill_full;
+        end
+    end
+
+    clock_gate u_pass_done_gate (
+        .clk         (clk),
+        .enable      (pass_done),
+        .test_enable (scan_en),
+        .gated_clk   (pass_done_clk)
+    );
+
+    always @(posedge pass_done_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            completed_lag <= 16'd0;
+        end else begin
+            completed_lag <= pass_lag;
         end
     end
 
@@ -150,20 +196,35 @@ module correlator #(
     reg  [8:0] slot_cycle;
 
     wire slot_end = slot_cycle == LAST_TAP;
+    wire slot_clk;
 
-    always @(posedge clk or negedge rst_n) begin
+    clock_gate u_slot_gate (
+        .clk         (clk),
+        .enable      (pass_start | (counting & slot_end)),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+    );
+
+    always @(posedge slot_clk or negedge rst_n) begin
         if (!rst_n) begin
             counting <= 1'b0;
             slot <= 4'd0;
-            slot_cycle <= 9'd0;
         end else if (pass_start) begin
             counting <= 1'b1;
             slot <= 4'd0;
+        end else begin
+            counting <= slot != 4'd8;
+            slot <= slot + 4'd1;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot_cycle <= 9'd0;
+        end else if (pass_start) begin
             slot_cycle <= PRELOAD_START;
         end else if (counting) begin
             if (slot_end) begin
-                counting <= slot != 4'd8;
-                slot <= slot + 4'd1;
                 slot_cycle <= 9'd0;
             end else begin
                 slot_cycle <= slot_cycle + 9'd1;
@@ -325,8 +386,18 @@ module correlator #(
     reg  [52*LANES-1:0] bank_up;
     reg  [52*LANES-1:0] bank_dn;
     wire                bank_load = last_mark[5];
+    wire                bank_clk;
 
-    always @(posedge clk) begin
+    // The clock runs while the bank loads or still holds a nonzero entry. A shift of an empty bank
+    // leaves it unchanged, so this is exactly when a bank register changes.
+    clock_gate u_bank_gate (
+        .clk         (clk),
+        .enable      (bank_load | (|bank_up) | (|bank_dn)),
+        .test_enable (scan_en),
+        .gated_clk   (bank_clk)
+    );
+
+    always @(posedge bank_clk) begin
         if (bank_load) begin
             bank_up <= lane_up;
             bank_dn <= lane_dn;
@@ -346,9 +417,18 @@ module correlator #(
     // RESULT WRITES
     reg  [2:0] writes_left;
 
+    wire       result_write_clk;
+
     assign pass_done = result_valid & (writes_left == 3'd0) & (result_channel == 3'd7);
 
-    always @(posedge clk or negedge rst_n) begin
+    clock_gate u_result_write_gate (
+        .clk         (clk),
+        .enable      (bank_load | result_valid),
+        .test_enable (scan_en),
+        .gated_clk   (result_write_clk)
+    );
+
+    always @(posedge result_write_clk or negedge rst_n) begin
         if (!rst_n) begin
             result_valid <= 1'b0;
             result_channel <= 3'd0;
@@ -358,7 +438,7 @@ module correlator #(
             result_valid <= 1'b1;
             result_lag <= pass_lag - LAG_SPAN;
             writes_left <= LAST_LANE;
-        end else if (result_valid) begin
+        end else begin
             result_valid <= writes_left != 3'd0;
             result_lag <= result_lag + 16'd1;
             writes_left <= writes_left - 3'd1;
@@ -410,6 +490,7 @@ module correlator #(
 
     correlator_result u_result_up (
         .clk       (clk),
+        .scan_en   (scan_en),
         .test_mode (test_mode),
         .read_en   (read_any & ~sweep),
         .write_en  (result_valid),
@@ -426,6 +507,7 @@ module correlator #(
 
     correlator_result u_result_dn (
         .clk       (clk),
+        .scan_en   (scan_en),
         .test_mode (test_mode),
         .read_en   (read_any & sweep),
         .write_en  (result_valid),
@@ -455,14 +537,14 @@ module correlator #(
     reg  [15:0] passes;
 
     wire pass_cycles_clear = write_strobe & (reg_addr == PASS_CYCLES);
+    wire pass_longer = pass_timer > pass_cycles_longest;
+    wire pass_cycles_last_clk;
+    wire pass_cycles_longest_clk;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pass_timer <= 16'd0;
             pass_timing <= 1'b0;
-            pass_cycles_last <= 16'd0;
-            pass_cycles_longest <= 16'd0;
-            passes <= 16'd0;
         end else begin
             pass_timing <= (pass_timing | pass_first_mark[3]) & ~pass_last_mark[3];
             if (pass_first_mark[3]) begin
@@ -470,18 +552,48 @@ module correlator #(
             end else if (pass_timing) begin
                 pass_timer <= pass_timer + 16'd1;
             end
-            if (pass_done) begin
-                passes <= passes + 16'd1;
-            end
-            if (pass_cycles_clear) begin
-                pass_cycles_last <= 16'd0;
-                pass_cycles_longest <= 16'd0;
-            end else if (pass_done) begin
-                pass_cycles_last <= pass_timer;
-                if (pass_timer > pass_cycles_longest) begin
-                    pass_cycles_longest <= pass_timer;
-                end
-            end
+        end
+    end
+
+    always @(posedge pass_done_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            passes <= 16'd0;
+        end else begin
+            passes <= passes + 16'd1;
+        end
+    end
+
+    clock_gate u_pass_cycles_last_gate (
+        .clk         (clk),
+        .enable      (pass_cycles_clear | pass_done),
+        .test_enable (scan_en),
+        .gated_clk   (pass_cycles_last_clk)
+    );
+
+    always @(posedge pass_cycles_last_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pass_cycles_last <= 16'd0;
+        end else if (pass_cycles_clear) begin
+            pass_cycles_last <= 16'd0;
+        end else begin
+            pass_cycles_last <= pass_timer;
+        end
+    end
+
+    clock_gate u_pass_cycles_longest_gate (
+        .clk         (clk),
+        .enable      (pass_cycles_clear | (pass_done & pass_longer)),
+        .test_enable (scan_en),
+        .gated_clk   (pass_cycles_longest_clk)
+    );
+
+    always @(posedge pass_cycles_longest_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pass_cycles_longest <= 16'd0;
+        end else if (pass_cycles_clear) begin
+            pass_cycles_longest <= 16'd0;
+        end else begin
+            pass_cycles_longest <= pass_timer;
         end
     end
 
@@ -507,33 +619,81 @@ module correlator #(
     // CONTROL REGISTERS
     reg [31:0] result_q;
 
+    wire replica_address_write = write_strobe & (reg_addr == REPLICA_ADDRESS);
+    wire replica_address_clk;
+    wire result_address_clk;
+    wire ring_address_clk;
+    wire result_q_clk;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            replica_address <= 9'd0;
             replica_loaded <= 1'b0;
+        end else if (bist_clear) begin
+            replica_loaded <= 1'b0;
+        end else if (host_replica & reg_write & (step == 3'd1) & (replica_address == 9'd478)) begin
+            replica_loaded <= 1'b1;
+        end
+    end
+
+    clock_gate u_replica_address_gate (
+        .clk         (clk),
+        .enable      (replica_address_write | host_replica),
+        .test_enable (scan_en),
+        .gated_clk   (replica_address_clk)
+    );
+
+    always @(posedge replica_address_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            replica_address <= 9'd0;
+        end else if (replica_address_write) begin
+            replica_address <= reg_wdata[8:0];
+        end else begin
+            replica_address <= replica_address + 9'd1;
+        end
+    end
+
+    clock_gate u_result_address_gate (
+        .clk         (clk),
+        .enable      (write_strobe & (reg_addr == RESULT_ADDRESS)),
+        .test_enable (scan_en),
+        .gated_clk   (result_address_clk)
+    );
+
+    always @(posedge result_address_clk or negedge rst_n) begin
+        if (!rst_n) begin
             result_address <= 10'd0;
+        end else begin
+            result_address <= reg_wdata[9:0];
+        end
+    end
+
+    clock_gate u_ring_address_gate (
+        .clk         (clk),
+        .enable      (write_strobe & (reg_addr == RING_ADDRESS)),
+        .test_enable (scan_en),
+        .gated_clk   (ring_address_clk)
+    );
+
+    always @(posedge ring_address_clk or negedge rst_n) begin
+        if (!rst_n) begin
             ring_address <= 12'd0;
+        end else begin
+            ring_address <= reg_wdata[11:0];
+        end
+    end
+
+    clock_gate u_result_q_gate (
+        .clk         (clk),
+        .enable      (host_answer),
+        .test_enable (scan_en),
+        .gated_clk   (result_q_clk)
+    );
+
+    always @(posedge result_q_clk or negedge rst_n) begin
+        if (!rst_n) begin
             result_q <= 32'd0;
         end else begin
-            if (write_strobe & (reg_addr == REPLICA_ADDRESS)) begin
-                replica_address <= reg_wdata[8:0];
-            end else if (host_replica) begin
-                replica_address <= replica_address + 9'd1;
-            end
-            if (bist_clear) begin
-                replica_loaded <= 1'b0;
-            end else if (host_replica & reg_write & (step == 3'd1) & (replica_address == 9'd478)) begin
-                replica_loaded <= 1'b1;
-            end
-            if (write_strobe & (reg_addr == RESULT_ADDRESS)) begin
-                result_address <= reg_wdata[9:0];
-            end
-            if (write_strobe & (reg_addr == RING_ADDRESS)) begin
-                ring_address <= reg_wdata[11:0];
-            end
-            if (host_answer) begin
-                result_q <= read_data[63:32];
-            end
+            result_q <= read_data[63:32];
         end
     end
 
@@ -542,6 +702,9 @@ module correlator #(
     reg        done;
     reg        accepted;
     reg [31:0] answer;
+
+    wire replica_answer = step_replica & (step == 3'd3);
+    wire answer_clk;
 
     always @* begin
         case (reg_addr)
@@ -561,17 +724,28 @@ module correlator #(
         if (!rst_n) begin
             done <= 1'b0;
             accepted <= 1'b0;
-            answer <= 32'd0;
         end else begin
             done <= immediate | finish;
             accepted <= (immediate & ~refused) | finish;
-            if (immediate) begin
-                answer <= (reg_write | refused) ? 32'd0 : read_value;
-            end else if (step_replica & (step == 3'd3)) begin
-                answer <= {16'd0, replica_dout};
-            end else if (finish) begin
-                answer <= reg_write ? 32'd0 : step_replica ? {replica_dout, answer[15:0]} : main_word;
-            end
+        end
+    end
+
+    clock_gate u_answer_gate (
+        .clk         (clk),
+        .enable      (immediate | replica_answer | finish),
+        .test_enable (scan_en),
+        .gated_clk   (answer_clk)
+    );
+
+    always @(posedge answer_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            answer <= 32'd0;
+        end else if (immediate) begin
+            answer <= (reg_write | refused) ? 32'd0 : read_value;
+        end else if (replica_answer) begin
+            answer <= {16'd0, replica_dout};
+        end else begin
+            answer <= reg_write ? 32'd0 : step_replica ? {replica_dout, answer[15:0]} : main_word;
         end
     end
 

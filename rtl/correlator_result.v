@@ -1,6 +1,7 @@
 // Result memory of one sweep, 64 lags per channel.
 module correlator_result (
     input  wire        clk,
+    input  wire        scan_en,
     input  wire        test_mode,
     input  wire        read_en,
     input  wire        write_en,
@@ -17,6 +18,7 @@ module correlator_result (
 
     sram_512x64 u_sram (
         .clk       (clk),
+        .scan_en   (scan_en),
         .test_mode (test_mode),
         .men       (read_en | write_en),
         .wen       (write_en),

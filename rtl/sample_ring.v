@@ -2,6 +2,7 @@
 module sample_ring (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        test_mode,
     input  wire        wr_en,
     input  wire [8:0]  wr_addr,
@@ -33,11 +34,18 @@ module sample_ring (
         end
     end
 
-    always @(posedge clk) begin
-        if (wr_en) begin
-            buffer_addr <= wr_addr;
-            buffer_data <= wr_data[26:0];
-        end
+    wire buffer_clk;
+
+    clock_gate u_buffer_gate (
+        .clk         (clk),
+        .enable      (wr_en),
+        .test_enable (scan_en),
+        .gated_clk   (buffer_clk)
+    );
+
+    always @(posedge buffer_clk) begin
+        buffer_addr <= wr_addr;
+        buffer_data <= wr_data[26:0];
     end
 
     // SRAM
@@ -47,6 +55,7 @@ module sample_ring (
 
     sram_512x32 u_sram (
         .clk       (clk),
+        .scan_en   (scan_en),
         .test_mode (test_mode),
         .men       (rd_en | write_now),
         .wen       (write_now),

@@ -52,6 +52,7 @@ module sram_512x16 (
     );
 
     // OUTPUT REGISTER
+    // Not gated, because the replica is read on every tap cycle of a pass.
     always @(posedge clk) begin
         dout <= macro_dout;
     end

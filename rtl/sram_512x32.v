@@ -1,6 +1,7 @@
 // Sample ring SRAM wrapper with the BIST port guard and a data-out register at the macro pins.
 module sram_512x32 (
     input  wire        clk,
+    input  wire        scan_en,
     input  wire        test_mode,
     input  wire        men,
     input  wire        wen,
@@ -51,8 +52,27 @@ module sram_512x32 (
         .A_BIST_BM   ({32{1'b1}})
     );
 
-    // OUTPUT REGISTER
+    // READ STROBE
+    // The strobe is taken from the macro pins after the guard, because the macro changes A_DOUT only
+    // on an edge that samples MEN and REN high on the port that A_BIST_EN selects.
+    reg  macro_read_q;
+    wire macro_read = bist_en_q ? (macro_bist_men & bist_ren) : (macro_men & ren);
+
     always @(posedge clk) begin
+        macro_read_q <= macro_read;
+    end
+
+    // OUTPUT REGISTER
+    wire dout_clk;
+
+    clock_gate u_dout_gate (
+        .clk         (clk),
+        .enable      (macro_read_q),
+        .test_enable (scan_en),
+        .gated_clk   (dout_clk)
+    );
+
+    always @(posedge dout_clk) begin
         dout <= macro_dout;
     end
 

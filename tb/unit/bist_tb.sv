@@ -184,6 +184,7 @@ module bist_tb;
 
             sram_512x32 u_sram (
                 .clk       (clk),
+                .scan_en   (1'b0),
                 .test_mode (1'b0),
                 .men       (func_men),
                 .wen       (1'b0),
@@ -286,6 +287,7 @@ module bist_tb;
 
     sram_512x16 u_replica_sram (
         .clk       (clk),
+        .scan_en   (1'b0),
         .test_mode (1'b0),
         .men       (func_men),
         .wen       (1'b0),
@@ -365,6 +367,7 @@ module bist_tb;
 
     sram_512x64 u_up_sram (
         .clk       (clk),
+        .scan_en   (1'b0),
         .test_mode (1'b0),
         .men       (1'b0),
         .wen       (1'b0),
@@ -401,6 +404,7 @@ module bist_tb;
 
     sram_512x64 u_dn_sram (
         .clk       (clk),
+        .scan_en   (1'b0),
         .test_mode (1'b0),
         .men       (func_men),
         .wen       (1'b0),

@@ -161,6 +161,7 @@ module capture_tb;
 
         sample_ring u_ring (
             .clk       (clk_core),
+            .scan_en   (1'b0),
             .rst_n     (core_rst_n),
             .test_mode (1'b0),
             .wr_en     (ring_wr_en[c]),
@@ -1005,6 +1006,7 @@ module capture_tb;
 
     sample_ring u_unit_ring (
         .clk       (clk_core),
+        .scan_en   (1'b0),
         .rst_n     (core_rst_n),
         .test_mode (1'b0),
         .wr_en     (unit_wr_en),
