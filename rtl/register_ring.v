@@ -158,7 +158,6 @@ module register_ring #(
                 .clk       (clk_ring),
                 .rst_n     (ring_rst_n),
                 .core_down (ring_core_down),
-                .scan_en   (scan_en),
                 .sdi       (chain_data[n]),
                 .sfr       (chain_frame[n]),
                 .sdo       (chain_data[n+1]),

@@ -5,7 +5,6 @@ module ring_node #(
     input  wire        clk,
     input  wire        rst_n,
     input  wire        core_down,
-    input  wire        scan_en,
     input  wire        sdi,
     input  wire        sfr,
     output reg         sdo,
@@ -54,17 +53,11 @@ module ring_node #(
     // Neither register takes the reset, because the core reads both during a handshake.
     reg [9:0]  command;
     reg [31:0] data;
-    wire       command_clk;
 
-    clock_gate u_command_gate (
-        .clk         (clk),
-        .enable      (command_bit),
-        .test_enable (scan_en),
-        .gated_clk   (command_clk)
-    );
-
-    always @(posedge command_clk) begin
-        command <= {command[8:0], sdi};
+    always @(posedge clk) begin
+        if (command_bit) begin
+            command <= {command[8:0], sdi};
+        end
     end
 
     assign write = command[9];
@@ -114,21 +107,10 @@ module ring_node #(
         end
     end
 
-    // The gate opens for read data only on the synchronized acknowledge, so the data register stays
-    // qualified by u_ack_sync as a crossing destination.
-    wire data_clk;
-
-    clock_gate u_data_gate (
-        .clk         (clk),
-        .enable      (data_bit | ack_sync),
-        .test_enable (scan_en),
-        .gated_clk   (data_clk)
-    );
-
-    always @(posedge data_clk) begin
+    always @(posedge clk) begin
         if (data_bit) begin
             data <= {data[30:0], sdi};
-        end else begin
+        end else if (ack_sync) begin
             data <= rdata;
         end
     end
