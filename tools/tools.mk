@@ -6,6 +6,7 @@ RUN_LAYOUT = LAYOUT_OPTIONS=tools/layout_options.tcl laypnr -exit
 
 # EQUIVALENCE
 PROVE_EQUIVALENCE = tclsh tools/equivalence.tcl
+PROVE_EQUIVALENCE_RTL = tclsh tools/equivalence_rtl.tcl
 
 # FOUR-STATE TESTBENCH RUNS
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
