@@ -7,7 +7,8 @@ SDC := constraints/func.sdc constraints/shift.sdc
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place spares cts route eco final gds handoff picture check-floorplan check-floorplan-bad equivalence clean-flow
+.PHONY: synth floorplan place spares cts route eco final gds handoff picture check-floorplan check-floorplan-bad equivalence \
+	equivalence-rtl equivalence-rtl-bad clean-flow
 
 # Runs a layout stage and keeps its log; on a failure the end of the log is shown.
 define run_stage
@@ -189,6 +190,29 @@ check-floorplan-bad: $(BUILD)/6_detail_place.odb
 
 equivalence: $(BUILD)/6_detail_place.odb
 	$(PROVE_EQUIVALENCE) $(BUILD)/equivalence $(BUILD)/6_detail_place.v $(RTL)
+
+# RTL AGAINST REVISION 2
+# The reference is revision 2's RTL, taken from the repository's history.
+REVISION_2 := 8ecb289
+EQUIVALENCE_RTL := build/equivalence_rtl
+ADDED_REGISTERS := tests/cases/equivalence/added_registers.txt
+
+$(EQUIVALENCE_RTL)/golden/rtl:
+	mkdir -p $(@D)
+	git archive $(REVISION_2) rtl | tar -x -C $(@D)
+
+equivalence-rtl: $(EQUIVALENCE_RTL)/golden/rtl $(RTL)
+	$(PROVE_EQUIVALENCE_RTL) $(EQUIVALENCE_RTL)/proof $< rtl $(ADDED_REGISTERS)
+
+# The case ties the enable of the peak value gate high, so the bank loads in every cycle.
+equivalence-rtl-bad: CHECKS := $(EQUIVALENCE_RTL)/bad
+equivalence-rtl-bad: $(EQUIVALENCE_RTL)/golden/rtl $(RTL)
+	rm -rf $(CHECKS)/rtl
+	mkdir -p $(CHECKS)
+	cp -r rtl $(CHECKS)/rtl
+	sed -i -f tests/cases/equivalence/value_enable_high.sed $(CHECKS)/rtl/peak_entry.v
+	@! cmp -s rtl/peak_entry.v $(CHECKS)/rtl/peak_entry.v || { echo "value_enable_high: no value gate to tie high"; exit 1; }
+	$(call expect_failure,$(PROVE_EQUIVALENCE_RTL) $(CHECKS)/proof $< $(CHECKS)/rtl $(ADDED_REGISTERS),value_enable_high,FAIL abaya_bf: the designs differ)
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -1,0 +1,1 @@
+/u_value_gate/,/);/s/\.enable *(value_write)/.enable      (1'b1)/
