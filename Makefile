@@ -7,8 +7,8 @@ SDC := constraints/func.sdc constraints/shift.sdc
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place spares cts route eco final gds handoff picture check-floorplan check-floorplan-bad equivalence \
-	equivalence-rtl equivalence-rtl-bad clean-flow
+.PHONY: synth floorplan place spares cts route power-recovery eco final gds handoff picture check-floorplan \
+	check-floorplan-bad equivalence equivalence-rtl equivalence-rtl-bad clean-flow
 
 # Runs a layout stage and keeps its log; on a failure the end of the log is shown.
 define run_stage
@@ -64,10 +64,11 @@ $(BUILD)/7_spares.odb: $(BUILD)/6_detail_place.odb flow/spares.tcl $(STAGE_DEPS)
 
 $(BUILD)/8_cts.odb: $(BUILD)/7_spares.odb flow/cts.tcl $(SDC) $(STAGE_DEPS)
 	$(call run_stage,flow/cts.tcl,8_cts)
-	@grep -E '^(SRAM|TIMING|LIMITS)' $(BUILD)/8_cts.log
+	@grep -E '^(GATES|LEAVES|SRAM|CLOCK|TIMING|LIMITS)' $(BUILD)/8_cts.log
 
 # ROUTING
 route: $(BUILD)/10_detail_route.odb
+power-recovery: $(BUILD)/10_power_recovery.odb
 eco: $(BUILD)/11_eco.odb
 
 $(BUILD)/9_global_route.odb: $(BUILD)/8_cts.odb flow/global_route.tcl $(SDC) $(STAGE_DEPS)
@@ -78,7 +79,12 @@ $(BUILD)/10_detail_route.odb: $(BUILD)/9_global_route.odb flow/detail_route.tcl 
 	$(call run_stage,flow/detail_route.tcl,10_detail_route)
 	@grep -E '^(TIMING|LIMITS)' $(BUILD)/10_detail_route.log
 
-$(BUILD)/11_eco.odb: $(BUILD)/10_detail_route.odb flow/eco.tcl $(SDC) $(STAGE_DEPS)
+$(BUILD)/10_power_recovery.odb: $(BUILD)/10_detail_route.odb flow/power_recovery.tcl scripts/fill_parasitics.py \
+		flow/fill_capacitance.txt $(SDC) $(STAGE_DEPS)
+	$(call run_stage,flow/power_recovery.tcl,10_power_recovery)
+	@grep -E '^(POWER|TIMING|LIMITS)' $(BUILD)/10_power_recovery.log
+
+$(BUILD)/11_eco.odb: $(BUILD)/10_power_recovery.odb flow/eco.tcl $(SDC) $(STAGE_DEPS)
 	$(call run_stage,flow/eco.tcl,11_eco)
 	@grep -E '^(ECO|TIMING 11_eco |LIMITS 11_eco )' $(BUILD)/11_eco.log
 

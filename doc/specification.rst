@@ -304,31 +304,39 @@ Floorplan
 
 The core is square and sized for 53% utilization, counted as the macro area
 plus every standard cell but filler and decap over the core area on the
-routed database. The outline was fixed at RTL freeze from the full pass of
-run r03: a core of 1,893.60 x 1,893.78 um (501 rows), which gives 53.2% on
-the routed design, and a die of 2,620 um square.
+routed database. The floorplan derives it from the synthesized netlist, so
+the outline follows the RTL:
 
-* Sample rings 0 to 3 lie along the north edge (R0, pins facing south) and
-  rings 4 to 7 along the south edge (MX, pins facing north), 20 um apart. A
-  row of four is 4 x 416.64 + 3 x 20 = 1,726.6 um long. Each ring's read
-  register, write buffer and BIST engine sit in its pin channel.
-* The ADC front end sits at the west edge level with the clk_adc pad, with
-  its pad registers at the pads. The north-west ADC pads reach it through the
-  channel between the north row and the core edge.
-* The FIFO and decimator lie east of the front end. The lane array is at the
-  centre with the replica SRAM north of it (R0, pins toward the lanes).
-* The result SRAMs are in the east half, u_result_up (R0) above u_result_dn
-  (MX), with their pins facing a shared channel that holds the peak and phase
-  units. The ring nodes sit at the east edge, level with the ring pads.
-* Signals route on Metal1 to Metal5. The SRAMs block Metal1 to Metal4 and
-  Metal5 runs horizontally, so nothing crosses a ring row north to south
-  except through the gaps.
+  side = sqrt((macro area + (1 + growth) x cell area with scan) / 0.53)
+
+rounded up to whole rows of 3.78 um. The growth is the standard-cell area that
+placement, spares, clock trees and repair add, net of power recovery, as a
+share of the synthesized area with scan. It measured 13.6% on release 1.1's
+layout, and 10.9% and 12.2% with the release 2.0 flow on the RTL before and
+after the register-bank clock gates. The flow uses 12%, which is measured
+again on the frozen RTL. A change of 2% in the growth moves the routed
+utilization by about 0.5%.
+
+The die is the core plus 2 x 362.88 um (see below) and may not exceed the
+locked die area of 6,864,400 um2, a 2,620 um square, so the core can have at
+most 501 rows (1,893.78 um). The RTL before the register-bank gates (821,611
+um2 with scan) asks for 502 rows. The floorplan then takes the largest core
+that fits, which it allows only while the expected utilization stays within
+the 54% of the utilization check. That layout read 52.83% routed. The gated
+RTL (781,685 um2 with scan) gives a core of 1,874.88 um and a die of 2,601 um,
+and read 52.93%. The ring rows need a core of at least 1,766.6 um, for 20 um
+at the west end of the north row, which a cell area with scan of about
+600,000 um2 would reach.
 
 Each side of the die adds the core-to-pad margin (40 um or more), the 180 um
-pad, the 70 um bond pad and the 70 um seal-ring offset, so the die is the core
-plus 2 x 360 um or more. The pad ring holds 48 signal pads and 24 supply pads:
-west 21 (clk_adc in the middle, ten either side), north 17 (eleven in the
-west half), east 21 and south 13.
+pad, the 70 um bond pad and the 70 um seal-ring offset, 360 um in all, which
+the core origin rounds up to 362.88 um on its 30.24 um grid. The pad ring
+holds 48 signal pads and 24 supply pads: west 21 (clk_adc in the middle, ten
+either side), north 17 (eleven in the west half), east 21 and south 13. At
+81 um a pad with its filler, the rows need a die of 2,422 um at least, so
+every die that the core allows holds them. Pads are spread evenly over their
+side, which keeps clk_adc on the west centre line and clk_core on the south
+one at any size.
 
 Power grid
 ----------
@@ -487,6 +495,21 @@ reads +0.177 ns at the slow corner with +0.447 ns before the fill's load
 (release run r10). The figures rest on the model above and not on an extraction with
 fill, because sign-off's extractor ignores fill shapes.
 
+Between detailed routing and the ECO, a power recovery stage takes cells
+off the critical paths down in size. It times the routed design with the
+same fill capacitance added to every net. The drivers of nets routed longer
+than 500 um get their drive-4 cells there already, so that the cells ahead
+of them are judged with that load, and keep them. Ends that miss the setup
+margin of 0.5 ns are mended first. A cell then goes down only where the
+slack with the fill's load keeps that margin, or the worst slack left where
+the repair fell short of it, in both modes at both corners. The ECO then
+repairs setup and hold as before.
+
+Note that the netlist is almost all drive-1 cells (47,243 against 2,418 of
+drive 2 to 16 on the routed RTL before the register-bank gates), so the
+recovery has little to take: 1,080 cells and 0.3% of the layout tool's
+power estimate on the gated RTL. Most of the power is in the clock.
+
 Test
 ----
 
@@ -497,7 +520,15 @@ Test
   reads unknown in operation.
 * Clock gates use a wrapper of ``sg13g2_slgcp_1`` whose test enable is
   scan_en: one per lane, one for the decimator, for the peak and phase units,
-  for each BIST engine and for each ring-node register bank.
+  for each BIST engine and for each ring-node register bank. Before the
+  clock tree is built, each gate is placed at the centre of its sinks, so
+  that its branch starts there. A gate whose sinks spread over more than
+  400 um is copied once for each group of sinks (k-means on their pins, up to
+  eight copies), every copy with the gate's own clock, enable and test
+  enable. After the tree is built, each leaf buffer is stepped down in size
+  while its sinks keep a slew of 0.18 ns at the slow corner, their arrival
+  stays within the latest of their clock and the paths that they launch keep
+  the setup margin.
 * Every SRAM has its own BIST engine (March C-, solid and checkerboard
   backgrounds) on the macro's BIST port, started by mask from the BIST node.
 * Spare cell groups (NAND2, NOR2, MUX2, INV, one scan flop, ties) lie on a

@@ -1,5 +1,5 @@
 source flow/settings.tcl
-load_stage_scenes 10_detail_route
+load_stage_scenes 10_power_recovery
 source $rc_rules
 set_thread_count $route_threads
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -32,23 +32,7 @@ proc pin_signatures {} {
 # The density fill is drawn into the GDS alone and adds up to 37 aF per um to every routed wire, which
 # this database does not see. A drive-1 or drive-2 cell on a long wire loses most to it, so each such
 # driver is given the drive-4 cell of its function, where the library has one.
-set weak {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [set wire [$net getWire]] eq "NULL"
-            || [$wire getLength] < [expr {round($long_wire * [$block getDefUnits])}]} {
-        continue
-    }
-    foreach pin [$net getITerms] {
-        if {![$pin isOutputSignal]} {
-            continue
-        }
-        set master [[$pin getInst] getMaster]
-        if {[regexp {^(sg13g2_[a-z0-9]+)_[12]$} [$master getName] -> function]
-                && [[ord::get_db] findMaster ${function}_4] ne "NULL"} {
-            lappend weak [$pin getInst] ${function}_4
-        }
-    }
-}
+set weak [weak_long_drivers]
 puts "ECO [expr {[llength $weak] / 2}] weak drivers on wires over $long_wire um"
 
 # The ECO runs only where the routed design misses a limit or one of the margins, of which routing

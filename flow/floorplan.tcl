@@ -26,23 +26,36 @@ foreach inst [$block getInsts] {
 }
 
 # CORE AND DIE
+# Each side of the die holds the core-to-pad margin, the pad, the bond pad and the seal-ring offset.
+# The core origin sits on a point where the site and row grids and the Metal1 and Metal2 tracks meet.
+set ring_depth [expr {$pad_margin + $pad_height + $bond_pad + $seal_offset}]
+set core_offset [expr {ceil($ring_depth / $origin_grid) * $origin_grid}]
+
 # The core is square at the planned utilization of macros and standard cells on the routed design,
 # so it leaves room for the cells that placement, spares, clock trees and repair add. Its height is a
 # whole number of rows, and its width the same less what is short of a whole site.
-if {$core_side eq ""} {
-    set needed [expr {($macro_area + (1.0 + $placement_growth) * $cell_area) / $core_utilization}]
-    set core_side [expr {ceil(sqrt($needed) / $row_height) * $row_height}]
+set needed [expr {($macro_area + (1.0 + $placement_growth) * $cell_area) / $core_utilization}]
+set core_side [expr {ceil(sqrt($needed) / $row_height) * $row_height}]
+
+# A core that would take the die past its limit is cut to the largest that fits. That is allowed only
+# while the expected routed utilization stays within the utilization check's upper bound.
+set largest_core [expr {floor(($die_limit - 2.0 * $core_offset) / $row_height) * $row_height}]
+if {$core_side > $largest_core} {
+    set core_side $largest_core
+}
+set expected [expr {($macro_area + (1.0 + $placement_growth) * $cell_area) / ($core_side * $core_side)}]
+puts [format "FLOORPLAN expected routed utilization %.2f%%, planned %.0f%%" [expr {100.0 * $expected}] \
+    [expr {100.0 * $core_utilization}]]
+if {$expected > $core_utilization_most} {
+    error [format "the die area limit caps the core at %.2f um, where the utilization would reach %.2f%%" \
+        $core_side [expr {100.0 * $expected}]]
 }
 set core_height [format %.2f $core_side]
 set core_width [format %.2f [expr {floor($core_side / $site_width + 1e-6) * $site_width}]]
 
-# Each side of the die holds the core-to-pad margin, the pad, the bond pad and the seal-ring offset.
-# The core origin sits on a point where the site and row grids and the Metal1 and Metal2 tracks meet,
-# and the die is rounded up to whole microns, which keeps the pad rows on their 1 um sites.
-# The pad rows between the corner cells must also hold the longest side's pads with a filler
-# between neighbours, and the north row's west half its eleven ADC pads.
-set ring_depth [expr {$pad_margin + $pad_height + $bond_pad + $seal_offset}]
-set core_offset [expr {ceil($ring_depth / $origin_grid) * $origin_grid}]
+# The die is rounded up to whole microns, which keeps the pad rows on their 1 um sites. The pad rows
+# between the corner cells must also hold the longest side's pads with a filler between neighbours,
+# and the north row's west half its eleven ADC pads.
 set die_side [expr {ceil($core_height + 2.0 * $core_offset)}]
 set pad_row_offset [expr {$bond_pad + $seal_offset}]
 set longest_side [tcl::mathfunc::max [llength $pads(west)] [llength $pads(east)] [llength $pads(south)] \
@@ -50,9 +63,12 @@ set longest_side [tcl::mathfunc::max [llength $pads(west)] [llength $pads(east)]
 set row_needed [tcl::mathfunc::max [expr {$longest_side * ($pad_width + 1.0)}] \
     [expr {2.0 * [llength $pads(north_west)] * ($pad_width + 1.0)}]]
 set die_side [tcl::mathfunc::max $die_side [expr {ceil($row_needed + 2.0 * ($pad_row_offset + $pad_height))}]]
+if {$die_side > $die_limit} {
+    error [format "a die of %.0f um is over the %.0f um that the die area limit allows" $die_side $die_limit]
+}
 
-puts [format "FLOORPLAN macros %.0f um2, cells with scan %.0f um2, core %.2f x %.2f um, die %.0f um" \
-    $macro_area $cell_area $core_width $core_height $die_side]
+puts [format "FLOORPLAN macros %.0f um2, cells with scan %.0f um2, growth %.3f, core %.2f x %.2f um, die %.0f um" \
+    $macro_area $cell_area $placement_growth $core_width $core_height $die_side]
 
 initialize_floorplan -die_area [list 0 0 $die_side $die_side] -site $site \
     -core_area [list $core_offset $core_offset [expr {$core_offset + $core_width}] [expr {$core_offset + $core_height}]]
@@ -84,6 +100,9 @@ foreach {row names start length} [list \
     IO_EAST $pads(east) $row_start $row_length \
     IO_SOUTH $pads(south) $row_start $row_length] {
     set pitch [expr {$length / [llength $names]}]
+    if {$pitch < $pad_width + 1.0} {
+        error [format "%d pads on %.0f um of %s leave a pitch of %.1f um" [llength $names] $length $row $pitch]
+    }
     set index 0
     foreach name $names {
         set location [expr {round($start + ($index + 0.5) * $pitch - $pad_width / 2.0)}]
@@ -184,6 +203,8 @@ if {$north_x < 20.0} {
     error [format "a core of %.2f um leaves %.1f um at the west end of the ring rows, below 20 um" $core_width $north_x]
 }
 set north_y [expr {$core_height - $north_channel - $sram_height}]
+puts [format "FLOORPLAN ring rows leave %.1f um at the west end of the north row and %.1f um at each end of the south row" \
+    $north_x $south_x]
 
 for {set ring 0} {$ring < 8} {incr ring} {
     set inst [find_macro $ring_master "u_ring_$ring\[./\]u_sram\[./\]u_macro\$"]
@@ -210,6 +231,10 @@ set result_x [expr {$core_width - $result_east_space - $result_width}]
 set pair_height [expr {2 * $sram_height + $result_channel}]
 set pair_floor [expr {$sram_height + $ring_channel}]
 set pair_y [expr {$pair_floor + ($replica_y - $pair_floor - $pair_height) / 2.0}]
+if {$pair_y < $pair_floor} {
+    error [format "the result SRAMs need %.1f um more height between the south ring channel and the replica" \
+        [expr {$pair_floor - $pair_y}]]
+}
 put_macro $result_dn $result_x $pair_y MX $block_halo
 put_macro $result_up $result_x [expr {$pair_y + $sram_height + $result_channel}] R0 $block_halo
 

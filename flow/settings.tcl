@@ -47,9 +47,12 @@ set synthesis_dont_use {
 }
 
 # FLOORPLAN
+# The core is sized at the floorplan from the synthesized cell area with scan. The growth is that of the
+# routed standard-cell area over it, measured on the last full pass, and is set again at RTL freeze.
 set core_utilization 0.53
-set placement_growth 0.11           ;# cells added by placement, spares, trees and repair, as a share of cell area
-set core_side 1893.78               ;# um, fixed at RTL freeze for 53% on the routed design (run r03)
+set core_utilization_most 0.54      ;# upper bound of the utilization check on the final layout
+set placement_growth 0.12           ;# cells added by placement, spares, trees and repair, as a share of cell area
+set die_limit 2620.0                ;# um, side of the largest die that the die area limit allows
 set site_width 0.48
 set row_height 3.78
 set origin_grid 30.24               ;# where sites, rows and the 0.48 and 0.42 um tracks all meet
@@ -130,12 +133,18 @@ set sram_clock_skew 0.15            ;# ns, largest offset of an SRAM clock pin f
 set hold_margin 0.1                 ;# ns, which hold into the SRAMs needs at sign-off
 set setup_margin 0.5                ;# ns, kept for the wires to come and for sign-off's maximum RC
 set long_wire 500.0                 ;# um, routed length beyond which a drive-1 or -2 driver is upsized
+set clock_gate_master sg13g2_slgcp_1
+set gate_clone_span 400.0           ;# um, widest spread of a clock gate's sinks before the gate is copied
+set gate_copies_most 8
+set clock_buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_leaf_slew 0.18            ;# ns at the slow corner, about 115 ps at typical against sign-off's 150 ps
 
 # DECAP AND FILL
 set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set decap_share 0.04                ;# least decap area over core row area
 set metal1_spacing 0.18             ;# M1.b
+set fill_capacitance flow/fill_capacitance.txt
 
 # SCAN
 set scan_chains 4
@@ -166,6 +175,7 @@ set max_fanout 8                    ;# the library's limit, on clocks and tie ne
 # TOOL OPTIONS
 # Options that only the layout tool knows come from the tool layer, which names the file.
 set hold_repair_options {}
+set recovery_options {}
 set vcd_options {}
 if {[info exists ::env(LAYOUT_OPTIONS)]} {
     source $::env(LAYOUT_OPTIONS)
@@ -304,6 +314,37 @@ proc report_stage {name corners} {
     dict set result limits $count
     report_design_area
     return $result
+}
+
+# Core cells that drive signal nets routed longer than the long-wire length.
+proc long_wire_drivers {} {
+    set block [ord::get_db_block]
+    set drivers {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [set wire [$net getWire]] eq "NULL"
+                || [$wire getLength] < [expr {round($::long_wire * [$block getDefUnits])}]} {
+            continue
+        }
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal] && [[[$pin getInst] getMaster] isCore]} {
+                lappend drivers [$pin getInst]
+            }
+        }
+    }
+    return [lsort -unique $drivers]
+}
+
+# Each drive-1 or drive-2 driver of a long wire with the drive-4 cell of its function, where the
+# library has one.
+proc weak_long_drivers {} {
+    set weak {}
+    foreach inst [long_wire_drivers] {
+        if {[regexp {^(sg13g2_[a-z0-9]+)_[12]$} [[$inst getMaster] getName] -> function]
+                && [[ord::get_db] findMaster ${function}_4] ne "NULL"} {
+            lappend weak $inst ${function}_4
+        }
+    }
+    return $weak
 }
 
 # Fails the stage on any violation that the router's report names, so that a dirty route goes no further.
