@@ -198,14 +198,16 @@ equivalence: $(BUILD)/6_detail_place.odb
 	$(PROVE_EQUIVALENCE) $(BUILD)/equivalence $(BUILD)/6_detail_place.v $(RTL)
 
 # RTL AGAINST REVISION 2
-# The reference is revision 2's RTL, taken from the repository's history.
+# The reference is revision 2's RTL, taken from the repository's history, so a shallow checkout cannot
+# run the proof.
 REVISION_2 := 8ecb289
 EQUIVALENCE_RTL := build/equivalence_rtl
 ADDED_REGISTERS := tests/cases/equivalence/added_registers.txt
 
 $(EQUIVALENCE_RTL)/golden/rtl:
 	mkdir -p $(@D)
-	git archive $(REVISION_2) rtl | tar -x -C $(@D)
+	git archive -o $(@D)/rtl.tar $(REVISION_2) rtl
+	tar -xf $(@D)/rtl.tar -C $(@D)
 
 equivalence-rtl: $(EQUIVALENCE_RTL)/golden/rtl $(RTL)
 	$(PROVE_EQUIVALENCE_RTL) $(EQUIVALENCE_RTL)/proof $< rtl $(ADDED_REGISTERS)
@@ -280,10 +282,10 @@ CHECK_LAYOUT := python3 scripts/check_layout.py $(CHECK_LEFS)
 	check-decap-bad check-tm2-bad check-bist-netlist check-bist-netlist-bad
 
 checks: check-scan-shift check-reset-x check-reset-x-netlist check-utilization check-spares check-decap check-tm2 \
-	check-bist-netlist check-fill-timing ir-shift timing-report
+	check-bist-netlist check-fill-timing ir-shift timing-report power-breakdown gating-report equivalence-rtl
 
 checks-bad: check-scan-shift-bad check-reset-x-bad check-utilization-bad check-spares-bad check-decap-bad check-tm2-bad \
-	check-bist-netlist-bad check-fill-timing-bad ir-shift-bad timing-report-bad
+	check-bist-netlist-bad check-fill-timing-bad ir-shift-bad timing-report-bad gating-report-bad equivalence-rtl-bad
 
 # A check given a bad input must fail, and with the miss that the input was made for.
 define expect_failure

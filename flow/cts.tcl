@@ -280,7 +280,8 @@ proc read_registers {net} {
 
 set table [open $build_dir/reports/cts_sram_clocks.txt w]
 puts $table [format "%-48s %10s %10s %8s" sram clock_ns reads_ns offset]
-set worst 0.0
+set latest -inf
+set earliest inf
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ni $sram_masters} {
         continue
@@ -300,13 +301,19 @@ foreach inst [[ord::get_db_block] getInsts] {
     set clock [clock_arrival [$inst getName]/A_CLK]
     set mean [expr {[tcl::mathop::+ {*}$reads] / [llength $reads]}]
     set offset [expr {$clock - $mean}]
-    set worst [expr {max($worst, abs($offset))}]
+    set latest [expr {max($latest, $offset)}]
+    set earliest [expr {min($earliest, $offset)}]
     puts $table [format "%-48s %10.3f %10.3f %8.3f" [$inst getName] $clock $mean $offset]
 }
 close $table
-puts [format "SRAM CLOCKS largest offset from the read registers %.3f ns" $worst]
-if {$worst > $sram_clock_skew} {
-    error [format "an SRAM clock pin is %.3f ns off its read registers, over %.3f ns" $worst $sram_clock_skew]
+# An SRAM clocked early gives its read path that time and takes it from its input paths, which have
+# several ns to spare; one clocked late takes it from the read path.
+puts [format "SRAM CLOCKS offsets from the read registers %.3f to %.3f ns" $earliest $latest]
+if {$latest > $sram_clock_late} {
+    error [format "an SRAM clock pin is %.3f ns after its read registers, over %.3f ns" $latest $sram_clock_late]
+}
+if {$earliest < -$sram_clock_early} {
+    error [format "an SRAM clock pin is %.3f ns before its read registers, over %.3f ns" [expr {-$earliest}] $sram_clock_early]
 }
 
 # CONSTRAINTS WITH THE TREE

@@ -129,7 +129,8 @@ set place_density 0.62
 set place_seed 1
 
 # CLOCK TREE
-set sram_clock_skew 0.15            ;# ns, largest offset of an SRAM clock pin from the mean of its read registers
+set sram_clock_late 0.15            ;# ns, latest an SRAM clock pin may be after the mean of its read registers
+set sram_clock_early 0.4            ;# ns, earliest it may be before them, against about 5 ns spare on its inputs
 set hold_margin 0.1                 ;# ns, which hold into the SRAMs needs at sign-off
 set setup_margin 0.5                ;# ns, kept for the wires to come and for sign-off's maximum RC
 set long_wire 500.0                 ;# um, routed length beyond which a drive-1 or -2 driver is upsized
