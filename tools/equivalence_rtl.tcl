@@ -109,7 +109,8 @@ close $models_file
 # A new gate in front of a bank with an asynchronous reset also opens while that reset is low, so
 # that a simulation starting in reset loads the reset values. The checker compares a register's data
 # pin even while its clear holds it, so it counts that term as a difference. The bridge drops the
-# term from each new gate whose every register is cleared by the same reset, and refuses any other.
+# term from each new gate whose every register is cleared by the same reset. Any other gate keeps
+# its term, which the proof then has to show harmless.
 proc without_reset_terms {text golden_text file} {
     set gate_pattern {clock_gate\s+(\w+)\s*\(([^;]*)\);}
     foreach {match name ports} [regexp -all -inline $gate_pattern $text] {
@@ -128,11 +129,15 @@ proc without_reset_terms {text golden_text file} {
             puts stderr "EQUIVALENCE FAIL reset term: $file: no register on $clock"
             exit 1
         }
+        set cleared 1
         foreach block $blocks {
             if {![regexp "or\\s+negedge\\s+$reset\\s*\\)\\s*begin\\s*if\\s*\\(\\s*!\\s*$reset\\s*\\)" $block]} {
-                puts stderr "EQUIVALENCE FAIL reset term: $file: a register on $clock is not cleared by $reset"
-                exit 1
+                set cleared 0
             }
+        }
+        if {!$cleared} {
+            puts "EQUIVALENCE reset term kept in $file $name, whose registers the reset does not clear"
+            continue
         }
         set stripped [string map [list $match [regsub {(\.enable\s*\()([^;]*?)\s*\|\s*~\w+\s*\)} $match {\1\2)}]] $text]
         set text $stripped
