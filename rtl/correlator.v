@@ -389,10 +389,11 @@ module correlator #(
     wire                bank_clk;
 
     // The clock runs while the bank loads or still holds a nonzero entry. A shift of an empty bank
-    // leaves it unchanged, so this is exactly when a bank register changes.
+    // leaves it unchanged, so this is exactly when a bank register changes. The bank has no reset, so
+    // the clock also runs during reset and shifts the bank empty, which leaves the gate known after it.
     clock_gate u_bank_gate (
         .clk         (clk),
-        .enable      (bank_load | (|bank_up) | (|bank_dn)),
+        .enable      (bank_load | (|bank_up) | (|bank_dn) | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (bank_clk)
     );
