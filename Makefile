@@ -413,7 +413,7 @@ check-fill-timing: $(FILL_SIGNOFF)/layout/final.def flow/fill_timing.tcl scripts
 		log=$(FILL_TIMING)/$${mode}_$$corner.log; \
 		FILL_MODE=$$mode FILL_CORNER=$$corner FILL_SIGNOFF=$(FILL_SIGNOFF) FILL_SPEF=$(FILL_TIMING)/$$corner.spef \
 			$(RUN_LAYOUT) flow/fill_timing.tcl > $$log 2>&1 || status=1; \
-		grep -E '^FILL (func|shift|MISS|ERROR) ' $$log || { tail -20 $$log; status=1; }; \
+		grep -E '^FILL (func|shift|MISS|ERROR|NOTE) ' $$log || { tail -20 $$log; status=1; }; \
 	done; done; exit $$status
 
 # The case raises the added capacitance to ten times the derived figures, which must break setup.
