@@ -119,7 +119,8 @@ Revision 2
 ----------
 
 The change for revision 2 (interface, Revisions) was worked through in the
-same way before its ECO script was written, with the cases below.
+same way before its ECO script was written, with the cases below. The ECO
+scripts and checks that the rows name stay in release 1.1's commit 5e1e672.
 
 ====  ========  =====================================  ====================================  ==========================
 Case  Severity  Failing case                           Fix                                   Covered by
@@ -161,4 +162,87 @@ E7    serious   Found on run r12: six drive-1 spares   Bit 1 selects the address
                 by 0.123 ns with the fill's load. A    address comes behind release 1.0's    hold)
                 shorter path then failed hold in       delay cells after node 0's command
                 scan shift by 0.025 ns.                bits.
+====  ========  =====================================  ====================================  ==========================
+
+Release 2.0
+-----------
+
+Release 2.0 is a new mask set with revision 2's function and lower power.
+Revision 2's RTL and bench became the source, which is a change of the RTL
+after its freeze, made for this respin alone. The plan's power recovery was
+reviewed before the work (P1 to P5), and the work itself added the G rows.
+
+====  ========  =====================================  ====================================  ==========================
+Case  Severity  Failing case                           Fix                                   Covered by
+====  ========  =====================================  ====================================  ==========================
+P1    serious   Downsizing after routing sees no       Power recovery times the routed       ``make check-fill-timing``
+                fill, so it would take back the        design with the fill's capacitance,   in both modes at both
+                drive-4 drivers of long nets that the  raises the drivers of nets over       corners
+                fill bound needs (+0.177 ns with       500 um to drive 4 first and keeps
+                them, -0.227 ns without).              them.
+P2    serious   Gating logic can leave mutants that    Each enable is exactly its bank's     sign-off ``coverage`` and
+                change only power, and the release     load condition and the hold           ``mutants`` before the
+                bars fail an open item.                multiplexer goes, so a stuck enable   first layout (run r18), on
+                                                       changes state. Survivors are listed   the final RTL (r20) and in
+                                                       with their reasons.                   the release run
+P3    serious   Releases 1.0 and 1.1 cannot pass       None needed: both stay signed off by  none (README)
+                sign-off beside the new lock, whose    runs r10 and r14. A rebuild of
+                bench is revision 2's.                 either is signed off beside the
+                                                       limits of its time.
+P4    serious   Removing hold multiplexers shrinks     The square core is derived from the   ``make check-utilization``
+                the cells, so the fixed outline        synthesized area for 53%, and the     (52 to 54%), ``make
+                would fall below 53%.                  die follows it within the locked      check-floorplan``, sign-off
+                                                       area.                                 ``goals`` (die area)
+P5    serious   A baseline at the wrong corner and     Release 1.1's core power measured by  run r16, sign-off goal
+                with the pads in would let the core    sign-off at slow_1p08V_125C, and the  ``core_power_mw``
+                miss a true 20% cut.                   target stated from it in mW.
+G1    serious   A gate's enable must be set up at the  Gates sit at the centre of their      sign-off ``slack``
+                gate's clock, which arrives before     sinks, so the branch below is short;  (clock-gating checks);
+                the sinks' by the branch below it.     the tree stage reports each gate's    ``reports/cts_clocks.txt``
+                                                       enable slack.
+G2    serious   A gate whose test enable is not        Every gate is the ``clock_gate``      ``make check-scan-shift``
+                scan_en stops its branch in shift      wrapper with ``scan_en`` as its test  through all four chains
+                and breaks the chains through it.      enable.
+G3    serious   A gated bank that a crossing reads,    No register named as a crossing's     sign-off ``crossings``
+                or a gated crossing destination, can   source or destination got a new
+                take a word outside its handshake.     gate, and no synchronizer is gated.
+G4    serious   A gated SRAM or BIST output register   The output register's gate opens on   bench ``bist`` and
+                can miss a word: a read through the    a registered strobe of a read at the  ``workload``, ``make
+                BIST port, or one hidden by the        macro pins, on the port that          check-bist-netlist`` (12
+                A_BIST_EN guard.                       A_BIST_EN selects and after the       cases), ``make
+                                                       guard.                                equivalence-rtl`` (each
+                                                                                             wrapper from its first
+                                                                                             read)
+G5    serious   Gated branches end at other depths     The flow repairs hold at the slow     sign-off ``slack`` (hold
+                than free ones, so hold at the fast    and fast corners together after the   at the fast corner)
+                corner can fail between them.          tree and again after routing.
+G6    moderate  In scan shift every gate is open, so   None needed: shift power equals       ``make ir-shift`` (0101
+                shift draws what the ungated design    release 1.1's and stays within the    pattern)
+                drew.                                  2% limit.
+G7    serious   As P1, for any downsizing that the     Recovery is judged against the        ``make check-fill-timing``
+                ECO or repair does later.              slack with the fill's load.
+G8    moderate  A new gate in front of a bank with an  The gate also opens while its reset   bench ``ring`` (reset
+                asynchronous reset stays shut while    is low. The equivalence proof drops   values), ``make
+                the reset is low from power-up, so     that term and checks that the same    equivalence-rtl``
+                the bank never loads its reset value   reset clears every register behind
+                in simulation.                         it.
+G9    moderate  With the output registers behind       An SRAM may be clocked up to 0.4 ns   clock tree stage, sign-off
+                their gates, the SRAM clock pins       before its read registers, since its  ``slack``
+                arrive 0.17 to 0.27 ns before their    inputs have several ns to spare; a
+                read registers, over the flow's old    late SRAM is still held to 0.15 ns.
+                limit of 0.15 ns either way.
+G10   minor     The capture unit's banks and the ring  They keep their hold multiplexers      ``make gating-report``
+                nodes' registers, once gated, could    (about 0.5 mW), with the reason in    (reasons for every
+                not be paired with revision 2's by     the gating report.                    ungated flop)
+                the equivalence checker.
+G11   minor     Chain ends on ring-node counters       None: the stitcher ends each chain    sign-off ``power``
+                toggle the scan_out pads in            on a flop known after reset; listed   (pad_power_mw)
+                function, about 0.27 mW of pad power   in the integration notes.
+                against 0.11 mW before.
+G12   moderate  Found on run r19: the correlator's     The bank's gate also opens during     ``make
+                holding bank has no reset and its      reset and shifts the bank empty; the  check-reset-x-netlist``
+                gate opens while it holds a nonzero    RTL proof holds with the term.        (every gate known after
+                entry, so in a four-state run of the                                         reset)
+                netlist the gate stayed unknown
+                after reset.
 ====  ========  =====================================  ====================================  ==========================

@@ -8,31 +8,32 @@ board and package designers and for whoever builds the die into a product.
 Pads
 ----
 
-The die is 2,620 um square with 72 pads, each with a 70 x 70 um bond pad on
+The die is 2,594 um square with 72 pads, each with a 70 x 70 um bond pad on
 its outer side. Signal ports are drawn on their bond pads in Metal5, the
 supply ports in TopMetal2. Pads are listed west and east from the south
 corner, north and south from the west corner, and the pitches are those of
-run r10's DEF.
+run r21's DEF (release 2.0). Release 1.x had a 2,620 um die with the same
+pads in the same order.
 
 =====  =====  ==========  ==================================================
 Side   Pads   Pitch (um)  Pads in order
 =====  =====  ==========  ==================================================
-west   21     94.3        VSS, adc_ovr, adc_valid, adc_chan[0:2], IOVSS,
+west   21     93.0        VSS, adc_ovr, adc_valid, adc_chan[0:2], IOVSS,
                           adc_gain[0:1], adc_gain_ch[0], clk_adc,
                           adc_gain_ch[1:2], adc_gain_stb, IOVDD,
                           adc_data[15:11], VDD
-north  17     90, 165     adc_data[10:0] in the west half, then VDD, VSS,
+north  17     89, 163     adc_data[10:0] in the west half, then VDD, VSS,
                           IOVDD, IOVSS, VDD, VSS in the east half
-east   21     94.3        scan_in[0:3], scan_en, test_mode, scan_out[0:3],
+east   21     93.0        scan_in[0:3], scan_en, test_mode, scan_out[0:3],
                           IOVSS, rst_core_n, rst_adc_n, rst_ring_n,
                           ring_sdi, ring_sfr, clk_ring, ring_sdo, ring_sfo,
                           ring_irq, IOVDD
-south  13     152.3       VDD, VSS, IOVDD, IOVSS, VDD, VSS, clk_core, IOVDD,
+south  13     150, 151    VDD, VSS, IOVDD, IOVSS, VDD, VSS, clk_core, IOVDD,
                           IOVSS, VDD, VSS, IOVDD, IOVSS
 =====  =====  ==========  ==================================================
 
 clk_adc is centred on the west edge and clk_core on the south edge (both at
-1,310 um). The pads are the kit's:
+1,297 um). The pads are the kit's:
 
 =======================  =====  ==========================================
 Cell                     Count  Use

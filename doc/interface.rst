@@ -12,7 +12,9 @@ change in metal alone and adds one interrupt source: with IRQ_ENABLE bit 1
 set, ``ring_irq`` is also asserted while the memory self-test is complete.
 Its ID register reads version 2. Pins, clocks, timing, every other register
 and every other field are the same in both revisions. Where this document
-does not name a revision, it describes both.
+does not name a revision, it describes both. Release 2.0 is a new mask set
+with revision 2's function, registers and ID, and differs from release 1.1
+in power alone, so this document describes it as revision 2.
 
 Pins
 ----

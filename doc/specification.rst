@@ -312,21 +312,40 @@ the outline follows the RTL:
 rounded up to whole rows of 3.78 um. The growth is the standard-cell area that
 placement, spares, clock trees and repair add, net of power recovery, as a
 share of the synthesized area with scan. It measured 13.6% on release 1.1's
-layout, and 10.9% and 12.2% with the release 2.0 flow on the RTL before and
-after the register-bank clock gates. The flow uses 12%, which is measured
-again on the frozen RTL. A change of 2% in the growth moves the routed
-utilization by about 0.5%.
+layout and 10.9% to 13.1% with the release 2.0 flow, and the flow uses 12%.
+A change of 2% in the growth moves the routed utilization by about 0.5%.
 
-The die is the core plus 2 x 362.88 um (see below) and may not exceed the
-locked die area of 6,864,400 um2, a 2,620 um square, so the core can have at
-most 501 rows (1,893.78 um). The RTL before the register-bank gates (821,611
-um2 with scan) asks for 502 rows. The floorplan then takes the largest core
-that fits, which it allows only while the expected utilization stays within
-the 54% of the utilization check. That layout read 52.83% routed. The gated
-RTL (781,685 um2 with scan) gives a core of 1,874.88 um and a die of 2,601 um,
-and read 52.93%. The ring rows need a core of at least 1,766.6 um, for 20 um
-at the west end of the north row, which a cell area with scan of about
-600,000 um2 would reach.
+Release 1.x had a fixed core of 1,893.60 x 1,893.78 um (501 rows) in a
+2,620 um die, which the locked die area allows at most. The release 2.0 RTL
+lost its hold multiplexers to the clock gates, so its cell area with scan
+fell to 769,418 um2 (825,967 um2 before), and the floorplan gives a core of
+1,867.20 x 1,867.32 um (494 rows) in a die of 2,594 um square, which read
+53.15% routed (run r19). The sides, pad order and macro arrangement are
+those of release 1.x, placed by query relative to the core:
+
+* Sample rings 0 to 3 lie along the north edge (R0, pins facing south) and
+  rings 4 to 7 along the south edge (MX, pins facing north), 20 um apart. A
+  row of four is 4 x 416.64 + 3 x 20 = 1,726.6 um long, which leaves
+  120.6 um at the west end of the north row and 70.3 um at each end of the
+  south row. Each ring's read register, write buffer and BIST engine sit in
+  its pin channel.
+* The ADC front end sits at the west edge level with the clk_adc pad, with
+  its pad registers at the pads. The north-west ADC pads reach it through the
+  channel between the north row and the core edge.
+* The FIFO and decimator lie east of the front end. The lane array is at the
+  centre with the replica SRAM north of it (R0, pins toward the lanes).
+* The result SRAMs are in the east half, u_result_up (R0) above u_result_dn
+  (MX), with their pins facing a shared channel that holds the peak and phase
+  units. The ring nodes sit at the east edge, level with the ring pads.
+* Signals route on Metal1 to Metal5. The SRAMs block Metal1 to Metal4 and
+  Metal5 runs horizontally, so nothing crosses a ring row north to south
+  except through the gaps.
+
+The ring rows need a core of at least 1,766.6 um (20 um at the west end of
+the north row), which a cell area with scan of about 600,000 um2 would
+reach. The floorplan stage fails if a pad side's pitch is too small, if the
+result SRAMs do not fit, or if the largest core that the die area allows
+would put the expected utilization over 54%.
 
 Each side of the die adds the core-to-pad margin (40 um or more), the 180 um
 pad, the 70 um bond pad and the 70 um seal-ring offset, 360 um in all, which
@@ -495,21 +514,6 @@ reads +0.177 ns at the slow corner with +0.447 ns before the fill's load
 (release run r10). The figures rest on the model above and not on an extraction with
 fill, because sign-off's extractor ignores fill shapes.
 
-Between detailed routing and the ECO, a power recovery stage takes cells
-off the critical paths down in size. It times the routed design with the
-same fill capacitance added to every net. The drivers of nets routed longer
-than 500 um get their drive-4 cells there already, so that the cells ahead
-of them are judged with that load, and keep them. Ends that miss the setup
-margin of 0.5 ns are mended first. A cell then goes down only where the
-slack with the fill's load keeps that margin, or the worst slack left where
-the repair fell short of it, in both modes at both corners. The ECO then
-repairs setup and hold as before.
-
-Note that the netlist is almost all drive-1 cells (47,243 against 2,418 of
-drive 2 to 16 on the routed RTL before the register-bank gates), so the
-recovery has little to take: 1,080 cells and 0.3% of the layout tool's
-power estimate on the gated RTL. Most of the power is in the clock.
-
 Test
 ----
 
@@ -518,83 +522,133 @@ Test
   domain passes a lockup latch. Each chain ends on a flop that is known
   after reset and is no synchronizer's first stage, so ``scan_out`` never
   reads unknown in operation.
-* Clock gates use a wrapper of ``sg13g2_slgcp_1`` whose test enable is
-  scan_en: one per lane, one for the decimator, for the peak and phase units,
-  for each BIST engine and for each ring-node register bank. Before the
-  clock tree is built, each gate is placed at the centre of its sinks, so
-  that its branch starts there. A gate whose sinks spread over more than
-  400 um is copied once for each group of sinks (k-means on their pins, up to
-  eight copies), every copy with the gate's own clock, enable and test
-  enable. After the tree is built, each leaf buffer is stepped down in size
-  while its sinks keep a slew of 0.18 ns at the slow corner, their arrival
-  stays within the latest of their clock and the paths that they launch keep
-  the setup margin.
+* Every clock gate is open while scan_en is high, so each chain shifts
+  through gated and free branches alike (Power and clock gating).
 * Every SRAM has its own BIST engine (March C-, solid and checkerboard
   backgrounds) on the macro's BIST port, started by mask from the BIST node.
 * Spare cell groups (NAND2, NOR2, MUX2, INV, one scan flop, ties) lie on a
   grid of at most 250 um pitch, in every SRAM pin channel and along the
   north-edge channel, covering at least 1.5% of the standard-cell area, so
-  that no flop is more than 250 um (Manhattan) from a group. Revision 2
-  uses 26 of them, and the unused ones still cover 1.85% within 217.7 um
-  of every flop (run r14).
+  that no flop is more than 250 um (Manhattan) from a group. Release 2.0
+  holds 77 groups, 1.89% of the standard-cell area, with every flop within
+  220.8 um of one (run r19).
 * Decap (at least 4% of the core row area) and fill cells go in after
   detailed routing, and timing, IR drop and LVS are signed off on that
   database. Metal density fill is drawn into the GDS alone. LVS reads it
   there, it floats and carries no current, and its load on timing is
   bounded separately (Metal fill).
 
-Revision 2
-----------
+Power and clock gating
+----------------------
 
-Revision 2 adds one interrupt source, BIST complete, and sets the ID's
-version field to 2 (interface, Revisions and Interrupt). Release 1.0 is
-taken as fabricated, so revision 2 is a change in metal alone on its final
-database, and release 1.0's sources and layout still build unchanged.
+The head runs from a battery, and the sustained full-correlation workload
+(the bench's workload run) sets its life. Sign-off measures power at
+slow_1p08V_125C on the final netlist with that run's activity. Release 1.1
+drew 26.176 mW there, of which the pads took 0.112 mW, so its core took
+26.064 mW (run r16). Release 2.0 must take at most 80% of that, 20.85 mW,
+which ``signoff/abaya_bf.toml`` holds as the goal ``core_power_mw``.
 
-* The RTL and testbench changes are patches in ``eco/``, which make applies
-  to copies under ``build/rev2``. In the chip node a new register holds BIST
-  complete: ``complete <= bist_clear | (complete & ~bist_busy)``. The BIST
-  node's clear pulse marks the end of a run, and busy rises on the edge
-  after a start is taken, so the level falls with it. IRQ_ENABLE bit 1 is
-  written with bit 0. The registered interrupt level becomes
-  ``(enable[0] & (ready | aborted)) | (enable[1] & complete)`` and keeps its
-  two-flop synchronizer into clk_ring, so no crossing is added.
-* Synthesis of the patched RTL is compared with release 1.0's cone by cone
-  (``scripts/changed_cones.py``, random simulation of every register's next
-  state, every macro input and every port). Three next states change
-  (``reg_rdata[0]``, ``reg_rdata[1]`` and ``irq_level`` of the chip node)
-  and two registers are new. The ECO stage (``flow/rev2_eco.tcl``) builds
-  exactly these and stops on any other list.
-* Each gate of the new logic takes the free spare cell of its kind nearest
-  the cells that it joins. The two flops are the spare flops nearest the
-  chip registers whose clock net comes from clk_core through buffers alone,
-  so the clock tree keeps its cells and sinks. Their resets come from the
-  reset net of the nearest chip register.
-* Synthesis folded the ID constants into node 0's read multiplexer, so no
-  net carries ID bit 0 or 1 alone. The new bits are forced after the
-  multiplexer instead: bit 0 low and bit 1 high whenever address 0 is read.
-  The read strobe is reg_ok's next state, which holds the decode of the
-  whole address and arrives last, so bit 1 selects the address and the
-  write bit first and takes the strobe two gates before its register. The
-  first ECO put the strobe six drive-1 gates in three spare groups ahead of
-  the register, and that path missed the 6 ns crossing bound by 0.123 ns
-  once the fill's load was added (run r12).
-* In scan shift all three clocks are one, and clk_ring's tree reaches
-  node 0's registers about 0.4 ns before clk_core's leaves reach the chip
-  registers. The new logic therefore takes the address bits behind the
-  delay cells that hold repair put after them in release 1.0, and four
-  spare mux2, whose select stays tied low, delay the write data of bit 1,
-  as two delay cells do for bit 0.
-* Each new flop joins a chain between two clk_core flops on its own clock
-  leaf. Both landed in chain 1, which grows from 2,054 to 2,056 flops.
-* Only the touched nets lose their wires and are routed again, and the
-  router may move neighbouring wires in Metal1 to Metal5 to make room. No
-  cell is added, removed, moved or resized. TopMetal1, TopMetal2 and every
-  layer below Metal1 keep release 1.0's shapes, and any antenna violation
-  stops the stage, since no diode may be added.
-* The GDS keeps release 1.0's fill. Metal fill is redrawn only in windows
-  5 um around metal that changed, which is 1.2 um of the densest pass's
-  spacing to drawn metal plus room for one 3 um square and its gap.
+Most of release 1.1's power was clock: 13.90 mW in the flops' clock pins
+and 7.27 mW in the tree, against 1.34 mW of flop data, 1.85 mW of logic and
+1.68 mW in the SRAMs. A holding ``sg13g2_sdfrbpq_1`` takes 17.2 fJ at each
+clock toggle at that corner (Liberty's unconditional and conditional
+entries, which sign-off adds), so 34.5 fJ a cycle or 4.0 uW at 115 MHz,
+whether Q changes or not. Of 8,296 flops, 3,929 were clocked in an average
+cycle, because only whole units were gated. The peak entries alone clocked
+about 1,000 flops in every cycle while the peak unit ran.
+
+Register banks
+~~~~~~~~~~~~~~
+
+A bank is gated through the ``clock_gate`` wrapper of ``sg13g2_slgcp_1``:
+
+* The gate's enable is exactly the bank's load condition, and the bank's
+  hold multiplexer goes. An enable stuck high then loads the bank in every
+  cycle and one stuck low never loads it, so the bench sees either.
+* The test enable is ``scan_en``, so every gate is open in scan shift.
+* A gate in front of a bank with an asynchronous reset also opens while
+  that reset is low. A reset that is low from power-up has no falling edge,
+  so in simulation such a bank only takes its reset value on a clock edge.
+* An SRAM wrapper's output register opens on a registered strobe of a read
+  at the macro's pins, on the port that A_BIST_EN selects and after the
+  guard, since the macro changes A_DOUT only on an edge that reads. The
+  wrapper adds that one flop.
+* No synchronizer is gated, and no register named in a crossing.
+
+A closed ``sg13g2_slgcp_1`` takes about 11 fJ a cycle at its clock pin.
+A bank of n flops that loads in a share a of the cycles saves
+34.5 n (1 - a) fJ a cycle, so it pays for its gate once n (1 - a) exceeds
+0.33, which one rarely loaded flop already does. In area the gate
+(30.8 um2) pays from two flops, since each removes an ``sg13g2_mux2_1``
+(18.1 um2). We gate banks from four flops up, so that every gated branch of
+the tree drives a few leaves, and leave banks that load in most cycles
+alone.
+
+================================  =====  =======  ==========================================
+Unit                              Gates  Flops    Banks
+================================  =====  =======  ==========================================
+peak unit                         58     1,833    each entry's maximum, fraction and value
+                                                  (16 entries), configuration, next lag,
+                                                  closed flags, interpolator operands
+phase unit                        26     720      configuration, index, operands, valid
+                                                  flags, 16 results, CORDIC operands
+correlator                        13     539      pass, slot, result bank, result write,
+                                                  timers, addresses, answer
+sample rings                      16     544      write buffers, SRAM output registers
+result SRAMs                      2      128      SRAM output registers
+================================  =====  =======  ==========================================
+
+These 115 gates add to release 1.1's 26 unit gates (lanes, decimator, peak
+and phase units, BIST engines and answers). The replica SRAM's output
+register stays ungated because the replica is read in most cycles of a
+pass. The capture unit's banks and the ring nodes' command and data
+registers were gated in a first version too, but the equivalence checker
+could not pair them with revision 2's registers, so they keep their hold
+multiplexers (about 0.5 mW at the workload, verification notes).
+``make gating-report`` lists every gate with its sinks, its enable's
+activity and the clock-pin power it saves, and every ungated flop against
+its reason in ``flow/ungated_reasons.txt``.
+
+Clock trees
+~~~~~~~~~~~
+
+Before the tree is built, each gate is placed at the centre of its sinks,
+so that its branch starts there and stops with it. A gate whose sinks spread
+over more than 400 um is copied once for each group of sinks (k-means on
+their pins, up to eight copies), every copy with the gate's own clock,
+enable and test enable. After the tree is built, each leaf buffer is stepped
+down in size while its sinks keep a slew of 0.18 ns at the slow corner,
+their arrival stays within the latest of their clock and the paths they
+launch keep the setup margin. The tree stage reports insertion, skew and
+each gate's enable slack per clock (``reports/cts_clocks.txt``).
+
+The gated output registers put the SRAM clock pins 0.17 to 0.27 ns before
+their read registers. An early SRAM clock gives its read path that time and
+takes it from its input paths, which have several ns to spare, so the tree
+stage allows an SRAM up to 0.4 ns early and still holds a late one to
+0.15 ns.
+
+Power recovery
+~~~~~~~~~~~~~~
+
+Between detailed routing and the ECO, a power recovery stage takes cells
+off the critical paths down in size. It times the routed design with the
+fill's capacitance (Metal fill) added to every net. The drivers of nets
+routed longer than 500 um get their drive-4 cells there already, so that the
+cells ahead of them are judged with that load, and keep them. Ends that miss
+the setup margin of 0.5 ns are mended first. A cell then goes down only
+where the slack with the fill's load keeps that margin, or the worst slack
+left where the repair fell short of it, in both modes at both corners. The
+netlist is almost all drive-1 cells, so the stage has little to take, and on
+the release layout it mostly mends setup.
+
+Releases
+--------
+
+Revision 2 (release 1.1) was a change in metal alone on release 1.0's
+database. Its ECO scripts, patches and checks stay in release 1.1's commit
+5e1e672. Release 2.0 takes revision 2's RTL and bench as its source and
+differs from release 1.1 in power alone.
 
 Budgets
 -------

@@ -40,9 +40,8 @@ restart      a stream restart in mid-search, backlogs and the aborted flag,
              enable and a backlog skip that skip lags and abort a search
 ===========  ==============================================================
 
-Revision 2 runs the same bench with ``eco/tb.patch`` applied, which
-expects ID 0xABAF0302 and IRQ_ENABLE bit 1 in the runs above and adds one
-run:
+The bench of revision 2 is the source from release 2.0 on. It expects ID
+0xABAF0302 and IRQ_ENABLE bit 1 in the runs above and adds one run:
 
 ===========  ==============================================================
 Run          What it checks
@@ -59,8 +58,8 @@ irq          the ID, IRQ_ENABLE reset value and all four bit patterns,
 
 Every change of ``ring_irq`` in the irq run must come right after a clk_ring
 edge. The windows are worked out from the logged clock edges after each
-event, so both ends are exact. On the 1.0 RTL the run fails with 19 errors,
-the first being the ID.
+event, so both ends are exact. On release 1.0's RTL the run fails with 19
+errors, the first being the ID.
 
 The reset sweeps start from random stream states (a fixed seed, so that a
 failing state comes back). Random flop contents at power-up are left to the
@@ -106,6 +105,69 @@ Mutant   Change                              Why no pin changes
                                              lanes or a REPLICA_DATA read do not use in
                                              those cycles. Only power changes.
 =======  ==================================  ==========================================
+
+Release 2.0 moved the enables of many banks into clock gates, and the
+locked bench had to catch mutants of that logic unchanged. Each gate's
+enable is exactly its bank's old load condition and the hold multiplexer is
+gone, so an enable stuck high loads the bank in every cycle and one stuck low
+never loads it. Run r18 ran before the first layout and run r20 on the
+release 2.0 RTL, alongside its layout. Run r20 caught 29 of 30 mutants of all kinds and 17 of 20 control mutants, with one
+more proved equivalent (bars 26 and 14), and reached 99.83% of lines and
+99.16% of branches. Mutants 91 and 102 of the table above are caught or
+proved in this draw. The survivors:
+
+=======  ==================================  ==========================================
+Mutant   Change                              Why no pin changes
+=======  ==================================  ==========================================
+16       FIFO ``wr_gray`` not reset          As above.
+100      A BIST engine leaves IDLE as if     The engine's gate opens while idle only
+         start were high                     when start is high or in reset, and reset
+                                             takes the reset branch, so the IDLE branch
+                                             never runs with start low.
+101      BIST gate's ``~rst_n`` term         As mutant 101 above: the engine clocked
+         inverted                            while idle out of reset changes no state.
+106      Replica SRAM read in every cycle    As above.
+=======  ==================================  ==========================================
+
+No bench run can catch these four, since none changes a pin under inputs
+that the specification allows. Mutant 16 needs a reset pulse far below the
+minimum. The other three change only when an idle engine or the replica
+is clocked or read, which is power.
+
+Equivalence with revision 2
+---------------------------
+
+``make equivalence-rtl`` proves the RTL equal to revision 2's (the RTL of
+the commit that folded revision 2 in), register by register and with each
+clock gate taken as the enable of its registers. All 856 registers of
+revision 2 are paired, and the ten SRAM read strobes that release 2.0 adds
+are listed in ``tests/cases/equivalence/added_registers.txt``, each with its
+reason. The proof assumes the following:
+
+* ``scan_en`` is held low. With it high, every gate is open and a bank
+  without its hold multiplexer loads in every cycle, which is scan shift.
+* The SRAMs are abstract models whose array is compared at its pins and
+  whose output changes only on an edge that reads, as the PDK's model does.
+  Each gated output register keeps its own value until the first read,
+  where revision 2's copied the macro's unknown output, so each wrapper is
+  proved equal from its first read on, in a job of its own.
+* A new gate in front of a bank with an asynchronous reset also opens while
+  that reset is low, so that a simulation that starts in reset loads the
+  reset value. The checker counts that term as a difference, because it
+  compares the data pin even while the clear holds the register. The proof
+  drops the term, and the script refuses a gate whose registers are not all
+  cleared by that same reset.
+* Glitches and crossings are not checked, because three clocks are named.
+
+``make equivalence-rtl-bad`` ties the enable of the peak value gate high and
+must end with the designs found different. The reference comes from the
+repository's history, so a shallow checkout cannot run the proof.
+
+The capture unit's banks and the ring nodes' command and data registers
+were gated in a first version as well. The checker could not pair the gated
+registers with revision 2's (no answer, and two ring nodes' request flops
+matched across nodes), so those banks keep their hold multiplexers. They
+would save about 0.5 mW at the workload.
 
 Points settled during verification
 ----------------------------------

@@ -13,20 +13,20 @@ build/baseline_power``, 422 s)::
         note: activity comes from a run without cell delays, so glitch power is left out
     figures: power_mw=26.176
 
-=====================  ==========
-Figure                 r16 (mW)
-=====================  ==========
-power_mw               26.176
-pad_power_mw           0.112
-core (difference)      26.064
-internal_power_mw      20.563
-switching_power_mw     5.522
-leakage_power_mw       0.091
-clock_power_mw         7.269
-sequential_power_mw    15.258
-combinational_power_mw 1.856
-macro_power_mw         1.680
-=====================  ==========
+=======================  ==========
+Figure                   r16 (mW)
+=======================  ==========
+power_mw                 26.176
+pad_power_mw             0.112
+core (difference)        26.064
+internal_power_mw        20.563
+switching_power_mw       5.522
+leakage_power_mw         0.091
+clock_power_mw           7.269
+sequential_power_mw      15.258
+combinational_power_mw   1.856
+macro_power_mw           1.680
+=======================  ==========
 
 The target is therefore 0.8 x 26.064 = 20.851 mW of core power, which
 ``signoff/abaya_bf.toml`` states as the goal ``core_power_mw`` with a maximum

@@ -1,18 +1,19 @@
 name,figure,value
 abaya_bf,bench_sample_cycles,1280
-abaya_bf,cell_area_um2,938304
-abaya_bf,core_area_um2,3.58606e+06
-abaya_bf,die_area_um2,6.8644e+06
-abaya_bf,excepted_endpoints,1866
+abaya_bf,cell_area_um2,870685
+abaya_bf,core_area_um2,3.48666e+06
+abaya_bf,core_power_mw,13.5118
+abaya_bf,die_area_um2,6.72884e+06
+abaya_bf,excepted_endpoints,1870
 abaya_bf,exceptions,18
-abaya_bf,hold_slack_ns,0.078773
+abaya_bf,hold_slack_ns,0.069315
 abaya_bf,max_delays_ns,16
 abaya_bf,period_ns,8.695
-abaya_bf,power_mw,26.1749
-abaya_bf,setup_slack_ns,0.447129
-abaya_bf,synth_cells,41019
-abaya_bf,timed_endpoints,36739
-abaya_bf,wire_length_um,3.21299e+06
+abaya_bf,power_mw,13.8889
+abaya_bf,setup_slack_ns,0.593016
+abaya_bf,synth_cells,34310
+abaya_bf,timed_endpoints,37111
+abaya_bf,wire_length_um,2.92874e+06
 abaya_bf-rev2,bench_sample_cycles,1280
 abaya_bf-rev2,cell_area_um2,938304
 abaya_bf-rev2,core_area_um2,3.58606e+06
