@@ -120,6 +120,11 @@ Revision 1 also reads IRQ_ENABLE bit 1 back as 0 after it is written as 1,
 so a driver that writes it before reading the ID still sees which
 revision answered.
 
+Release 2.0 is a new mask set with revision 2's function and ID
+(0xABAF0302), so firmware cannot tell it from release 1.1 and need not. The
+two dies differ in power (Power and IR) and size (2,594 against 2,620 um),
+with the same pads in the same order.
+
 Start-up
 --------
 
@@ -149,65 +154,70 @@ Timing
 ------
 
 Port margins against the budgets above at the pins, with 5% on-chip
-variation, from sign-off's timing of run r10 (``runs/r10_timing.rst``, which
-has every corner and both modes). Setup is worst at the slow corner and hold
-at the fast one.
+variation, from sign-off's timing of release 2.0 (run r21, which the
+release run r22 rebuilt; ``runs/r22_timing.rst`` has every corner and both
+modes). Setup is worst at the slow corner and hold at the fast one.
 
 =================  ========  =================  =========  =========
 Interface          Clock     Budget, max / min  Setup,     Hold,
                                                 slow (ns)  fast (ns)
 =================  ========  =================  =========  =========
-ADC inputs         clk_adc   26 / 0 ns          10.823     0.247
-ADC gain outputs   clk_adc   26 / 0 ns, 10 pF   6.107      2.093
-ring inputs        clk_ring  45 / 0 ns          46.325     0.100
-ring outputs       clk_ring  45 / 0 ns, 10 pF   44.398     1.994
-scan inputs        shift     10 / 0 ns          26.719     0.171
-scan outputs       shift     10 / 0 ns, 10 pF   21.842     2.127
+ADC inputs         clk_adc   26 / 0 ns          10.741     0.179
+ADC gain outputs   clk_adc   26 / 0 ns, 10 pF   6.467      2.023
+ring inputs        clk_ring  45 / 0 ns          45.623     0.140
+ring outputs       clk_ring  45 / 0 ns, 10 pF   44.814     2.161
+scan inputs        shift     10 / 0 ns          26.639     0.142
+scan outputs       shift     10 / 0 ns, 10 pF   21.958     2.124
 =================  ========  =================  =========  =========
 
-The ADC gain outputs use 47.8% of the 14 ns clk_adc output window at the
-slow corner (6.693 ns at the pin, 56.4% with the 1.2 ns uncertainty), 29.4%
-at typical and 20.2% at fast. In the functional mode the scan ports are
-bounded by 10 ns of path delay only (margins 6.069 ns in, 4.255 ns out at
-the slow corner).
+The ADC gain outputs use 45.2% of the 14 ns clk_adc output window at the
+slow corner (6.333 ns at the pin, 53.8% with the 1.2 ns uncertainty), 27.8%
+at typical and 19.2% at fast. In the functional mode the scan ports are
+bounded by 10 ns of path delay only (margins 5.747 ns in, 4.399 ns out at
+the slow corner). Release 1.x's margins were within 0.4 ns of these
+(run r10).
 
 Clock insertion delay at the slow corner, over every clock sink of the final
-database (``runs/r10_clocks.txt``), is 1.85 to 2.11 ns on clk_core (skew
-0.259 ns, SRAM clock pins within 0.116 ns), 1.28 to 1.45 ns on clk_adc and
-1.06 to 1.16 ns on clk_ring.
+database (``runs/r22_clocks.txt``), is 2.04 to 2.38 ns at the clk_core
+registers (skew 0.342 ns; SRAM clock pins 2.00 to 2.14 ns, earlier than the
+registers that read them), 1.10 to 1.29 ns on clk_adc and 1.06 to 1.26 ns on
+clk_ring. Release 2.0's trees hold the RTL's 141 clock gates and 51
+copies, each placed at the centre of its sinks, so gated and free branches
+end at different depths, which the flow's hold repair covers.
 
-IR
---
+Power and IR
+------------
 
-Run r10 measured 26.2 mW at the sustained full-correlation workload. The
-static drop at that power, fed only at the six VDD and six VSS pads, is
-0.46% on VDD (4.93 mV) and 0.33% on VSS (3.56 mV), against the limit of
-1.6%.
+Release 2.0 draws 13.89 mW at the sustained full-correlation workload, of
+which the core takes 13.51 mW and the pads 0.38 mW (run r21, slow corner,
+sign-off's figures). Release 1.1 drew 26.18 mW, 26.06 mW in the core (run
+r16). The dies differ in power alone: the same pins, clocks, timing budgets,
+registers and ID. The scan_out pads take 0.27 mW more than before, because
+the chains now end on ring-node counters that toggle in operation.
 
-Scan shift at 25 MHz on all three clock pads draws more core current when
-every flop toggles in every cycle, because the functional logic behind the
-flops is not gated in shift (``make ir-shift``, run r10, slow corner):
+The static drop at the workload power, fed only at the six VDD and six VSS
+pads, is 0.221% on VDD (2.39 mV) and 0.19% on VSS (2.10 mV), against the
+limit of 1.6% (release 1.1: 0.46% and 0.33%).
+
+Scan shift at 25 MHz on all three clock pads opens every clock gate, so it
+draws what the ungated design drew (``make ir-shift``, run r21, slow
+corner):
 
 =========================  ==========  ==============  ==============
 Shift pattern              Core power  VDD drop        VSS drop
 =========================  ==========  ==============  ==============
-random, each chain's LFSR  19.0 mW     2.82 mV, 0.26%  2.78 mV, 0.26%
-0101, every flop toggles   28.0 mW     4.10 mV, 0.38%  4.05 mV, 0.37%
+random, each chain's LFSR  18.2 mW     2.78 mV, 0.26%  2.50 mV, 0.23%
+0101, every flop toggles   26.6 mW     3.91 mV, 0.36%  3.59 mV, 0.33%
 =========================  ==========  ==============  ==============
 
-Both are far below the 2% per rail. With 0101 the core draws more than at
-the workload (28.0 against 26.2 mW), and on VSS the drop is then larger than
-the functional one (0.37% against 0.33%). What limits it is the total core
-current, since most of the drop lies between the pads and the core (3.22 mV
-of the 4.10 mV on VDD is the average). The worst pins lie in the peak unit
-at (1464, 1304) um on VDD and at the replica's BIST engine at (1173, 1739)
-um on VSS. On the layout before, the worst pins were where Metal1 rails run
-on past the last TopMetal1 strap to an SRAM's halo; a strap over such row
-ends would take off that extra part if margin were ever needed. A tester must shift at 40 ns (25 MHz),
-the only frequency at which shift timing is signed off, with ``test_mode``,
-``scan_en`` and the resets high. The output pads toggle into the board's
-10 pF as well, 8.4 mW with random data and 16.5 mW with 0101; that current
-is in the pad ring, which was not analysed.
+Both are far below the 2% per rail. In shift the core now draws about twice
+the workload power, since the gates that save power in operation are open.
+What limits the drop is the total core current, since most of it lies
+between the pads and the core (3.12 mV of the 3.91 mV on VDD is the
+average). A tester must shift at 40 ns (25 MHz), the only frequency at
+which shift timing is signed off, with ``test_mode``, ``scan_en`` and the
+resets high. The output pads toggle into the board's 10 pF as well; that
+current is in the pad ring, which was not analysed.
 
 BIST
 ----
@@ -257,26 +267,24 @@ Scan
 
 ``test_mode`` and ``scan_en`` must be tied low in operation. For shift both
 are high, and the three clock pads take one 40 ns waveform (25 MHz). Every
-flop is a scan flop (``sg13g2_sdfrbpq_1`` or ``_2``), and all but the 83
+flop is a scan flop (``sg13g2_sdfrbpq_1`` or ``_2``), and all but the 78
 spare flops lie on four chains from ``scan_in[i]`` to ``scan_out[i]``.
 
 =====  =====  =========  =====================================================
 Chain  Flops  Lockups    Domains in order
 =====  =====  =========  =====================================================
-0      2054   3          clk_core, clk_adc, clk_core, clk_adc
-1      2054   1          clk_core, clk_ring
-2      2054   1          clk_core, clk_ring
-3      2051   3          clk_core, clk_ring, clk_core, clk_ring
+0      2058   3          clk_core, clk_adc, clk_core, clk_ring
+1      2057   1          clk_core, clk_ring
+2      2057   1          clk_core, clk_ring
+3      2053   3          clk_core, clk_ring, clk_core, clk_ring
 =====  =====  =========  =====================================================
 
-Chain lengths and lockups are those of run r10 (8,213 flops), whose scan
-shift simulation on the final netlist passed every chain bit for bit. In
-revision 2 the spare flops ``spare_11_flop`` (IRQ_ENABLE bit 1) and
-``spare_75_flop`` (BIST complete) join chain 1 in its clk_core stretch, so
-chain 1 holds 2,056 flops and the test program must shift two more bits
-through it. The record is ``build/rev2/scan_chains.txt``, which the ECO
-stage writes. Where a chain
-passes into another domain, an ``sg13g2_dllrq_1`` lockup latch, open while
+Chain lengths and lockups are those of release 2.0 (run r21, 8,225 flops),
+whose scan shift simulation on the final netlist passed every chain bit for
+bit. The chains pass gated and free branches alike, since every clock gate
+is open while ``scan_en`` is high. The record is
+``build/flow/scan_chains.txt``, which the stitching stage writes. Where a
+chain passes into another domain, an ``sg13g2_dllrq_1`` lockup latch, open while
 the clock of the flop before it is low, holds that flop's value for half a
 cycle. In test mode the reset synchronizers are bypassed, so the reset pins
 reach the flops directly, and the SRAMs are held disabled. With ``scan_en``
@@ -287,11 +295,9 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views into ``build/handoff`` from the final
-layout, and ``make handoff-check`` reads them back. For revision 2,
-``make rev2-handoff`` and ``make rev2-handoff-check`` do the same from the
-ECO's layout into ``build/rev2/handoff``. The views of the two revisions
-have the same pins, and their port slacks differ by at most 10 ps at any
-corner (run r14).
+layout, and ``make handoff-check`` reads them back. Release 1.1's views
+came from its own commit (run r14). Release 2.0's views have the same pins
+as release 1.1's, on a smaller LEF outline.
 
 ======================  ====================================  ==================================
 View                    File                                  Read back by make handoff-check

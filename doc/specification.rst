@@ -375,6 +375,8 @@ The budget is derived again from the first measured workload power. Run
 r04 measured 26.2 mW, which is 30.3 mA at 1.25 times and 1.08 V, so the
 budget is 0.71 ohm a rail. The measured drops (4.58 mV on VDD and 3.51 mV on
 VSS at the workload power) give 0.19 and 0.14 ohm, about a quarter of it.
+Release 2.0 keeps the grid and draws 13.9 mW, and its drop is 0.221% on VDD
+and 0.19% on VSS (run r21).
 
 Decap
 ~~~~~
@@ -661,9 +663,14 @@ cells, first synthesis       43,886 at four lanes, about 2,650 per lane
 cells, at RTL freeze         41,117 at three lanes (run r03)
 cells, release 1.0           41,019 after the peak unit's lag-skip abort
                              (run r09)
-flops                        about 6,500, all scan
+cells, release 2.0           34,310 synthesized, the hold multiplexers of
+                             the gated banks gone (run r21)
+flops                        8,303, all scan, 78 of them spares (run r21)
 macro area                   983,276 um2
-standard-cell area           about 0.69 mm2 after scan, 0.80 mm2 routed
+standard-cell area           release 2.0: 0.77 mm2 after scan, 0.87 mm2
+                             routed (run r21)
+core power, workload         at most 20.85 mW at slow_1p08V_125C; 13.51 mW
+                             (run r21)
 ADC output path              window of 14 ns less 1.2 ns uncertainty is
                              12.8 ns; pad 0.3, tree 1.0, clock-to-output 0.4,
                              wire 0.5 and a 16 mA pad into 10 pF 4.2, so

@@ -23,4 +23,9 @@ r13   2026-12-25  record      3      +0.447     0          +0.079  -         -  
 r14   2026-12-25  ECO GDS     3      +0.447     0          +0.079  -         0           40,985 (938,304)
 r15   2026-12-25  DRC         3      -          -          -       -         0           -
 r16   2026-12-25  power       3      -          -          -       -         -           40,985 (938,304)
+r17   2026-12-25  bench       3      -          -          -       -         -           -
+r18   2026-12-25  bench       3      -          -          -       -         -           -
+r19   2026-12-25  GDS         3      +0.572     0          +0.039  0         0           34,178 (870,023)
+r20   2026-12-25  bench       3      -          -          -       -         -           -
+r21   2026-12-25  GDS         3      +0.593     0          +0.069  0         0           34,310 (870,685)
 ====  ==========  ==========  =====  =========  =========  ======  ========  ==========  =====================
