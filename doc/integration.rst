@@ -332,11 +332,12 @@ A port agrees when the two slacks differ by at most 1% of the period of the
 port's clock (0.4 ns on clk_adc, 1.0 ns on clk_ring) and lie on the same
 side of zero. We take the period rather than the slack because a view's
 error is an error in delay, which the board sees against a budget that is a
-share of the period, while 1% of a slack near zero (0.100 ns of hold on the
-ring inputs at the fast corner in run r10) would be 1 ps, below what the
-views' tables resolve. On run r10's views, written by ``make handoff`` in
-the release clone, the largest difference was 9 ps at the slow corner and
-1 ps at the typical and fast ones, so the tolerance is far from binding. The check fails on a missing view, a port without a figure on
+share of the period, while 1% of a slack near zero (0.140 ns of hold on the
+ring inputs at the fast corner in run r21) would be 1 ps, below what the
+views' tables resolve. On release 2.0's views (``make handoff`` on run
+r21's layout, which the release run r22 rebuilt), the largest difference
+was 9 ps at the slow corner and 1 ps at the typical and fast ones, as on
+release 1.0's (run r10), so the tolerance is far from binding. The check fails on a missing view, a port without a figure on
 either side, or a difference beyond the tolerance, and ``make
 handoff-check-bad`` shows it refuse a slow view with one output arc scaled
 by 1.1.
@@ -349,7 +350,7 @@ Known limitations
 * In ``func`` the resets and scan ports are bounded only by
   ``set_max_delay -ignore_clock_latency``, which a Liberty cell cannot hold,
   so their view slacks differ from the flat ones by the clock latency inside
-  the die (up to 1.70 ns at the slow corner in run r10's views). The check
+  the die (up to 1.95 ns at the slow corner in run r21's views). The check
   lists these ports and does not judge them. The views also leave out path
   exceptions with ``-through`` or ``-to``.
 * Sign-off's extraction gives the 48 nets between the signal pads and their
@@ -369,6 +370,12 @@ Known limitations
   the grid's budget use sign-off's higher figure, and the shift figures the
   layout tool's, so the shift drop may be low by up to that ratio; it would
   still be under 0.6%.
+* The clock gates are simulated at zero delay only (sign-off's gate-level
+  runs and the BIST run on the netlist). Their timing is signed off by
+  static timing, enable paths included.
+* The scan chains end on ring-node counters that toggle in operation, so
+  the scan_out pads draw about 0.27 mW into the board's load while
+  ``scan_en`` is low.
 * The density fill's load on timing is a bound from the fill rules and the
   drawn density, counting floating fill as grounded, since sign-off's
   extraction reads no fill (specification, Metal fill).
