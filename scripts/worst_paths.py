@@ -13,7 +13,8 @@ CORNERS = (("slow", "slow_1p08V_125C"), ("fast", "fast_1p32V_m40C"))
 SESSION = Path(__file__).resolve().parent / "worst_paths.tcl"
 
 GROUPS = [("clock:" + clock, clock) for clock in CLOCKS] + [
-    ("adc_in", "ADC in"), ("adc_out", "ADC out"), ("ring_in", "ring in"), ("ring_out", "ring out")] + [
+    ("adc_in", "ADC in"), ("adc_out", "ADC out"), ("ring_in", "ring in"), ("ring_out", "ring out"),
+    ("gate_enable", "clock gate enable")] + [
     (f"crossing:{launch}:{capture}", f"{launch} to {capture}")
     for launch in CLOCKS for capture in CLOCKS if launch != capture]
 
@@ -102,10 +103,12 @@ def same_path(one, other):
 
 # EXCERPT
 def short(note):
-    found = re.search(r"(flip-flop|latch|input port|output port|check against).*?(?:clocked by|clock) (\S+)$", note)
+    found = re.search(r"(flip-flop|latch|input port|output port|check against|clock gating-check end-point)"
+                      r".*?(?:clocked by|clock) (\S+)$", note)
     if not found:
         raise ReportError(f"unparsed path note '{note}'")
-    return f"{found.group(1).replace('flip-flop', 'flop')}, {found.group(2)}"
+    kind = found.group(1).replace("flip-flop", "flop").replace("clock gating-check end-point", "gate enable")
+    return f"{kind}, {found.group(2)}"
 
 
 def excerpt(label, side, path, source):
@@ -164,7 +167,7 @@ def excerpt(label, side, path, source):
 def write_excerpts(signoff, work, output, threads):
     out = [f"Paths read from the sign-off run in ``{signoff}``, and from sessions of our own on its inputs.", "",
            heading("Worst paths of the final layout", "="),
-           "For each clock, interface group and crossing, the worst setup and hold path at the slow and fast "
+           "For each clock, interface group, crossing and the clock gates' enables, the worst setup and hold path at the slow and fast "
            "corners. A path is copied from sign-off's setup.rpt or hold.rpt where those hold it, and otherwise "
            "taken from our own timing session (scripts/worst_paths.tcl), which reads the same libraries, "
            "layout, SPEF and SDC as sign-off's own script for that mode and corner, one corner a session. "

@@ -25,12 +25,19 @@ set adc_outputs [get_ports {adc_gain_stb adc_gain_ch[*] adc_gain[*]}]
 set ring_inputs [get_ports {ring_sdi ring_sfr}]
 set ring_outputs [get_ports {ring_sdo ring_sfo ring_irq}]
 set clocks {clk_core clk_adc clk_ring}
+set gate_enables {}
+foreach cell [get_cells *] {
+    if {[get_property $cell ref_name] eq "sg13g2_slgcp_1"} {
+        lappend gate_enables [get_pins [get_full_name $cell]/GATE]
+    }
+}
 
 set groups [list \
     adc_in [list -from $adc_inputs] \
     adc_out [list -to $adc_outputs] \
     ring_in [list -from $ring_inputs] \
-    ring_out [list -to $ring_outputs]]
+    ring_out [list -to $ring_outputs] \
+    gate_enable [list -to $gate_enables]]
 foreach launch $clocks {
     foreach capture $clocks {
         set name [expr {$launch eq $capture ? "clock:$launch" : "crossing:$launch:$capture"}]
