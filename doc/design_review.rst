@@ -231,9 +231,9 @@ G9    moderate  With the output registers behind       An SRAM may be clocked up
                 arrive 0.17 to 0.27 ns before their    inputs have several ns to spare; a
                 read registers, over the flow's old    late SRAM is still held to 0.15 ns.
                 limit of 0.15 ns either way.
-G10   minor     The capture unit's banks and the ring  They keep their hold multiplexers      ``make gating-report``
-                nodes' registers, once gated, could    (about 0.5 mW), with the reason in    (reasons for every
-                not be paired with revision 2's by     the gating report.                    ungated flop)
+G10   minor     The capture unit's banks and the ring  They keep their hold multiplexers,    ``make gating-report``
+                nodes' registers, once gated, could    about 0.5 mW at the workload, with    gives every ungated
+                not be paired with revision 2's by     the reason in the gating report.      flop's reason
                 the equivalence checker.
 G11   minor     Chain ends on ring-node counters       None: the stitcher ends each chain    sign-off ``power``
                 toggle the scan_out pads in            on a flop known after reset; listed   (pad_power_mw)

@@ -318,9 +318,9 @@ A change of 2% in the growth moves the routed utilization by about 0.5%.
 Release 1.x had a fixed core of 1,893.60 x 1,893.78 um (501 rows) in a
 2,620 um die, which the locked die area allows at most. The release 2.0 RTL
 lost its hold multiplexers to the clock gates, so its cell area with scan
-fell to 769,418 um2 (825,967 um2 before), and the floorplan gives a core of
+fell to 770,799 um2 (825,967 um2 before), and the floorplan gives a core of
 1,867.20 x 1,867.32 um (494 rows) in a die of 2,594 um square, which read
-53.15% routed (run r19). The sides, pad order and macro arrangement are
+53.17% routed (release run r22). The sides, pad order and macro arrangement are
 those of release 1.x, placed by query relative to the core:
 
 * Sample rings 0 to 3 lie along the north edge (R0, pins facing south) and
@@ -532,8 +532,8 @@ Test
   grid of at most 250 um pitch, in every SRAM pin channel and along the
   north-edge channel, covering at least 1.5% of the standard-cell area, so
   that no flop is more than 250 um (Manhattan) from a group. Release 2.0
-  holds 77 groups, 1.89% of the standard-cell area, with every flop within
-  220.8 um of one (run r19).
+  holds 78 groups, 1.92% of the standard-cell area, with every flop within
+  220.6 um of one (run r22).
 * Decap (at least 4% of the core row area) and fill cells go in after
   detailed routing, and timing, IR drop and LVS are signed off on that
   database. Metal density fill is drawn into the GDS alone. LVS reads it
@@ -670,7 +670,7 @@ macro area                   983,276 um2
 standard-cell area           release 2.0: 0.77 mm2 after scan, 0.87 mm2
                              routed (run r21)
 core power, workload         at most 20.85 mW at slow_1p08V_125C; 13.51 mW
-                             (run r21)
+                             (runs r21 and r22)
 ADC output path              window of 14 ns less 1.2 ns uncertainty is
                              12.8 ns; pad 0.3, tree 1.0, clock-to-output 0.4,
                              wire 0.5 and a 16 mA pad into 10 pF 4.2, so
