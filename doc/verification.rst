@@ -113,7 +113,7 @@ gone, so an enable stuck high loads the bank in every cycle and one stuck low
 never loads it. Run r18 ran before the first layout and run r20 on the
 release 2.0 RTL, alongside its layout. Run r20 caught 29 of 30 mutants of all kinds and 17 of 20 control mutants, with one
 more proved equivalent (bars 26 and 14), and reached 99.83% of lines and
-99.16% of branches. Mutants 91 and 102 of the table above are caught or
+99.16% of branches. The release run r22 gave the same figures. Mutants 91 and 102 of the table above are caught or
 proved in this draw. The survivors:
 
 =======  ==================================  ==========================================

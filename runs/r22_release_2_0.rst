@@ -62,5 +62,5 @@ enable. The clock trees are in ``runs/r22_clocks.txt`` and, per gate with
 its enable slack from the tree stage, in ``runs/r22_cts_clocks.txt``.
 
 Not run here: the kit's extra DRC rules, which a release of over 10,000
-cells leaves out (run r23), and the hand-off views, which were written and
+cells leaves out (run r23 ran them on the same layout, clean), and the hand-off views, which were written and
 read back on run r21's identical layout.

@@ -29,4 +29,5 @@ r19   2026-12-25  GDS         3      +0.572     0          +0.039  0         0  
 r20   2026-12-25  bench       3      -          -          -       -         -           -
 r21   2026-12-25  GDS         3      +0.593     0          +0.069  0         0           34,310 (870,685)
 r22   2026-12-25  GDS         3      +0.593     0          +0.069  0         0           34,310 (870,685)
+r23   2026-12-25  DRC         3      -          -          -       -         0           -
 ====  ==========  ==========  =====  =========  =========  ======  ========  ==========  =====================
