@@ -52,15 +52,13 @@ set_max_delay 6.0 -ignore_clock_latency -from $resets
 # No hold check applies to an asynchronous reset, whose release is synchronized in the receiving domain.
 set_false_path -hold -from $resets
 
-# SCAN PORTS
-# The scan ports carry data only while scan_en is high, and the shift mode times them against the
+# SCAN INPUTS
+# The scan inputs carry data only while scan_en is high, and the shift mode times them against the
 # tester clock. In function only their delay through the die is bounded.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports {scan_in[*]}]
-set_max_delay 10.0 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 
-# The hold side of the scan ports is checked in the shift mode, where the tester drives them.
+# The hold side of the scan inputs is checked in the shift mode, where the tester drives them.
 set_false_path -hold -from [get_ports {scan_in[*]}]
-set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # CLOCK CROSSINGS
 # Every crossing between the core and the ADC front end goes through a Gray-coded FIFO pointer, a

@@ -17,7 +17,7 @@ if {[file exists $build_dir/13_final.odb]} {
 
 # CONSTRAINTS AND PARASITICS
 # The SDC's on-chip variation derates are taken off again, so that the arrivals are the corner's own.
-read_sdc constraints/func.sdc
+read_func_sdc
 set_propagated_clock [all_clocks]
 unset_timing_derate
 read_spef $spef

@@ -20,7 +20,9 @@ read_def $signoff_dir/layout/final.def
 
 # CONSTRAINTS
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+foreach sdc [dict get $modes $mode] {
+    read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 load_stage 3_pdn
-read_sdc constraints/func.sdc
+read_func_sdc
 source $rc_rules
 set_thread_count $place_threads
 set_routing_layers -signal $signal_layers -clock $clock_layers

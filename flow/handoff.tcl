@@ -10,14 +10,16 @@ foreach lib $libs($corner) {
 
 # The views are timed from constraints without the board's driving cell, which would otherwise be
 # counted into every arc of the model.
-set source [open constraints/func.sdc]
 set constraints [open $handoff/$design_top.views.sdc w]
-foreach line [split [read $source] \n] {
-    if {![string match set_driving_cell* $line]} {
-        puts $constraints $line
+foreach sdc $func_sdc {
+    set source [open $sdc]
+    foreach line [split [read $source] \n] {
+        if {![string match set_driving_cell* $line]} {
+            puts $constraints $line
+        }
     }
+    close $source
 }
-close $source
 close $constraints
 
 # PARASITICS

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 load_stage 6_detail_place
-read_sdc constraints/func.sdc
+read_func_sdc
 source $rc_rules
 set_thread_count $place_threads
 estimate_parasitics -placement

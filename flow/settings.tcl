@@ -201,9 +201,23 @@ proc load_stage {name} {
     }
 }
 
+# CONSTRAINTS
+# Release 2.0's function mode adds the scan output exceptions, which release 2.1 leaves out.
+if {[info exists ::env(FUNC_SDC)]} {
+    set func_sdc $::env(FUNC_SDC)
+} else {
+    set func_sdc {constraints/func.sdc constraints/func_scan_out.sdc}
+}
+
+proc read_func_sdc {} {
+    foreach sdc $::func_sdc {
+        read_sdc $sdc
+    }
+}
+
 # The same with both modes at the slow and the fast corner, for stages that repair setup and hold in
 # every mode at once. The scenes are named MODE_CORNER.
-set modes {func constraints/func.sdc shift constraints/shift.sdc}
+set modes [list func $func_sdc shift constraints/shift.sdc]
 set scenes {func_slow func_fast shift_slow shift_fast}
 
 proc load_stage_scenes {name} {
@@ -226,8 +240,10 @@ proc load_stage_scenes {name} {
 # Behind a clock tree the SDC is read again with ::clock_tree_built set, so that the port budgets
 # count from the mean clock arrival at the registers.
 proc read_modes {} {
-    foreach {mode sdc} $::modes {
-        read_sdc -mode $mode $sdc
+    foreach {mode files} $::modes {
+        foreach sdc $files {
+            read_sdc -mode $mode $sdc
+        }
         if {[info exists ::clock_tree_built]} {
             set_mode $mode
             set_propagated_clock [all_clocks]

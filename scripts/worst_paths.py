@@ -34,8 +34,8 @@ def session_inputs(script):
         if not found:
             raise ReportError(f"{script}: no {key} list")
         inputs[key] = re.findall(r'"([^"]+)"', found.group(1))
-    if len(inputs["sdc"]) != 1:
-        raise ReportError(f"{script}: {len(inputs['sdc'])} SDC files, where the session sources one")
+    if not inputs["sdc"]:
+        raise ReportError(f"{script}: no SDC file")
     for key in ("odb", "spef"):
         need(Path(inputs[key]))
     for name in inputs["libs"] + inputs["sdc"]:
@@ -45,7 +45,7 @@ def session_inputs(script):
 
 def run_session(inputs, report, log, threads):
     environment = dict(os.environ, TIMING_LIBS=" ".join(inputs["libs"]), TIMING_ODB=inputs["odb"],
-                       TIMING_SPEF=inputs["spef"], TIMING_SDC=inputs["sdc"][0], TIMING_ROOT=inputs["root"],
+                       TIMING_SPEF=inputs["spef"], TIMING_SDC=" ".join(inputs["sdc"]), TIMING_ROOT=inputs["root"],
                        TIMING_REPORT=str(report))
     command = ["openroad", "-no_splash", "-no_init", "-threads", str(threads), "-exit", str(SESSION)]
     with open(log, "w") as output:

@@ -7,7 +7,9 @@ read_db $::env(TIMING_ODB)
 # The SDC names its files from the checkout that sign-off read, so it is sourced from there.
 set here [pwd]
 cd $::env(TIMING_ROOT)
-source $::env(TIMING_SDC)
+foreach sdc $::env(TIMING_SDC) {
+    source $sdc
+}
 cd $here
 set_propagated_clock [all_clocks]
 set_cmd_units -time ns -capacitance fF

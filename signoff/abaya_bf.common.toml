@@ -1,11 +1,3 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
@@ -34,12 +26,6 @@ model = ["views/bondpad_70x70_model.v"]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches between scan chain segments of different clock domains"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched after global placement"
 
 [[corner]]
 name = "slow_1p08V_125C"

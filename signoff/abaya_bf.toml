@@ -7,6 +7,22 @@ synth = "build/flow/synth/abaya_bf.v"
 def = "build/flow/final/abaya_bf.def"
 gds = "build/flow/final/abaya_bf.gds"
 
+# MODES
+# The scan outputs follow the chain ends in function, so their exceptions are release 2.0's alone.
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc", "constraints/func_scan_out.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
+
 # Release 2.0's target: core power at most 80% of release 1.1's 26.064 mW (power_mw 26.176 less
 # pad_power_mw 0.112, run r16, slow_1p08V_125C).
 [[goal]]
