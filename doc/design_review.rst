@@ -246,3 +246,66 @@ G12   moderate  Found on run r19: the correlator's     The bank's gate also open
                 netlist the gate stayed unknown
                 after reset.
 ====  ========  =====================================  ====================================  ==========================
+
+Release 2.1
+-----------
+
+Release 2.1 holds the scan_out pads low in function by a change in metal
+alone on release 2.0, and adds netlist runs with the layout's delays. The
+plan for it was read before the work (R1 to R5, and S4 from the reading of
+a faster grade), and the E rows are the further cases that the change
+itself raised.
+
+====  ========  =====================================  ====================================  ==========================
+Case  Severity  Failing case                           Fix                                   Covered by
+====  ========  =====================================  ====================================  ==========================
+R1    serious   Timing checks fire by design at every  The first stage of every              timed workload and reset
+                asynchronous crossing: the FIFO's      synchronizer and reset synchronizer   runs (exempt count of each
+                Gray pointer against clk_core, and     in the crossing table is exempt,      group reported apart)
+                reset synchronizers released at any    counted apart and kept from making
+                phase.                                 X. Every other check must be met.
+R2    serious   Clock gates whose enable holds the     The gate input of those gates is      timed reset, BIST and
+                reset term see it change at any        exempt while their reset is           workload runs (exempt
+                phase when the reset is asserted, and  asserted, and in functional runs the  counts by group)
+                in function the flop after each        scan input of each flop after a
+                lockup latch sees another domain's     lockup latch, both from the RTL and
+                data on its scan input.                the chain record.
+R3    serious   The netlist runs define FUNCTIONAL,    The SRAMs run on the models' timed    timed BIST at both
+                whose SRAM model has no specify        branch with clock-to-output           corners; refuses an SDF
+                block, so BIST passes with any SRAM    annotated at the macro pins, and an   with one SRAM's
+                timing.                                entry not applied fails the run.      clock-to-output past the
+                                                                                             period
+R4    serious   With the pads constant, the func       The two lines move to                 release run of both
+                SDC's two scan_out exceptions match    ``constraints/func_scan_out.sdc``,    configurations; release
+                no path, and sign-off's exceptions     which only release 2.0's              2.0's timing equal to
+                check fails; deleted, release 2.0      configuration and flow read, and the  r22's
+                leaves scan_out unconstrained in       modes move into each release's
+                function.                              configuration.
+R5    serious   Nothing would check that scan_out is   Release 2.1's configuration holds     sign-off ``equiv`` on
+                low in function: a select on a         test_mode low with scan_en and        release 2.1; ``make
+                tie-high net would bring the toggling  inserts only the scan inputs, so      check-reset-x-netlist``
+                back with every check passing.         equivalence compares scan_out with    refuses the ECO with its
+                                                       the RTL's 0; the reset run asserts    selects on a tie-high net
+                                                       scan_out at 0 through a ring frame.
+S4    serious   As R4, carried from the faster         As R4.                                as R4
+                grade's reading.
+E1    serious   A select on the wrong net (scan_en,    The ECO finds test_mode by the port   sign-off ``equiv``; ``make
+                a tie net) or A0 on anything but a     on its pad's pin and stops unless     check-reset-x-netlist``;
+                tie-low net gives a pad that toggles   A0 is on a tie-low net; scan shift    ``make check-scan-shift``
+                in function or a chain that shifts     runs with test_mode high through      through all four chains
+                nothing.                               every chain.
+E2    moderate  test_mode's net could pass the         The pad's own output net carries two  sign-off ``electrical``
+                fanout limit of 8 with four more       loads and takes six; the ECO stops    (fanout)
+                loads.                                 if the limit would be passed.
+E3    serious   A new long wire can break an antenna   The ECO stops on any antenna          ``check_antennas`` in the
+                rule, and no diode can be added.       violation, to be mended by the new    ECO stage, sign-off
+                                                       wire's layers; none occurred.         ``antenna``, DRC
+E4    serious   Redrawing fill could touch the base    Only metal fill is redrawn, in        ``make
+                layers or move fill that the masks     windows around the changed metal;     check-base-layers``
+                below Metal1 already hold.             Activ and GatPoly fill are copied.    (refuses a moved cell),
+                                                                                             sign-off ``frozen``
+E5    serious   Splitting the func SDC could change    The same lines in two files, which    release 2.0 rebuilt byte
+                release 2.0's constraints, layout or   every stage of release 2.0 reads      for byte; release run's
+                timing.                                together.                             release 2.0 timing
+                                                                                             against r22
+====  ========  =====================================  ====================================  ==========================

@@ -523,7 +523,8 @@ Test
   by location after the first global placement. A chain that changes clock
   domain passes a lockup latch. Each chain ends on a flop that is known
   after reset and is no synchronizer's first stage, so ``scan_out`` never
-  reads unknown in operation.
+  reads unknown in operation. From release 2.1 each ``scan_out`` pad is
+  held low while ``test_mode`` is low (Releases).
 * Every clock gate is open while scan_en is high, so each chain shifts
   through gated and free branches alike (Power and clock gating).
 * Every SRAM has its own BIST engine (March C-, solid and checkerboard
@@ -651,6 +652,42 @@ Revision 2 (release 1.1) was a change in metal alone on release 1.0's
 database. Its ECO scripts, patches and checks stay in release 1.1's commit
 5e1e672. Release 2.0 takes revision 2's RTL and bench as its source and
 differs from release 1.1 in power alone.
+
+Release 2.1 is a change in metal alone on release 2.0's final database.
+Release 2.0's chains end on ring node 3's frame counter, so its scan_out
+pads toggle in function with every ring frame, four 16 mA outputs switching
+10 pF beside the hydrophone inputs. In release 2.1 each pad's core pin is
+driven by a spare ``sg13g2_mux2_1`` with ``test_mode`` on S, the chain end on
+A1 and A0 left on its group's tie-low net, so the pad is 0 whenever
+``test_mode`` is low and follows its chain in shift. The groups hold no AND
+cell, which is why a multiplexer is used.
+
+* ``flow/scan_out_eco.tcl`` finds the pads by the ports on their pad pins,
+  ``test_mode`` as the pad's own output net, and the free spare mux2 cells
+  of release 2.0's database. For each pad it takes the cell that adds the
+  least wire between the chain end, the pad and the ``test_mode`` tap.
+  Spares lie on a 220 um grid, so the nearest groups to the east pads are
+  75 (three cells, 106 to 283 um from the pads) and 4 (one cell, 343 um).
+* ``test_mode`` is tapped at its pad, whose output net had two loads and
+  takes six, within the fanout limit of 8, so no spare inverter is needed.
+* Only the 13 touched nets are routed again. No cell is added, removed,
+  moved or resized, and the clock trees keep their cells and sinks. The
+  stage stops on any antenna fault, since no diode can be added. None
+  occurred.
+* The GDS keeps release 2.0's cells, seal ring and Activ and GatPoly fill,
+  and metal fill is redrawn only in 5 um windows around the metal that
+  changed (``flow/eco_fill.py``). ``make check-base-layers`` compares every
+  layer below Metal1 and TopMetal1 and 2 with release 2.0's, shape for
+  shape.
+* The function mode's two scan output exceptions (``set_max_delay`` and
+  ``set_false_path -hold`` to ``scan_out[*]``) match no path once the pads
+  are constant, so they sit in ``constraints/func_scan_out.sdc``, which only
+  release 2.0's configuration and flow read. Release 2.0 rebuilt with the
+  split gives the same DEF, netlist and chain record byte for byte.
+* Release 2.1's sign-off configuration (``signoff/abaya_bf_rel21.toml``)
+  holds ``test_mode`` low beside ``scan_en`` and lists only ``scan_in*`` as
+  inserted, so sign-off's equivalence check compares ``scan_out`` with the
+  RTL's constant 0.
 
 Budgets
 -------
