@@ -14,6 +14,21 @@ abaya_bf,setup_slack_ns,0.593016
 abaya_bf,synth_cells,34310
 abaya_bf,timed_endpoints,37111
 abaya_bf,wire_length_um,2.92874e+06
+abaya_bf-rel21,bench_sample_cycles,1280
+abaya_bf-rel21,cell_area_um2,870685
+abaya_bf-rel21,core_area_um2,3.48666e+06
+abaya_bf-rel21,core_power_mw,13.5117
+abaya_bf-rel21,die_area_um2,6.72884e+06
+abaya_bf-rel21,excepted_endpoints,1862
+abaya_bf-rel21,exceptions,16
+abaya_bf-rel21,hold_slack_ns,0.069315
+abaya_bf-rel21,max_delays_ns,16
+abaya_bf-rel21,period_ns,8.695
+abaya_bf-rel21,power_mw,13.5855
+abaya_bf-rel21,setup_slack_ns,0.593016
+abaya_bf-rel21,synth_cells,34310
+abaya_bf-rel21,timed_endpoints,37107
+abaya_bf-rel21,wire_length_um,2.92961e+06
 abaya_bf-rev2,bench_sample_cycles,1280
 abaya_bf-rev2,cell_area_um2,938304
 abaya_bf-rev2,core_area_um2,3.58606e+06
