@@ -34,3 +34,14 @@ RESET_X_NETLIST_SIMULATOR = poppy sim --top reset_x_tb +define+FUNCTIONAL +defin
 # Zero delay with specify blocks off. Two cases run side by side, so each takes two threads.
 BIST_NETLIST_SIMULATOR = poppy sim --top bist_netlist_tb +define+FUNCTIONAL -nospecify --threads 2 --build-threads 2 \
 	$(TB_KIT_MODELS)
+
+# TIMING-ANNOTATED NETLIST RUNS
+# The kit's cell and SRAM models keep their specify blocks, negative limits act, and a violation toggles the
+# cell's notifier. The SRAMs are timed at their pins, so the SDF's clock-to-output is the macro's own.
+# One thread a simulation: a BIST case given four kept one core busy, so cases run side by side instead.
+TIMED_SRAMS := RM_IHPSG13_1P_512x16_c2_bm_bist,RM_IHPSG13_1P_512x32_c2_bm_bist,RM_IHPSG13_1P_512x64_c2_bm_bist
+TIMED_SIMULATOR = poppy sim -neg_tchk -tchk_xgen -sdf_macro $(TIMED_SRAMS) --threads 1 --build-threads 1 $(TB_KIT_MODELS)
+TIMED_TOP = --top {top}
+TIMED_SDF_slow = -sdf max:{scope}={file}
+TIMED_SDF_fast = -sdf min:{scope}={file}
+TIMED_REPORT = -tchk_report {file}
