@@ -310,12 +310,17 @@ check-scan-shift-bad: $(BUILD)/6_detail_place.odb tb/scan_shift_tb.sv
 
 RESET_X_RTL ?= $(RTL)
 
+# The RTL holds scan_out at 0, as release 2.1's netlist does in functional mode; release 2.0's does not, so its
+# netlist runs without --scan-out-low.
+RESET_X_NETLIST_FLAGS ?=
+
 check-reset-x: $(RESET_X_RTL) tb/reset_x_tb.sv
-	python3 scripts/check_reset_x.py --simulator "$(RESET_X_SIMULATOR)" --log $(CHECKS)/reset_x.log --internal $(RESET_X_RTL)
+	python3 scripts/check_reset_x.py --simulator "$(RESET_X_SIMULATOR)" --log $(CHECKS)/reset_x.log --internal \
+		--scan-out-low $(RESET_X_RTL)
 
 check-reset-x-netlist: $(FINAL_DEF) tb/reset_x_tb.sv
 	python3 scripts/check_reset_x.py --simulator "$(RESET_X_NETLIST_SIMULATOR)" --log $(CHECKS)/reset_x_netlist.log \
-		$(FINAL_NETLIST)
+		$(RESET_X_NETLIST_FLAGS) $(FINAL_NETLIST)
 
 # The case drops the reset of the peak unit's aborted flag, which then reaches ring_irq unknown.
 check-reset-x-bad: $(RTL) tb/reset_x_tb.sv
@@ -503,11 +508,12 @@ signoff: $(FINAL)/abaya_bf.gds rel21-gds
 # database at each corner with that run's parasitics. Nothing is rebuilt: the run and the database must exist.
 TIMING_SIGNOFF ?= build/signoff/abaya_bf
 TIMING_TABLES := build/timing_tables
+TIMING_UNTIMED ?=
 TIMING_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
 timing-report:
 	@mkdir -p $(TIMING_TABLES)
-	python3 scripts/timing_tables.py $(TIMING_SIGNOFF) $(TIMING_TABLES)/timing_tables.rst
+	python3 scripts/timing_tables.py $(TIMING_SIGNOFF) $(TIMING_TABLES)/timing_tables.rst $(TIMING_UNTIMED)
 	python3 scripts/worst_paths.py $(TIMING_SIGNOFF) $(TIMING_TABLES)/worst_paths.rst --work $(TIMING_TABLES)/sessions
 	for pair in $(TIMING_CORNERS); do \
 		corner=$${pair%%:*}; \
@@ -607,12 +613,13 @@ REL21_CHECK_VARS := $(REL21_ENV) FINAL_DEF=$(REL21_FINAL)/abaya_bf.def FINAL_NET
 	FILL_SIGNOFF=$(REL21_SIGNOFF) FILL_TIMING=$(REL21)/fill_timing IR_SHIFT=$(REL21)/ir_shift \
 	IR_SHIFT_SPEF=$(REL21_SIGNOFF)/parasitics/slow_1p08V_125C.spef TIMING_SIGNOFF=$(REL21_SIGNOFF) \
 	TIMING_TABLES=$(REL21)/timing_tables BIST_NETLIST_LOGS=$(REL21)/bist_netlist POWER_SIGNOFF=$(REL21_SIGNOFF) \
-	POWER_REPORTS=$(REL21)/power SPARES_DEF=$(BUILD)/7_spares.def
+	POWER_REPORTS=$(REL21)/power SPARES_DEF=$(BUILD)/7_spares.def RESET_X_NETLIST_FLAGS=--scan-out-low \
+	TIMED=$(REL21)/timed TIMED_SPEF_DIR=$(REL21_SIGNOFF)/parasitics TIMING_UNTIMED=--untimed=func:scan_out
 
 rel21-checks: rel21-gds
 	$(MAKE) -j1 -k $(REL21_CHECK_VARS) check-scan-shift check-reset-x-netlist check-utilization check-spares \
 		check-decap check-tm2 check-bist-netlist check-fill-timing ir-shift timing-report check-base-layers \
-		gating-report
+		gating-report timed-runs
 
 # Power by unit and kind of release 2.1 against release 2.0, from both sign-off runs.
 power-compare:
@@ -620,8 +627,17 @@ power-compare:
 
 .PHONY: power-compare
 
+# The timing-annotated runs alone, which take about 25 minutes.
+rel21-timed: rel21-gds
+	$(MAKE) -j1 $(REL21_CHECK_VARS) timed-runs
+
+.PHONY: rel21-timed
+
+# Release 2.0's netlist, whose scan_out follows the ring node counters, stands for pads left toggling.
 rel21-checks-bad: rel21-gds
-	$(MAKE) -j1 -k $(REL21_CHECK_VARS) check-base-layers-bad
+	$(MAKE) -j1 -k $(REL21_CHECK_VARS) check-base-layers-bad timed-bist-bad timed-scan-bad timed-missing-bad \
+		check-reset-x-mux-tied-bad
+	$(MAKE) -j1 $(REL21_CHECK_VARS) TIMED_NETLIST=$(FINAL_NETLIST) check-reset-x-scan-out-bad
 
 # SIGN-OFF OF BOTH RELEASES
 # Each release is signed off with its own configuration, side by side.
@@ -642,3 +658,102 @@ rel21-handoff: rel21-gds
 
 rel21-handoff-check:
 	$(MAKE) --no-print-directory $(REL21_HANDOFF_VARS) handoff-check
+
+# TIMING-ANNOTATED NETLIST RUNS
+# SDF of the final netlist at the slow corner (maximum delays) and the fast corner (minimum delays), from
+# sign-off's extraction, which holds no density fill. The slow SDF is therefore about 0.3 ns optimistic at the
+# worst path, and the fill-load timing (check-fill-timing) stays the timing figure of the layout.
+# The scan shift, BIST, reset and workload benches then run on the kit's timed models with that SDF. The
+# netlist, chain record and SPEF folder are variables, so the same targets serve release 2.1.
+TIMED ?= build/timed
+TIMED_NETLIST ?= $(FINAL_NETLIST)
+TIMED_CHAINS ?= $(SCAN_CHAINS)
+TIMED_SPEF_DIR ?= build/signoff/abaya_bf/parasitics
+TIMED_RESET_FLAGS ?= $(RESET_X_NETLIST_FLAGS)
+TIMED_PARALLEL ?= 6
+TIMED_SDF := $(TIMED)/sdf
+TIMED_RUNS := scan-slow scan-fast bist-slow bist-fast reset-slow reset-fast workload-slow
+spef_corner = $(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C)
+
+.PHONY: sdf timed-runs timed-runs-bad timed-summary timed-bist-bad timed-scan-bad timed-missing-bad \
+	check-reset-x-scan-out-bad check-reset-x-mux-tied-bad $(addprefix timed-,$(TIMED_RUNS))
+
+sdf: $(TIMED_SDF)/abaya_bf_slow.sdf $(TIMED_SDF)/abaya_bf_fast.sdf
+
+define sdf_target
+$(TIMED_SDF)/abaya_bf_$(1).sdf: $(TIMED_NETLIST) $(TIMED_SPEF_DIR)/$(call spef_corner,$(1)).spef flow/write_sdf.tcl \
+		constraints/func.sdc $(STAGE_DEPS)
+	@mkdir -p $(TIMED_SDF)
+	SDF_CORNER=$(1) SDF_NETLIST=$(TIMED_NETLIST) SDF_SPEF=$(TIMED_SPEF_DIR)/$(call spef_corner,$(1)).spef SDF_OUTPUT=$$@ \
+		$$(RUN_LAYOUT) flow/write_sdf.tcl > $(TIMED_SDF)/$(1).log 2>&1 || { tail -20 $(TIMED_SDF)/$(1).log; rm -f $$@; exit 1; }
+	@grep '^SDF ' $(TIMED_SDF)/$(1).log
+endef
+
+$(foreach corner,slow fast,$(eval $(call sdf_target,$(corner))))
+
+# A run named RUN-CORNER, for example bist-fast, in its own folder.
+timed_run = python3 scripts/timed_run.py --run $(1) --corner $(2) --simulator "$(TIMED_SIMULATOR)" \
+	--top-option "$(TIMED_TOP)" --sdf-option "$(TIMED_SDF_$(2))" --report-option "$(TIMED_REPORT)" \
+	--sdf $(3) --chains $(TIMED_CHAINS) --output $(4) --parallel $(TIMED_PARALLEL) $(5) $(TIMED_NETLIST)
+run_words = $(subst -, ,$(1))
+
+define timed_target
+timed-$(1)-$(2): $(TIMED_SDF)/abaya_bf_$(2).sdf
+	$$(call timed_run,$(1),$(2),$$<,$(TIMED)/$(1)-$(2),$(if $(filter reset,$(1)),$$(addprefix --check-flag=,$$(TIMED_RESET_FLAGS))))
+endef
+
+$(foreach run,$(TIMED_RUNS),$(eval $(call timed_target,$(word 1,$(call run_words,$(run))),$(word 2,$(call run_words,$(run))))))
+
+timed-runs:
+	@status=0; for run in $(TIMED_RUNS); do $(MAKE) --no-print-directory timed-$$run || status=1; done; \
+	$(MAKE) --no-print-directory timed-summary; exit $$status
+
+timed-summary:
+	@for run in $(TIMED_RUNS); do \
+		cat $(TIMED)/$$run/summary.txt 2>/dev/null || echo "TIMED $$run: not run"; \
+	done
+
+timed-runs-bad: timed-bist-bad timed-scan-bad timed-missing-bad check-reset-x-scan-out-bad
+
+# The case gives u_ring_3's macro a clock-to-output of 10 ns, longer than the core period, so its engine
+# reads old words and BIST must fail.
+timed-bist-bad: $(TIMED_SDF)/abaya_bf_slow.sdf
+	@mkdir -p $(CHECKS)
+	sed -f tests/cases/timed/sram_output_late.sed $< > $(CHECKS)/sram_output_late.sdf
+	@! cmp -s $< $(CHECKS)/sram_output_late.sdf || { echo "sram_output_late: no clock-to-output changed"; exit 1; }
+	$(call expect_failure,$(call timed_run,bist,slow,$(CHECKS)/sram_output_late.sdf,$(CHECKS)/sram_output_late),sram_output_late,u_ring_3 failed on a good memory)
+
+# The case takes the delay out of one scan link at the fast corner (the launching flop's clock-to-output and the
+# wire) and makes the capturing flop's clock 60 ps later, so the shifted bit reaches the scan input inside its
+# setup and hold window. The kit's hold limit there is negative, so the data edge comes before the clock edge and
+# the simulator names the violation a setup one.
+timed-scan-bad: $(TIMED_SDF)/abaya_bf_fast.sdf
+	@mkdir -p $(CHECKS)
+	sed -f tests/cases/timed/scan_link_short.sed $< > $(CHECKS)/scan_link_short.sdf
+	@! cmp -s $< $(CHECKS)/scan_link_short.sdf || { echo "scan_link_short: no delay changed"; exit 1; }
+	$(call expect_failure,$(call timed_run,scan,fast,$(CHECKS)/scan_link_short.sdf,$(CHECKS)/scan_link_short),scan_link_short,TIMED VIOLATION .* setup .*gen_node.2..u_port.rdata.4.)
+
+# The case renames one spare flop in the SDF, so that its entries reach no instance.
+timed-missing-bad: $(TIMED_SDF)/abaya_bf_slow.sdf
+	@mkdir -p $(CHECKS)
+	sed -f tests/cases/timed/instance_missing.sed $< > $(CHECKS)/instance_missing.sdf
+	@! cmp -s $< $(CHECKS)/instance_missing.sdf || { echo "instance_missing: no instance renamed"; exit 1; }
+	$(call expect_failure,$(call timed_run,reset,slow,$(CHECKS)/instance_missing.sdf,$(CHECKS)/instance_missing),instance_missing,TIMED ERROR .* SDF entries not applied)
+
+# Release 2.0's scan_out follows the ring node counters in functional mode, so the check that it holds 0 must
+# refuse that netlist.
+check-reset-x-scan-out-bad: $(TIMED_NETLIST) tb/reset_x_tb.sv
+	$(call expect_failure,python3 scripts/check_reset_x.py --simulator "$(RESET_X_NETLIST_SIMULATOR)" --scan-out-low \
+		--log $(CHECKS)/scan_out_toggles_simulation.log $(TIMED_NETLIST),scan_out_toggles,RESET ERROR .* scan_out is .* not 0000)
+
+# Release 2.1's netlist with the select pin of each scan_out mux moved to its group's tie-high net, as an ECO
+# that tied the selects high would leave it. The muxes are the cells that drive the scan_out_held nets.
+check-reset-x-mux-tied-bad: $(TIMED_NETLIST) tb/reset_x_tb.sv
+	@mkdir -p $(CHECKS)
+	awk '/^ sg13g2_mux2_1 spare_/ {mux = $$2} /\.X\(scan_out_held_/ {group = mux; sub(/_mux2.*/, "", group); \
+		print "/ " mux " (/,/);/s/\\.S([^)]*)/.S(" group "_high_0_net)/"}' $(TIMED_NETLIST) > $(CHECKS)/mux_select_tied.sed
+	sed -f $(CHECKS)/mux_select_tied.sed $(TIMED_NETLIST) > $(CHECKS)/mux_select_tied.v
+	@test $$(diff $(TIMED_NETLIST) $(CHECKS)/mux_select_tied.v | grep -c '^>') -eq 4 \
+		|| { echo "mux_select_tied: not all four mux selects were moved"; exit 1; }
+	$(call expect_failure,python3 scripts/check_reset_x.py --simulator "$(RESET_X_NETLIST_SIMULATOR)" --scan-out-low \
+		--log $(CHECKS)/mux_select_tied_simulation.log $(CHECKS)/mux_select_tied.v,mux_select_tied,RESET ERROR .* scan_out is .* not 0000)

@@ -33,11 +33,13 @@ class CaseError(Exception):
     pass
 
 
-def simulate(simulator, testbench, netlist, name, log, timeout):
+def simulate(simulator, testbench, netlist, name, log, timeout, case_option):
     """Runs one case and returns the simulator's status and the log text."""
     engine = CASES[name]
     stuck = "none" if engine is None else str(engine)
     command = shlex.split(simulator) + [str(testbench), netlist, f"+stuck={stuck}"]
+    if case_option:
+        command += shlex.split(case_option.format(log=Path(log).with_suffix("")))
     with open(log, "w") as output:
         try:
             process = subprocess.Popen(command, stdout=output, stderr=subprocess.STDOUT, start_new_session=True)
@@ -52,7 +54,7 @@ def simulate(simulator, testbench, netlist, name, log, timeout):
     return status, Path(log).read_text(errors="replace")
 
 
-def judge(name, status, text, log, interrupt):
+def judge(name, status, text, log, interrupt, timed):
     """Checks one case's log and returns its summary."""
     engine = CASES[name]
     errors = [line for line in text.splitlines() if line.startswith("BIST ERROR")]
@@ -112,7 +114,9 @@ def judge(name, status, text, log, interrupt):
     delay = DELAY_LINE.search(text)
     if delay is None:
         raise CaseError(f"no delay line in {log}")
-    if float(delay.group(1)) != 0.0 or delay.group(2) != "functional":
+    if timed and (float(delay.group(1)) == 0.0 or delay.group(2) != "timed"):
+        raise CaseError(f"not a timed run: ring_sdo {delay.group(1)} ns after clk_ring, {delay.group(2)} models")
+    if not timed and (float(delay.group(1)) != 0.0 or delay.group(2) != "functional"):
         raise CaseError(f"not a zero-delay run: ring_sdo {delay.group(1)} ns after clk_ring, "
                         f"{delay.group(2)} models")
     if errors or status != 0 or not re.search(r"^BIST PASS$", text, re.M):
@@ -133,8 +137,9 @@ def run_case(arguments, name):
     started = time.monotonic()
     text = ""
     try:
-        status, text = simulate(arguments.simulator, arguments.testbench, arguments.netlist, name, log, arguments.timeout)
-        summary = judge(name, status, text, log, arguments.interrupt)
+        status, text = simulate(arguments.simulator, arguments.testbench, arguments.netlist, name, log, arguments.timeout,
+                                arguments.case_option)
+        summary = judge(name, status, text, log, arguments.interrupt, arguments.timed)
         passed = True
         summary = f"{summary}, {time.monotonic() - started:.0f} s"
     except (CaseError, OSError) as error:
@@ -153,6 +158,9 @@ def main():
     parser.add_argument("--timeout", type=int, default=300, help="seconds for one case")
     parser.add_argument("--testbench", default=str(TESTBENCH), help="bench, release 1.0's by default")
     parser.add_argument("--interrupt", action="store_true", help="every case must end with ring_irq set (revision 2)")
+    parser.add_argument("--timed", action="store_true", help="the simulator annotates delays, so ring_sdo must lag clk_ring")
+    parser.add_argument("--case-option", help="simulator option for each case, in which {log} stands for the case's log "
+                                              "without its suffix")
     parser.add_argument("netlist")
     arguments = parser.parse_args()
 
@@ -176,8 +184,8 @@ def main():
         sys.exit(f"BIST ERROR {len(results)} results for {len(CASES)} cases")
     if failures:
         sys.exit(f"BIST ERROR {failures} of {len(CASES)} cases failed on {arguments.netlist}")
-    print(f"BIST PASS: {len(CASES)} cases on {arguments.netlist}, zero delay with the kit's functional models, "
-          f"{time.monotonic() - started:.0f} s")
+    models = "annotated delays with the kit's timed models" if arguments.timed else "zero delay with the kit's functional models"
+    print(f"BIST PASS: {len(CASES)} cases on {arguments.netlist}, {models}, {time.monotonic() - started:.0f} s")
 
 
 if __name__ == "__main__":

@@ -272,8 +272,9 @@ def read_report(path):
 
 # FIGURES OF ONE MODE AND CORNER
 class Timing:
-    def __init__(self, folder, mode, corner, capture_map):
+    def __init__(self, folder, mode, corner, capture_map, untimed=()):
         self.folder = folder
+        self.untimed_groups = set(untimed)
         self.facts = read_facts(folder / "sta.tsv")
         self.capture_map = capture_map
         self.sdc = read_sdc(folder / "effective.sdc")
@@ -343,6 +344,12 @@ class Timing:
         rows = []
         for name, direction, pattern in PORT_GROUPS:
             ports = [port for port in self.facts_ports() if re.fullmatch(pattern, port)]
+            if name in self.untimed_groups:
+                if ports:
+                    raise ReportError(f"{self.where}: group {name} is given as held constant, but the SDC or "
+                                      f"the timer names its ports {', '.join(ports)}")
+                rows.append((name, direction, {"max": "untimed", "min": "untimed"}))
+                continue
             if not ports:
                 raise ReportError(f"{self.where}: no ports of group {name}")
             rows.append((name, direction, self.port_figures(name, direction, ports)))
@@ -496,6 +503,9 @@ def write_tables(signoff, timings, report, output):
                 for side in ("max", "min"):
                     figure = figures.get(side)
                     check = "setup" if side == "max" else "hold"
+                    if figure == "untimed":
+                        rows.append([name, label, check, "-", "held constant", "-", "-", "-", "-"])
+                        continue
                     if figure is None:
                         rows.append([name, label, check, "-", "no check", "-", "-", "-", "-"])
                         continue
@@ -512,7 +522,8 @@ def write_tables(signoff, timings, report, output):
         out.append(table(["Group", "Corner", "Check", "Clock", "Budget", "Reference", "Arrival at pin",
                           "Required at pin", "Margin"], rows))
         out.append("")
-    out.append("Hold rows without a check are cut by set_false_path -hold in the SDC.\n")
+    out.append("Hold rows without a check are cut by set_false_path -hold in the SDC. Rows held constant belong "
+               "to a group that the mode holds at a constant and leaves unconstrained (--untimed).\n")
 
     # ADC OUTPUT WINDOW
     out.append(heading("ADC output window", "-"))
@@ -534,7 +545,7 @@ def write_tables(signoff, timings, report, output):
     output.write_text("\n".join(out))
 
 
-def load(signoff):
+def load(signoff, untimed=()):
     report_path = need(signoff / "report.json")
     try:
         report = json.loads(report_path.read_text())
@@ -549,7 +560,7 @@ def load(signoff):
             folder = signoff / "timing" / mode / corner
             if not folder.is_dir():
                 raise ReportError(f"missing timing folder {folder}")
-            timing = Timing(folder, mode, corner, capture_map)
+            timing = Timing(folder, mode, corner, capture_map, [group for held, group in untimed if held == mode])
             for side, key in (("max", "setup"), ("min", "hold")):
                 figure = figures.get(f"{key}_slack_{mode}_{corner}_ns")
                 if figure is None:
@@ -565,10 +576,19 @@ def main():
     parser = argparse.ArgumentParser(description="Timing tables of the final layout from a sign-off run")
     parser.add_argument("signoff", type=Path, help="sign-off run folder of the level, e.g. build/signoff/abaya_bf")
     parser.add_argument("output", type=Path, help="reStructuredText file to write")
+    parser.add_argument("--untimed", action="append", default=[], metavar="MODE:GROUP",
+                        help="a port group that the mode holds at a constant and leaves unconstrained")
     args = parser.parse_args()
     signoff = args.signoff.resolve()
+    untimed = []
+    for entry in args.untimed:
+        mode, _, group = entry.partition(":")
+        group = group.replace("_", " ")
+        if mode not in MODES or group not in [name for name, _, _ in PORT_GROUPS]:
+            parser.error(f"--untimed {entry}: no such mode or port group")
+        untimed.append((mode, group))
     try:
-        report, timings = load(signoff)
+        report, timings = load(signoff, untimed)
         write_tables(signoff, timings, report, args.output)
     except ReportError as error:
         print(f"TIMING TABLES ERROR {error}", file=sys.stderr)

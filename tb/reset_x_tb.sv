@@ -12,6 +12,7 @@ module reset_x_tb;
     localparam real RING_RESET_NS  = 400.0;
     localparam real ASSERT_NS      = 53.3;      // off every clock edge
     localparam real WATCH_NS       = 20000.0;
+    localparam int  FRAME_BITS     = 64;        // ring frame after the resets, as long as a whole frame and its gap
 
     // PINS
     logic        clk_core;
@@ -20,6 +21,8 @@ module reset_x_tb;
     logic        rst_core_n;
     logic        rst_adc_n;
     logic        rst_ring_n;
+    logic        ring_sdi;
+    logic        ring_sfr;
     wire  [3:0]  scan_out;
     wire         adc_gain_stb;
     wire  [2:0]  adc_gain_ch;
@@ -46,8 +49,8 @@ module reset_x_tb;
         .adc_gain_stb (adc_gain_stb),
         .adc_gain_ch  (adc_gain_ch),
         .adc_gain     (adc_gain),
-        .ring_sdi     (1'b0),
-        .ring_sfr     (1'b0),
+        .ring_sdi     (ring_sdi),
+        .ring_sfr     (ring_sfr),
         .ring_sdo     (ring_sdo),
         .ring_sfo     (ring_sfo),
         .ring_irq     (ring_irq)
@@ -55,21 +58,29 @@ module reset_x_tb;
 
     // CLOCKS
     // The three clocks start at unrelated phases, since they are asynchronous on the board.
+    // A timed run from an unknown state holds the clocks for +clock_hold_ns, until every flop has seen
+    // the resets. Otherwise the first reset turns D inputs from X to known at clock edges, which fires
+    // timing checks that have no counterpart on silicon.
+    function automatic real clock_hold();
+        real hold_ns;
+        return $value$plusargs("clock_hold_ns=%f", hold_ns) ? hold_ns : 0.0;
+    endfunction
+
     initial begin
         clk_core = 1'b0;
-        #1.3;
+        #(clock_hold() + 1.3);
         forever #(CORE_PERIOD_NS / 2) clk_core = ~clk_core;
     end
 
     initial begin
         clk_adc = 1'b0;
-        #7.1;
+        #(clock_hold() + 7.1);
         forever #(ADC_PERIOD_NS / 2) clk_adc = ~clk_adc;
     end
 
     initial begin
         clk_ring = 1'b0;
-        #23.9;
+        #(clock_hold() + 23.9);
         forever #(RING_PERIOD_NS / 2) clk_ring = ~clk_ring;
     end
 
@@ -192,6 +203,34 @@ module reset_x_tb;
     `WATCH(dut.u_core.u_correlator.u_result_dn.u_sram.bist_en_q)
 `endif
 
+    // SCAN OUTPUTS
+    // With +scan_out_low the scan outputs must also read 0 in functional mode, where the chains' last flops
+    // (register ring node counters) move with the ring frame.
+    bit scan_out_low;
+    int scan_out_errors;
+
+    initial scan_out_low = $test$plusargs("scan_out_low");
+
+    always @(scan_out or checking or ending)
+        if (checking && scan_out_low && scan_out !== 4'b0000) begin
+            scan_out_errors++;
+            if (scan_out_errors <= 10)
+                $display("RESET ERROR at %0.1f ns: scan_out is %b, not 0000 in functional mode", $realtime, scan_out);
+        end
+
+    // RING FRAME
+    // One frame of zeros once the nodes can accept one, so that every node's bit counter runs.
+    initial begin
+        ring_sdi = 1'b0;
+        ring_sfr = 1'b0;
+        wait (checking);
+        repeat (4) @(negedge clk_ring);
+        $display("RESET FRAME ring_sfr high for %0d clk_ring cycles from %0.1f ns", FRAME_BITS, $realtime);
+        ring_sfr = 1'b1;
+        repeat (FRAME_BITS) @(negedge clk_ring);
+        ring_sfr = 1'b0;
+    end
+
     // RUN
     // Every register starts unknown. The resets go low together and each rises after its own
     // minimum length, and the watch starts once the last one has risen.
@@ -213,6 +252,9 @@ module reset_x_tb;
         ending = 1'b1;
         #1;
         $display("RESET watched %0d signals and %0d clock gates for %0.0f ns", watched, gates_watched, WATCH_NS);
+        if (scan_out_low)
+            $display("RESET scan_out checked for 0000 with %0d errors", scan_out_errors);
+        errors += scan_out_errors;
         if (errors == 0)
             $display("RESET PASS");
         else

@@ -1,0 +1,1 @@
+s/(INSTANCE spare_0_flop)/(INSTANCE spare_0_flop_missing)/
