@@ -485,7 +485,7 @@ gating-report-bad: $(POWER_SIGNOFF)/power/instances.tsv $(UNGATED_REASONS)
 # Rebuilds the layout from the sources, then runs the sign-off command and the project's own checks.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= 10
+SIGNOFF_JOBS ?= 7
 
 # Releases 2.0 and 2.1 are signed off side by side, each with its own configuration and checks, and the
 # two releases' power is compared when both have ended.
