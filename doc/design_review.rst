@@ -308,4 +308,20 @@ E5    serious   Splitting the func SDC could change    The same lines in two fil
                 release 2.0's constraints, layout or   every stage of release 2.0 reads      for byte; release run's
                 timing.                                together.                             release 2.0 timing
                                                                                              against r22
+E6    moderate  Found on the first timed runs: from    Our own benches hold the clocks for   timed BIST and reset runs
+                the unknown start state, the first     20 ns (BIST) or 80 ns (reset run)     (no violation left); the
+                reset turns D inputs from X to known   while the resets reach every flop,    workload run counts 84 and
+                within 0.3 ns of a clk_core edge at    as at power-up. The locked bench      fails (listed)
+                the slow corner, so setup checks fire  cannot be changed.
+                that have no counterpart on silicon.
+E7    moderate  Found on the timed workload run: the   None in metal: the value is used      timed workload run (136
+                peak unit's ``time_down`` and          only while the command is held by     violations, listed)
+                ``declared_down`` load in every cycle  the qualified handshake, so the
+                a value that ring node command bits    results match. Listed for a later
+                select, and those shift with every     RTL change that loads them on the
+                frame, so setup checks fire.           request.
+E8    moderate  The locked bench requires the          None: the bench is locked. The timed  timed workload run (own
+                ``adc_gain`` pins to change in the     workload run is kept and recorded as  check fails with 15
+                time step of the clk_adc edge, which   failing.                              errors, listed)
+                no run with delays meets.
 ====  ========  =====================================  ====================================  ==========================

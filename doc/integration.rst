@@ -5,6 +5,28 @@ Abaya-BF is a complete die: the pad ring, seal ring and fill are part of the
 block, and nothing but the board sits around it. These notes are for the
 board and package designers and for whoever builds the die into a product.
 
+Releases
+--------
+
+Two dies can reach an integrator with the same pads, pin order, clocks,
+timing budgets, register map and ID (0xABAF0302). Release 2.1 differs from
+release 2.0 only in Metal1 to Metal5 and their vias, and firmware cannot
+tell them apart, so the package marking must name the release. On a board
+the two can be told apart with ``test_mode`` low: release 2.1's ``scan_out``
+pads stay low, while release 2.0's follow ring node 3's frame counter and
+toggle with every ring frame.
+
+===========================  ==============================  ==============================
+Item                         Release 2.0                     Release 2.1
+===========================  ==============================  ==============================
+``scan_out`` in function     last flop of each chain         0
+``scan_out`` in shift        last flop of each chain         last flop of each chain
+pad power at the workload    0.377 mW (run r22)              0.074 mW (run r24)
+core power at the workload   13.512 mW (run r22)             13.512 mW (run r24)
+func SDC of the hand-off     ``func.sdc`` with the           ``func.sdc`` without them
+                             ``scan_out`` exceptions
+===========================  ==============================  ==============================
+
 Pads
 ----
 
@@ -192,8 +214,10 @@ Release 2.0 draws 13.89 mW at the sustained full-correlation workload, of
 which the core takes 13.51 mW and the pads 0.38 mW (run r21, slow corner,
 sign-off's figures). Release 1.1 drew 26.18 mW, 26.06 mW in the core (run
 r16). The dies differ in power alone: the same pins, clocks, timing budgets,
-registers and ID. The scan_out pads take 0.27 mW more than before, because
-the chains now end on ring-node counters that toggle in operation.
+registers and ID. In release 2.0 the scan_out pads take 0.27 mW more than
+before, because the chains now end on ring-node counters that toggle in
+operation. Release 2.1 holds them low in function and draws 13.59 mW, of
+which the pads take 0.074 mW (run r24).
 
 The static drop at the workload power, fed only at the six VDD and six VSS
 pads, is 0.221% on VDD (2.39 mV) and 0.19% on VSS (2.10 mV), against the
@@ -289,7 +313,11 @@ the clock of the flop before it is low, holds that flop's value for half a
 cycle. In test mode the reset synchronizers are bypassed, so the reset pins
 reach the flops directly, and the SRAMs are held disabled. With ``scan_en``
 low, each ``scan_out`` follows a flop that is reset, so it is known once the
-resets end.
+resets end. In release 2.1 a spare multiplexer in front of each
+``scan_out`` pad passes the chain only while ``test_mode`` is high, and
+drives 0 otherwise. The multiplexer and its wires move the arrival at the
+``scan_out`` pins in shift from 6.84 to 7.17 ns at the slow corner (required
+28.8 ns), and the hold margin from 5.49 to 5.87 ns (runs r22 and r24).
 
 Hand-off views
 --------------
@@ -297,7 +325,10 @@ Hand-off views
 ``make handoff`` writes the views into ``build/handoff`` from the final
 layout, and ``make handoff-check`` reads them back. Release 1.1's views
 came from its own commit (run r14). Release 2.0's views have the same pins
-as release 1.1's, on a smaller LEF outline.
+as release 1.1's, on a smaller LEF outline. ``make rel21-handoff`` and
+``make rel21-handoff-check`` do the same for release 2.1 into
+``build/rel21/handoff``, whose ``func.sdc`` has no ``scan_out`` exceptions,
+so the check finds no ``scan_out`` path in that mode.
 
 ======================  ====================================  ==================================
 View                    File                                  Read back by make handoff-check
@@ -337,7 +368,8 @@ ring inputs at the fast corner in run r21) would be 1 ps, below what the
 views' tables resolve. On release 2.0's views (``make handoff`` on run
 r21's layout, which the release run r22 rebuilt), the largest difference
 was 9 ps at the slow corner and 1 ps at the typical and fast ones, as on
-release 1.0's (run r10), so the tolerance is far from binding. The check fails on a missing view, a port without a figure on
+release 1.0's (run r10) and release 2.1's (run r25), so the tolerance is
+far from binding. The check fails on a missing view, a port without a figure on
 either side, or a difference beyond the tolerance, and ``make
 handoff-check-bad`` shows it refuse a slow view with one output arc scaled
 by 1.1.
@@ -370,12 +402,17 @@ Known limitations
   the grid's budget use sign-off's higher figure, and the shift figures the
   layout tool's, so the shift drop may be low by up to that ratio; it would
   still be under 0.6%.
-* The clock gates are simulated at zero delay only (sign-off's gate-level
-  runs and the BIST run on the netlist). Their timing is signed off by
-  static timing, enable paths included.
-* The scan chains end on ring-node counters that toggle in operation, so
-  the scan_out pads draw about 0.27 mW into the board's load while
-  ``scan_en`` is low.
+* Release 2.0's netlist is simulated at zero delay only (sign-off's
+  gate-level runs and the BIST run on the netlist). Release 2.1's final
+  netlist also runs with SDF delays at the slow and fast corners, on the
+  kit's timed cell and SRAM models: scan shift, BIST and the reset run at
+  both corners, and the workload at the slow corner (verification notes,
+  Timing-annotated netlist runs). The SDF leaves out the fill's load, like
+  sign-off's extraction, so the slow runs are about 0.3 ns optimistic at
+  the worst path, and the fill-load bound stays the timing figure.
+* In release 2.0 the scan chains end on ring-node counters that toggle in
+  operation, so the scan_out pads draw about 0.27 mW into the board's load
+  while ``test_mode`` is low. Release 2.1 holds them low.
 * The density fill's load on timing is a bound from the fill rules and the
   drawn density, counting floating fill as grounded, since sign-off's
   extraction reads no fill (specification, Metal fill).

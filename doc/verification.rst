@@ -193,3 +193,149 @@ skipped more than about 31 lags, which an array enable after new samples or
 a backlog skip can cause. The peak unit now aborts the search on any skip
 after its first result (specification, Search), and the restart run checks
 both causes. Both checks fail on the RTL before the change.
+
+Timing-annotated netlist runs
+-----------------------------
+
+The netlist runs above are zero delay. The timed runs repeat them on the
+final netlist with the PDK's own cell and SRAM models, their specify blocks
+and timing checks on, negative limits acting, and delays annotated from an
+SDF of one corner. ``make sdf`` writes that SDF with the layout tool from
+the final netlist, the corner's Liberty (cells, pads and the PDK's SRAM
+views), the func constraints with propagated clocks and sign-off's
+extraction of the corner: maximum delays at the slow corner and minimum
+delays at the fast one. The SRAMs are timed at their pins, with the clock to
+``A_DOUT`` of the macro's Liberty. The extraction holds no density fill, so
+the slow SDF is about 0.3 ns optimistic at the worst path, and the
+fill-load timing check stays the timing figure of the layout.
+
+===================  ================================================  ==========
+Target               Run                                               Corners
+===================  ================================================  ==========
+timed-scan-CORNER    scan shift through all four chains at 40 ns,      slow, fast
+                     ``test_mode`` high
+timed-bist-CORNER    the twelve BIST cases with ``ring_irq``           slow, fast
+timed-reset-CORNER   the four-state reset run with one ring frame      slow, fast
+timed-workload-slow  the locked bench's workload run at 8.695 ns       slow
+===================  ================================================  ==========
+
+A run fails when its own check fails, when an SDF entry is not applied or
+a model path keeps its default delay, and when a timing check is violated
+outside the exemptions below. Each run writes its violation reports and a
+summary (``summary.txt``) with the corner, wall time, checks annotated and
+violated, the exempt counts by group and the violations left.
+
+Exemptions
+~~~~~~~~~~
+
+Some checks fire by design (design review, R1 and R2). They are taken only
+from lists that the project keeps, and each group is counted apart:
+
+==================  ===================================  =========================
+Group               Cells                                When
+==================  ===================================  =========================
+synchronizer        the first flop of another domain     always
+                    behind each ``synchroniser`` source
+                    of the crossing table
+reset_synchronizer  the ``to`` flops of the ``reset``    always
+                    crossings
+gate_in_reset       the gate cells (clones included) of  from the fall of
+                    every RTL clock gate whose enable    ``rst_core_n`` until its
+                    holds ``~rst_n``                     synchronizer releases
+                                                         the core
+scan_after_lockup   the flop behind each lockup latch    functional runs only
+                    of the chain record
+==================  ===================================  =========================
+
+A module bound into the bench holds the notifier of each listed cell at 0
+for its group's time, so that an exempt violation is still reported and
+counted but makes no X, as a metastable first stage resolves in silicon.
+The report names the cell and the kind of check but not the pin, so a
+setup or hold violation of a listed flop counts in its group whichever
+data pin it was on. Recovery and removal are exempt for the reset
+synchronizers alone, and a width check never.
+
+Our own benches (BIST and the reset run) hold all three clocks low for
+20 ns and 80 ns from time 0 (``+clock_hold_ns``), until the resets, which
+fall at 0.5 ns and 53.3 ns, have reached every flop. Every flop starts
+unknown, and without the hold the first reset turned D inputs from X to
+known within 0.3 ns of a clk_core edge at the slow corner, which fired 84
+setup checks in each BIST case and 24 in the reset run that have no
+counterpart on silicon (design review, E6). The clocks then run for most of
+each reset, so gates with the reset term still clear their banks. The
+zero-delay runs keep their clocks from the start.
+
+Results on release 2.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Run r25 on the layout of run r24, which the release run r26 rebuilt byte
+for byte (``make rel21-timed``). The SDF holds 150,613 checks at the slow
+corner, and every entry was applied in every run.
+
+===================  ======  =========  ==========  ======================  ====  =======
+Run                  Corner  Wall       Violations  Exempt                  Left  Verdict
+===================  ======  =========  ==========  ======================  ====  =======
+scan shift           slow    49 s       0           0                       0     PASS
+scan shift           fast    50 s       0           0                       0     PASS
+BIST, 12 cases       slow    42 s       12          12 synchronizer         0     PASS
+BIST, 12 cases       fast    36 s       12          12 synchronizer         0     PASS
+reset run            slow    2 s        0           0                       0     PASS
+reset run            fast    2 s        0           0                       0     PASS
+workload             slow    1,138 s    434         213 synchronizer,       220   FAIL
+                                                    1 gate in reset
+===================  ======  =========  ==========  ======================  ====  =======
+
+The workload run is a listed miss on three counts. The locked bench's own
+check fails with 15 errors of one kind (``adc_gain pins changed 6.033 ns
+after the clk_adc edge``), since it wants the pins to change in the time
+step of the edge (design review, E8). Of the 220 violations left, 84 are
+the first reset's X-to-known edges, because the locked bench asserts the
+resets with the clocks running (E6), and 136 are setup checks of the peak
+unit's ``time_down`` and ``declared_down``, which load a value selected by
+ring node command bits in every cycle (E7). Every other violation of the
+run fell in an exempt group: 202 at the FIFO's write pointer synchronizers,
+11 at the ring ports' request synchronizers and one gate input while the
+core reset was asserted. The bench's own figure, ``FIGURE sample_cycles
+1280``, equals the zero-delay run's.
+
+Each check refuses its bad input (``make rel21-checks-bad``, run r25):
+
+================================  ===================================================  ==========================================
+Target                            Bad input                                            Refused with
+================================  ===================================================  ==========================================
+``timed-bist-bad``                slow SDF with u_ring_3's clock-to-output at 10 ns    ``u_ring_3 failed on a good memory``
+``timed-scan-bad``                fast SDF with one scan link at zero delay and its    a setup violation at
+                                  capture clock 60 ps later                            ``gen_node[2].u_port.rdata[4]``
+``timed-missing-bad``             SDF with one spare flop renamed                      ``22 SDF entries not applied``
+``check-reset-x-mux-tied-bad``    release 2.1's netlist with the four selects on       ``scan_out is 1000, not 0000``
+                                  tie-high nets
+``check-reset-x-scan-out-bad``    release 2.0's netlist                                ``scan_out is 1000, not 0000``
+================================  ===================================================  ==========================================
+
+Notes
+~~~~~
+
+* The SRAM models time ``A_DOUT`` from both clock pins, and the Liberty has
+  the ``A_CLK`` arc only. The wrappers drive both pins from one clock, so
+  the SDF carries each ``A_CLK`` arc for ``A_BIST_CLK`` as well; BIST reads
+  were otherwise timed at the model's own 1 ns.
+* The SRAM models take no notice of their notifier, so a violation at an
+  SRAM pin fails the run but makes no X.
+* The PDK's hold limits at the fast corner are negative. A bit that races
+  through a scan link then reaches the next flop before its clock edge, and
+  the simulator reports the violation as a setup one, or none at all when
+  the bit arrives before the setup window opens. The scan check's bit
+  comparison catches the second case.
+* The locked bench requires every change of the ``adc_gain`` pins in the
+  time step of the clk_adc edge, which only a zero-delay run meets.
+* The report names the cell and the kind of check but not the pin, so an
+  exemption covers every setup and hold check of a listed flop. No reset
+  synchronizer and no flop behind a lockup latch violated a check in these
+  runs, so those two groups are untested by a real violation.
+* The SDF has no on-chip variation derate, and the simulator reported 11
+  pairs of negative setup and hold limits at the slow corner as infeasible,
+  which were not looked into.
+* The failing self-test of a scan link at the fast corner needed the
+  capture clock 60 ps later as well as the link's delay at 0, because the
+  kit's hold limit there is negative. Its bad input is therefore stronger
+  than a short delay alone.
