@@ -33,4 +33,5 @@ r23   2026-12-25  DRC         3      -          -          -       -         0  
 r24   2026-12-26  ECO GDS     3      +0.593     0          +0.069  -         0           34,310 (870,685)
 r25   2026-12-26  timed sim   3      -          -          -       -         -           -
 r26   2026-12-26  ECO GDS     3      +0.593     0          +0.069  -         0           34,310 (870,685)
+r27   2026-12-26  DRC         3      -          -          -       -         0           -
 ====  ==========  ==========  =====  =========  =========  ======  ========  ==========  =====================
