@@ -1,6 +1,6 @@
 source flow/settings.tcl
 
-lassign $argv out_dir golden_dir candidate_dir added_list
+lassign $argv out_dir golden_dir candidate_dir added_list changed_list
 set cases [file normalize tests/cases/equivalence]
 set models [list $cases/sram_models.v $cases/sram_arrays.v]
 set wrappers {sram_512x16 sram_512x32 sram_512x64}
@@ -49,7 +49,7 @@ proc lower {top sources gates} {
         "synthesize -provable -dump blast=$gates -stop_after blast" >@ stdout 2>@ stderr
 }
 
-proc prove {job_dir top lines} {
+proc prove {job_dir top lines {differences_allowed 0}} {
     global cell_lib
     set job [open $job_dir/job.yaml w]
     puts $job "input_paths:"
@@ -68,6 +68,7 @@ proc prove {job_dir top lines} {
     }
     puts $job "threads: 6"
     puts $job "budget_wall_s: 1200"
+    puts $job "max_reported_differences: 100000"
     puts $job "report_json: 'report.json'"
     puts $job "log_file: 'eqcheck.log'"
     close $job
@@ -76,9 +77,13 @@ proc prove {job_dir top lines} {
     set status [catch {exec eqcheck --config job.yaml >@ stdout 2>@ stderr} message options]
     cd $here
 
-    # Only exit 0 is a proof; 1 is a difference, 2 no answer and higher codes a refused input.
+    # Only exit 0 is a proof; 1 is a difference, 2 no answer and higher codes a refused input. Where
+    # differences are allowed, exit 1 goes back to the caller, which judges the points listed.
     if {$status} {
         set code [lindex [dict get $options -errorcode] 2]
+        if {$differences_allowed && $code == 1} {
+            return 1
+        }
         set verdict "input refused"
         if {$code in {1 2}} {
             set verdict [lindex {{} {the designs differ} {no answer}} $code]
@@ -86,6 +91,7 @@ proc prove {job_dir top lines} {
         puts stderr "EQUIVALENCE FAIL $top: $verdict ($job_dir/eqcheck.log)"
         exit 1
     }
+    return 0
 }
 
 proc job_inputs {job_dir} {
@@ -170,19 +176,89 @@ set design $work/design
 job_inputs $design
 lower $design_top [concat [rtl_files $golden_dir] $models] $design/in/golden.gates.v
 lower $design_top [concat [rtl_files $work/bridge] $models] $design/in/candidate.gates.v
-prove $design $design_top {
+set differs [prove $design $design_top {
     "mode: strict"
     "registers: paired"
     "clock: ['clk_core', 'clk_adc', 'clk_ring']"
     "control_rule: off"
+} 1]
+
+# CHANGED NEXT STATES
+# Registers and macro pins whose next state was changed on purpose are listed with a reason. The
+# proof must find exactly these different, with every other compare point decided equal.
+proc read_list {path} {
+    set listed {}
+    foreach line [split [read_text $path] \n] {
+        if {[regexp {^\s*(#|$)} $line]} {
+            continue
+        }
+        if {![regexp {^(\S+)\s+(\S.*)$} $line -> name reason]} {
+            puts stderr "EQUIVALENCE FAIL $path: no reason given in '$line'"
+            exit 1
+        }
+        dict set listed $name $reason
+    }
+    return $listed
+}
+
+package require json
+set failing {}
+if {$differs} {
+    set diagnosis [dict get [json::json2dict [read_text $design/report.json]] diagnosis]
+    set found [dict get $diagnosis failing_found]
+    set failing [dict get $diagnosis failing]
+    if {[dict get $diagnosis undecided] != 0 || [llength $failing] != $found} {
+        puts stderr "EQUIVALENCE FAIL changed: [dict get $diagnosis undecided] points undecided,\
+            [llength $failing] of $found differences reported"
+        exit 1
+    }
+}
+set changed {}
+foreach point $failing {
+    set name [dict get $point golden]
+    regsub {\$_[A-Z0-9_]+_} $name {} name
+    regsub {:[A-Za-z_]+$} $name {} name
+    regsub {\[\d+\]$} $name {} name
+    dict incr changed $name
+}
+set expected [read_list $changed_list]
+set failed 0
+foreach name [lsort [dict keys $changed]] {
+    if {[dict exists $expected $name]} {
+        puts "EQUIVALENCE changed $name ([dict get $changed $name] bits): [dict get $expected $name]"
+    } else {
+        puts stderr "EQUIVALENCE FAIL changed: $name differs from revision 2 and is not listed"
+        set failed 1
+    }
+}
+foreach name [dict keys $expected] {
+    if {![dict exists $changed $name]} {
+        puts stderr "EQUIVALENCE FAIL changed: $name is listed but equal to revision 2"
+        set failed 1
+    }
+}
+if {$failed} {
+    exit 1
 }
 
 # Strict pairing leaves only the clock gates without a partner.
 set gates [lmap side {golden candidate} {
     regexp -all {\msg13g2_slgcp_1\M} [read_text $design/in/$side.gates.v]
 }]
+# A proof that found differences gives its unpaired registers in the diagnosis.
 set pairing {"unpaired":\s*\[\s*(\d+),\s*(\d+)\s*\]}
-if {![regexp $pairing [read_text $design/report.json] -> golden_unpaired candidate_unpaired]} {
+if {$differs} {
+    set unpaired {golden 0 candidate 0}
+    foreach item [dict get $diagnosis unmatched] {
+        if {![string match gate:* [dict get $item cause]]} {
+            puts stderr "EQUIVALENCE FAIL registers: [dict get $item register] unpaired: [dict get $item cause]"
+            exit 1
+        }
+        dict incr unpaired [dict get $item design]
+    }
+    set golden_unpaired [dict get $unpaired golden]
+    set candidate_unpaired [dict get $unpaired candidate]
+} elseif {![regexp $pairing [read_text $design/report.json] -> golden_unpaired candidate_unpaired]} {
     puts stderr "EQUIVALENCE FAIL registers: no pairing in $design/report.json"
     exit 1
 }
@@ -225,17 +301,7 @@ proc registers {gates} {
 
 set old [registers $design/in/golden.gates.v]
 set new [registers $candidate]
-set listed {}
-foreach line [split [read_text $added_list] \n] {
-    if {[regexp {^\s*(#|$)} $line]} {
-        continue
-    }
-    if {![regexp {^(\S+)\s+(\S.*)$} $line -> name reason]} {
-        puts stderr "EQUIVALENCE FAIL registers: no reason given in '$line'"
-        exit 1
-    }
-    dict set listed $name $reason
-}
+set listed [read_list $added_list]
 set failed 0
 foreach name $new {
     if {$name ni $old && ![dict exists $listed $name]} {
@@ -258,4 +324,5 @@ foreach name [dict keys $listed] {
 if {$failed} {
     exit 1
 }
-puts "EQUIVALENCE PASS: [llength $old] registers of the old RTL matched, [dict size $listed] listed as added"
+puts "EQUIVALENCE PASS: [llength $old] registers of the old RTL matched, [dict size $listed] listed as added,\
+    [dict size $changed] listed as changed"

@@ -27,7 +27,6 @@ set_design_rules -same_polarity -keep_macros
 # DESIGN
 read_rtl -top $design_top {*}$sources
 read_sdc -read_dir /opt/signoff constraints/func.sdc
-read_sdc -read_dir /opt/signoff constraints/func_scan_out.sdc
 
 # SYNTHESIS
 synthesize -effort high -content_names
