@@ -3,7 +3,7 @@ BUILD ?= build/flow
 export FLOW_BUILD := $(BUILD)
 RTL := $(sort $(wildcard rtl/*.v))
 STAGE_DEPS := flow/settings.tcl
-SDC := constraints/func.sdc constraints/func_scan_out.sdc constraints/shift.sdc
+SDC := constraints/func.sdc constraints/shift.sdc
 
 include tools/tools.mk
 
@@ -19,7 +19,7 @@ endef
 # SYNTHESIS
 synth: $(BUILD)/synth/abaya_bf.v
 
-$(BUILD)/synth/abaya_bf.v: $(RTL) constraints/func.sdc constraints/func_scan_out.sdc tools/synth.tcl $(STAGE_DEPS)
+$(BUILD)/synth/abaya_bf.v: $(RTL) constraints/func.sdc tools/synth.tcl $(STAGE_DEPS)
 	@mkdir -p $(BUILD)/synth
 	$(SYNTHESIZE) $(BUILD)/synth $(RTL) > $(BUILD)/synth/synth.log 2>&1 || { tail -30 $(BUILD)/synth/synth.log; exit 1; }
 	@cat $(BUILD)/synth/units.txt
@@ -40,17 +40,17 @@ $(BUILD)/3_pdn.odb: $(BUILD)/2_scan_swap.odb flow/pdn.tcl $(STAGE_DEPS)
 # PLACEMENT
 place: $(BUILD)/reports/place_timing.txt
 
-$(BUILD)/4_global_place.odb: $(BUILD)/3_pdn.odb flow/global_place.tcl constraints/func.sdc constraints/func_scan_out.sdc $(STAGE_DEPS)
+$(BUILD)/4_global_place.odb: $(BUILD)/3_pdn.odb flow/global_place.tcl constraints/func.sdc $(STAGE_DEPS)
 	$(call run_stage,flow/global_place.tcl,4_global_place)
 
 $(BUILD)/5_scan_stitch.odb: $(BUILD)/4_global_place.odb flow/scan_stitch.tcl $(STAGE_DEPS)
 	$(call run_stage,flow/scan_stitch.tcl,5_scan_stitch)
 	@grep ^SCAN $(BUILD)/5_scan_stitch.log
 
-$(BUILD)/6_detail_place.odb: $(BUILD)/5_scan_stitch.odb flow/detail_place.tcl constraints/func.sdc constraints/func_scan_out.sdc $(STAGE_DEPS)
+$(BUILD)/6_detail_place.odb: $(BUILD)/5_scan_stitch.odb flow/detail_place.tcl constraints/func.sdc $(STAGE_DEPS)
 	$(call run_stage,flow/detail_place.tcl,6_detail_place)
 
-$(BUILD)/reports/place_timing.txt: $(BUILD)/6_detail_place.odb flow/report_place.tcl constraints/func.sdc constraints/func_scan_out.sdc $(STAGE_DEPS)
+$(BUILD)/reports/place_timing.txt: $(BUILD)/6_detail_place.odb flow/report_place.tcl constraints/func.sdc $(STAGE_DEPS)
 	$(call run_stage,flow/report_place.tcl,report_place)
 	@cat $(BUILD)/reports/place_timing.txt
 
@@ -130,7 +130,7 @@ $(FINAL)/abaya_bf.gds: $(FINAL)/abaya_bf.def flow/stream.py flow/density_fill.py
 HANDOFF ?= build/handoff
 HANDOFF_CONFIG ?= signoff/abaya_bf.toml
 HANDOFF_FINAL ?= $(FINAL)
-HANDOFF_FUNC_SDC ?= constraints/func.sdc constraints/func_scan_out.sdc
+HANDOFF_FUNC_SDC ?= constraints/func.sdc
 CORNERS := slow typ fast
 SIGNOFF_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
@@ -205,6 +205,7 @@ equivalence: $(BUILD)/6_detail_place.odb
 REVISION_2 := 8ecb289
 EQUIVALENCE_RTL := build/equivalence_rtl
 ADDED_REGISTERS := tests/cases/equivalence/added_registers.txt
+CHANGED_REGISTERS := tests/cases/equivalence/changed_registers.txt
 
 $(EQUIVALENCE_RTL)/golden/rtl:
 	mkdir -p $(@D)
@@ -212,7 +213,7 @@ $(EQUIVALENCE_RTL)/golden/rtl:
 	tar -xf $(@D)/rtl.tar -C $(@D)
 
 equivalence-rtl: $(EQUIVALENCE_RTL)/golden/rtl $(RTL)
-	$(PROVE_EQUIVALENCE_RTL) $(EQUIVALENCE_RTL)/proof $< rtl $(ADDED_REGISTERS)
+	$(PROVE_EQUIVALENCE_RTL) $(EQUIVALENCE_RTL)/proof $< rtl $(ADDED_REGISTERS) $(CHANGED_REGISTERS)
 
 # The case ties the enable of the peak value gate high, so the bank loads in every cycle.
 equivalence-rtl-bad: CHECKS := $(EQUIVALENCE_RTL)/bad
@@ -222,7 +223,7 @@ equivalence-rtl-bad: $(EQUIVALENCE_RTL)/golden/rtl $(RTL)
 	cp -r rtl $(CHECKS)/rtl
 	sed -i -f tests/cases/equivalence/value_enable_high.sed $(CHECKS)/rtl/peak_entry.v
 	@! cmp -s rtl/peak_entry.v $(CHECKS)/rtl/peak_entry.v || { echo "value_enable_high: no value gate to tie high"; exit 1; }
-	$(call expect_failure,$(PROVE_EQUIVALENCE_RTL) $(CHECKS)/proof $< $(CHECKS)/rtl $(ADDED_REGISTERS),value_enable_high,FAIL abaya_bf: the designs differ)
+	$(call expect_failure,$(PROVE_EQUIVALENCE_RTL) $(CHECKS)/proof $< $(CHECKS)/rtl $(ADDED_REGISTERS) $(CHANGED_REGISTERS),value_enable_high,FAIL changed: .*value differs from revision 2 and is not listed)
 
 clean-flow:
 	rm -rf $(BUILD)
@@ -310,9 +311,8 @@ check-scan-shift-bad: $(BUILD)/6_detail_place.odb tb/scan_shift_tb.sv
 
 RESET_X_RTL ?= $(RTL)
 
-# The RTL holds scan_out at 0, as release 2.1's netlist does in functional mode; release 2.0's does not, so its
-# netlist runs without --scan-out-low.
-RESET_X_NETLIST_FLAGS ?=
+# The RTL holds scan_out at 0, and so does the netlist while test_mode is low.
+RESET_X_NETLIST_FLAGS ?= --scan-out-low
 
 check-reset-x: $(RESET_X_RTL) tb/reset_x_tb.sv
 	python3 scripts/check_reset_x.py --simulator "$(RESET_X_SIMULATOR)" --log $(CHECKS)/reset_x.log --internal \
@@ -485,21 +485,11 @@ gating-report-bad: $(POWER_SIGNOFF)/power/instances.tsv $(UNGATED_REASONS)
 # Rebuilds the layout from the sources, then runs the sign-off command and the project's own checks.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= 7
+SIGNOFF_JOBS ?= 8
 
-# Releases 2.0 and 2.1 are signed off side by side, each with its own configuration and checks, and the
-# two releases' power is compared when both have ended.
-SIGNOFF_LOGS := build/signoff_logs
-
-signoff: $(FINAL)/abaya_bf.gds rel21-gds
-	@mkdir -p $(SIGNOFF_LOGS)
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-rel20 > $(SIGNOFF_LOGS)/rel20.log 2>&1 & rel20=$$!; \
-	$(MAKE) --no-print-directory signoff-rel21 > $(SIGNOFF_LOGS)/rel21.log 2>&1 & rel21=$$!; \
-	wait $$rel20 || status=1; wait $$rel21 || status=1; \
-	cat $(SIGNOFF_LOGS)/rel20.log $(SIGNOFF_LOGS)/rel21.log; \
-	$(MAKE) --no-print-directory power-compare || status=1; \
-	grep -H '^SIGNOFF ' $(SIGNOFF_LOGS)/rel20.log $(SIGNOFF_LOGS)/rel21.log; exit $$status
+signoff: $(FINAL)/abaya_bf.gds
+	signoff run signoff/abaya_bf.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); status=$$?; \
+		$(MAKE) -j1 -k checks checks-bad || status=1; exit $$status
 
 .PHONY: signoff
 
@@ -508,7 +498,7 @@ signoff: $(FINAL)/abaya_bf.gds rel21-gds
 # database at each corner with that run's parasitics. Nothing is rebuilt: the run and the database must exist.
 TIMING_SIGNOFF ?= build/signoff/abaya_bf
 TIMING_TABLES := build/timing_tables
-TIMING_UNTIMED ?=
+TIMING_UNTIMED ?= --untimed=func:scan_out
 TIMING_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
 timing-report:
@@ -535,129 +525,6 @@ timing-report-bad:
 	$(call expect_failure,python3 scripts/timing_tables.py $(CHECKS) $(CHECKS)/timing_tables.rst,arrival_cut,unparsed line)
 
 .PHONY: timing-report timing-report-bad
-
-# RELEASE 2.1
-# Release 2.1 is a change in metal alone on release 2.0's final database, which the stages above build.
-# Its function mode leaves out the scan output exceptions, since its scan outputs are held low there.
-REL21 := build/rel21
-REL21_FINAL := $(REL21)/final
-REL21_SIGNOFF := build/signoff/abaya_bf-rel21
-REL21_SDC := constraints/func.sdc constraints/shift.sdc
-REL21_ENV := FLOW_BUILD=$(REL21) FUNC_SDC=constraints/func.sdc
-
-.PHONY: rel21 rel21-gds signoff-rel20 signoff-rel21 rel21-checks rel21-checks-bad rel21-handoff rel21-handoff-check
-
-rel21: $(REL21_FINAL)/abaya_bf.def
-
-$(REL21)/14_scan_out_eco.odb: $(FINAL)/abaya_bf.def flow/scan_out_eco.tcl $(REL21_SDC) $(STAGE_DEPS)
-	@mkdir -p $(REL21)
-	ECO_START=$(BUILD)/13_final.odb $(REL21_ENV) $(RUN_LAYOUT) flow/scan_out_eco.tcl > $(REL21)/14_scan_out_eco.log 2>&1 \
-		|| { tail -30 $(REL21)/14_scan_out_eco.log; exit 1; }
-	@grep -E '^(SCAN_OUT|TIMING|LIMITS)' $(REL21)/14_scan_out_eco.log | cut -c 1-200
-
-# The report scripts read the stage 13_final and the chain record of their build folder, so the
-# release's folder gives its final database that name and keeps release 2.0's chains.
-$(REL21_FINAL)/abaya_bf.def: $(REL21)/14_scan_out_eco.odb flow/eco_final.tcl $(REL21_SDC) $(STAGE_DEPS)
-	$(REL21_ENV) $(RUN_LAYOUT) flow/eco_final.tcl > $(REL21)/15_eco_final.log 2>&1 || { tail -30 $(REL21)/15_eco_final.log; exit 1; }
-	ln -sf 14_scan_out_eco.odb $(REL21)/13_final.odb
-	cp $(BUILD)/scan_chains.txt $(REL21)/scan_chains.txt
-	@grep -E '^(TIMING|LIMITS)|ANT-000' $(REL21)/15_eco_final.log
-
-# GDS
-# Cells, seal ring and every shape below Metal1 are release 2.0's. Metal fill is redrawn only around
-# the metal that changed.
-rel21-gds: $(REL21_FINAL)/abaya_bf.gds
-
-$(REL21_FINAL)/abaya_bf.gds: $(REL21_FINAL)/abaya_bf.def $(FINAL)/abaya_bf.gds flow/stream.py flow/eco_fill.py $(STAGE_DEPS)
-	klayout -zz -r flow/stream.py -rd def_file=$< -rd map_file=$(call setting,layer_map) \
-		-rd lef_files="$(call setting,tech_lef) $(call setting,cell_lef) $(call setting,pad_lefs) $(call setting,sram_lefs)" \
-		-rd gds_files="$(call setting,cell_gds) $(call setting,sram_gds)" -rd bond_pad=$(call setting,bond_pad_gds) \
-		-rd bond_pad_output=$(REL21_FINAL)/bondpad_70x70.gds \
-		-rd output=$(REL21_FINAL)/abaya_bf.streamed.gds > $(REL21_FINAL)/gds.log 2>&1 || { tail -20 $(REL21_FINAL)/gds.log; exit 1; }
-	side=$$(awk '/^UNITS/ {unit = $$4} /^DIEAREA/ {print $$7 / unit; exit}' $<); \
-	$(KLAYOUT_KIT) -r $(call setting,kit_scripts)/sealring.py -rd width=$$side -rd height=$$side \
-		-rd input=$(abspath $(REL21_FINAL))/abaya_bf.streamed.gds -rd output=$(abspath $(REL21_FINAL))/abaya_bf.sealed.gds \
-		>> $(REL21_FINAL)/gds.log 2>&1 || { tail -20 $(REL21_FINAL)/gds.log; exit 1; }
-	klayout -zz -r flow/eco_fill.py -rd reference=$(FINAL)/abaya_bf.gds -rd input=$(REL21_FINAL)/abaya_bf.sealed.gds \
-		-rd output=$(REL21_FINAL)/abaya_bf.filled.gds -rd seal_offset=$(call setting,seal_offset) \
-		-rd threads=$(call setting,route_threads) >> $(REL21_FINAL)/gds.log 2>&1 || { tail -20 $(REL21_FINAL)/gds.log; exit 1; }
-	mv $(REL21_FINAL)/abaya_bf.filled.gds $@
-	@grep -E '^(STREAM|FILL)' $(REL21_FINAL)/gds.log
-
-# BASE LAYERS
-# A metal-only revision keeps every layer but Metal1 to Metal5 and Via1 to Via4 exactly as released.
-RELEASE_GDS ?= $(FINAL)/abaya_bf.gds
-PYTHON_EXE ?= python3
-
-.PHONY: check-base-layers check-base-layers-bad
-
-check-base-layers: $(FINAL_GDS) $(RELEASE_GDS)
-	$(PYTHON_EXE) scripts/check_base_layers.py $(RELEASE_GDS) $(FINAL_GDS)
-
-# The case moves one inverter of the top cell by one site.
-check-base-layers-bad: $(RELEASE_GDS)
-	@mkdir -p $(CHECKS)
-	klayout -zz -r tests/cases/checks/move_one_cell.py -rd input=$(RELEASE_GDS) -rd output=$(CHECKS)/move_one_cell.gds \
-		-rd cell=sg13g2_inv_1
-	$(call expect_failure,$(PYTHON_EXE) scripts/check_base_layers.py $(RELEASE_GDS) $(CHECKS)/move_one_cell.gds,move_one_cell,BASE LAYERS FAIL instances: cell abaya_bf places sg13g2_inv_1)
-
-# The region that the ECO changed, with its new nets highlighted.
-doc/layout_rel21_region.png: $(REL21_FINAL)/abaya_bf.def flow/eco_picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
-		openroad -gui -exit -no_splash flow/eco_picture.tcl > $(REL21)/picture.log 2>&1
-
-# OWN CHECKS OF RELEASE 2.1
-# The own checks run on the release's layout, netlist, chain record and sign-off folder.
-REL21_CHECK_VARS := $(REL21_ENV) FINAL_DEF=$(REL21_FINAL)/abaya_bf.def FINAL_NETLIST=$(REL21_FINAL)/abaya_bf.v \
-	FINAL_GDS=$(REL21_FINAL)/abaya_bf.gds SCAN_CHAINS=$(REL21)/scan_chains.txt CHECKS=$(REL21)/checks \
-	FILL_SIGNOFF=$(REL21_SIGNOFF) FILL_TIMING=$(REL21)/fill_timing IR_SHIFT=$(REL21)/ir_shift \
-	IR_SHIFT_SPEF=$(REL21_SIGNOFF)/parasitics/slow_1p08V_125C.spef TIMING_SIGNOFF=$(REL21_SIGNOFF) \
-	TIMING_TABLES=$(REL21)/timing_tables BIST_NETLIST_LOGS=$(REL21)/bist_netlist POWER_SIGNOFF=$(REL21_SIGNOFF) \
-	POWER_REPORTS=$(REL21)/power SPARES_DEF=$(BUILD)/7_spares.def RESET_X_NETLIST_FLAGS=--scan-out-low \
-	TIMED=$(REL21)/timed TIMED_SPEF_DIR=$(REL21_SIGNOFF)/parasitics TIMING_UNTIMED=--untimed=func:scan_out
-
-rel21-checks: rel21-gds
-	$(MAKE) -j1 -k $(REL21_CHECK_VARS) check-scan-shift check-reset-x-netlist check-utilization check-spares \
-		check-decap check-tm2 check-bist-netlist check-fill-timing ir-shift timing-report check-base-layers \
-		gating-report timed-runs
-
-# Power by unit and kind of release 2.1 against release 2.0, from both sign-off runs.
-power-compare:
-	$(MAKE) --no-print-directory $(REL21_CHECK_VARS) power-breakdown POWER_COMPARE="build/signoff/abaya_bf $(FINAL_NETLIST)"
-
-.PHONY: power-compare
-
-# The timing-annotated runs alone, which take about 25 minutes.
-rel21-timed: rel21-gds
-	$(MAKE) -j1 $(REL21_CHECK_VARS) timed-runs
-
-.PHONY: rel21-timed
-
-# Release 2.0's netlist, whose scan_out follows the ring node counters, stands for pads left toggling.
-rel21-checks-bad: rel21-gds
-	$(MAKE) -j1 -k $(REL21_CHECK_VARS) check-base-layers-bad timed-bist-bad timed-scan-bad timed-missing-bad \
-		check-reset-x-mux-tied-bad
-	$(MAKE) -j1 $(REL21_CHECK_VARS) TIMED_NETLIST=$(FINAL_NETLIST) check-reset-x-scan-out-bad
-
-# SIGN-OFF OF BOTH RELEASES
-# Each release is signed off with its own configuration, side by side.
-signoff-rel20: $(FINAL)/abaya_bf.gds
-	signoff run signoff/abaya_bf.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); status=$$?; \
-		$(MAKE) -j1 -k checks checks-bad || status=1; exit $$status
-
-signoff-rel21: rel21-gds
-	signoff run signoff/abaya_bf_rel21.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); status=$$?; \
-		$(MAKE) -j1 -k rel21-checks rel21-checks-bad || status=1; exit $$status
-
-# HAND-OFF VIEWS OF RELEASE 2.1
-REL21_HANDOFF_VARS := $(REL21_ENV) HANDOFF=$(REL21)/handoff HANDOFF_CONFIG=signoff/abaya_bf_rel21.toml \
-	HANDOFF_FINAL=$(REL21_FINAL) HANDOFF_CHECK=$(REL21)/handoff_check HANDOFF_FUNC_SDC=constraints/func.sdc
-
-rel21-handoff: rel21-gds
-	$(MAKE) --no-print-directory $(REL21_HANDOFF_VARS) handoff
-
-rel21-handoff-check:
-	$(MAKE) --no-print-directory $(REL21_HANDOFF_VARS) handoff-check
 
 # TIMING-ANNOTATED NETLIST RUNS
 # SDF of the final netlist at the slow corner (maximum delays) and the fast corner (minimum delays), from

@@ -290,6 +290,8 @@ proc output_net {inst name} {
 
 set lockup [$db findMaster $lockup_master]
 set tie_high [$db findMaster $tie_high_master]
+set scan_out_and [$db findMaster $scan_out_master]
+set test_mode_net [lindex [pad_core_net test_mode] 1]
 set report [open $build_dir/scan_chains.txt w]
 set lockups 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -340,7 +342,17 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             odb::dbNet_destroy $old_net
         }
     }
-    $out_pin connect $net
+
+    # The scan output is held low while test_mode is low, so the pads stay quiet in function.
+    set gate [odb::dbInst_create $block $scan_out_and scan_out_gate_$chain]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $test_mode_net
+    set out_net [odb::dbNet_create $block scan_out_$chain.scan]
+    [$gate findITerm X] connect $out_net
+    $out_pin connect $out_net
+    set end [lindex $order($chain) end]
+    $gate setLocation [[$end getBBox] xMin] [[$end getBBox] yMin]
+    $gate setPlacementStatus PLACED
     puts [format "SCAN CHAIN %d: %d flops, from %s to %s" $chain $count \
         [[lindex $order($chain) 0] getName] [[lindex $order($chain) end] getName]]
 }

@@ -158,6 +158,7 @@ set scan_twins {
 }
 set lockup_master sg13g2_dllrq_1
 set tie_high_master sg13g2_tiehi
+set scan_out_master sg13g2_and2_1
 set core_clock clk_core
 set edge_clocks {clk_adc west clk_ring east}   ;# domains whose flops sit at one edge of the core
 
@@ -202,11 +203,10 @@ proc load_stage {name} {
 }
 
 # CONSTRAINTS
-# Release 2.0's function mode adds the scan output exceptions, which release 2.1 leaves out.
 if {[info exists ::env(FUNC_SDC)]} {
     set func_sdc $::env(FUNC_SDC)
 } else {
-    set func_sdc {constraints/func.sdc constraints/func_scan_out.sdc}
+    set func_sdc {constraints/func.sdc}
 }
 
 proc read_func_sdc {} {

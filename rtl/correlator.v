@@ -309,13 +309,17 @@ module correlator #(
 
     wire host_replica = step_replica & ((step == 3'd1) | (step == 3'd2));
 
+    // The replica memory sees the ring's write data only in its write steps, and 0 otherwise.
+    wire replica_write = host_replica & reg_write;
+    wire [15:0] replica_din = replica_write ? ((step == 3'd2) ? reg_wdata[31:16] : reg_wdata[15:0]) : 16'd0;
+
     correlator_replica u_replica (
         .clk       (clk),
         .test_mode (test_mode),
         .read_en   (in_slot | (host_replica & ~reg_write)),
-        .write_en  (host_replica & reg_write),
+        .write_en  (replica_write),
         .addr      (array_busy ? slot_cycle : replica_address),
-        .din       ((step == 3'd2) ? reg_wdata[31:16] : reg_wdata[15:0]),
+        .din       (replica_din),
         .dout      (replica_dout),
         .bist_sel  (replica_bist_sel),
         .bist_men  (replica_bist_men),

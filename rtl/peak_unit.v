@@ -400,7 +400,18 @@ module peak_unit (
         end
     end
 
-    always @(posedge clk) begin
+    // The down-sweep registers load only in the request cycle, while the ring's command is held
+    // stable under the synchronized request, and hold otherwise.
+    wire        time_down_clk;
+
+    clock_gate u_time_down_gate (
+        .clk         (clk),
+        .enable      (reg_req),
+        .test_enable (scan_en),
+        .gated_clk   (time_down_clk)
+    );
+
+    always @(posedge time_down_clk) begin
         time_down <= read_time;
         declared_down <= read_declared;
     end

@@ -9,7 +9,7 @@ LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMet
 SETTINGS = """
 source flow/settings.tcl
 foreach name {row_height core_utilization placement_growth ring_halo block_halo sram_masters scan_chains scan_balance scan_twins
-              lockup_master top_signal_layer signal_layers cell_lef pad_lefs sram_lefs} {
+              lockup_master scan_out_master top_signal_layer signal_layers cell_lef pad_lefs sram_lefs} {
     puts "$name\\t[join [set $name]]"
 }
 foreach side [array names pads] {
@@ -251,7 +251,8 @@ class Checker:
                 if master in scan and pin == "SCD" or master == self.config["lockup_master"][0] and pin == "D" \
                         or instance in outputs and pin == "c2p":
                     found.append((instance, pin))
-                elif re.match(r"sg13g2_(buf|dlygate|inv)_", master) and instance not in seen:
+                elif (re.match(r"sg13g2_(buf|dlygate|inv)_", master) or master == self.config["scan_out_master"][0] and pin == "A") \
+                        and instance not in seen:
                     seen.add(instance)
                     output = next(p for p, way in self.masters[master]["pins"].items() if way == "OUTPUT")
                     if (instance, output) in pin_net:

@@ -35,7 +35,6 @@ step floorplan make check-floorplan
 step floorplan_refuses_bad_input make check-floorplan-bad
 step equivalence make equivalence
 step early signoff_step signoff/abaya_bf.toml build/ci/signoff_early --early build/flow/6_detail_place.def
-step release_2_1_configuration signoff validate signoff/abaya_bf_rel21.toml
 
 echo "ci: $passed passed, $failed failed"
 [ $failed -eq 0 ]

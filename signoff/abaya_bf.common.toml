@@ -96,7 +96,99 @@ from = ["u_core.u_capture.config_word"]
 to = ["u_core.u_adc_frontend.manual_codes", "u_core.u_adc_frontend.manual_mode", "u_core.u_adc_frontend.recovery_limit"]
 reason = "configuration word held stable by the core until the acknowledge; the front end loads it on the synchronized request"
 
+# Every register, macro pin and clock gate enable of clk_core that the ring's command and write data
+# reach, as the crossings report of run r28 lists them. Clock gate copies follow their gate's name.
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_register_ring.gen_node[*].u_node.command", "u_core.u_register_ring.gen_node[*].u_node.data"]
+to = [
+    "u_core.u_bist_control.bist_busy",
+    "u_core.u_bist_control.engine_start",
+    "u_core.u_bist_control.reg_ok",
+    "u_core.u_bist_control.reg_rdata",
+    "u_core.u_capture.config_pending",
+    "u_core.u_capture.enabled",
+    "u_core.u_capture.fill_ahead",
+    "u_core.u_capture.fill_count",
+    "u_core.u_capture.gain_codes",
+    "u_core.u_capture.gain_manual",
+    "u_core.u_capture.gain_recovery",
+    "u_core.u_capture.reg_ok",
+    "u_core.u_capture.reg_rdata",
+    "u_core.u_capture.restart_count",
+    "u_core.u_capture.stream_restart",
+    "u_core.u_correlator.accepted",
+    "u_core.u_correlator.answer",
+    "u_core.u_correlator.array_enabled",
+    "u_core.u_correlator.done",
+    "u_core.u_correlator.pass_cycles_last",
+    "u_core.u_correlator.pass_cycles_longest",
+    "u_core.u_correlator.read_channel",
+    "u_core.u_correlator.read_host",
+    "u_core.u_correlator.read_sweep",
+    "u_core.u_correlator.read_valid",
+    "u_core.u_correlator.replica_address",
+    "u_core.u_correlator.replica_loaded",
+    "u_core.u_correlator.result_address",
+    "u_core.u_correlator.result_pending",
+    "u_core.u_correlator.ring_addr_even",
+    "u_core.u_correlator.ring_addr_odd",
+    "u_core.u_correlator.ring_address",
+    "u_core.u_correlator.ring_rd_en",
+    "u_core.u_correlator.step",
+    "u_core.u_correlator.step_replica",
+    "u_core.u_correlator.u_answer_gate.u_cell*.GATE",
+    "u_core.u_correlator.u_newest_lag_gate.u_cell*.GATE",
+    "u_core.u_correlator.u_pass_cycles_last_gate.u_cell*.GATE",
+    "u_core.u_correlator.u_pass_cycles_longest_gate.u_cell*.GATE",
+    "u_core.u_correlator.u_replica.u_sram.u_macro.A_DIN",
+    "u_core.u_correlator.u_replica.u_sram.u_macro.A_REN",
+    "u_core.u_correlator.u_replica.u_sram.u_macro.A_WEN",
+    "u_core.u_correlator.u_replica_address_gate.u_cell*.GATE",
+    "u_core.u_correlator.u_result_address_gate.u_cell*.GATE",
+    "u_core.u_correlator.u_result_dn.u_sram.macro_read_q",
+    "u_core.u_correlator.u_result_dn.u_sram.u_macro.A_ADDR",
+    "u_core.u_correlator.u_result_dn.u_sram.u_macro.A_MEN",
+    "u_core.u_correlator.u_result_dn.u_sram.u_macro.A_REN",
+    "u_core.u_correlator.u_result_up.u_sram.macro_read_q",
+    "u_core.u_correlator.u_result_up.u_sram.u_macro.A_ADDR",
+    "u_core.u_correlator.u_result_up.u_sram.u_macro.A_MEN",
+    "u_core.u_correlator.u_result_up.u_sram.u_macro.A_REN",
+    "u_core.u_correlator.u_ring_address_gate.u_cell*.GATE",
+    "u_core.u_peak_unit.armed",
+    "u_core.u_peak_unit.closed",
+    "u_core.u_peak_unit.declared_down",
+    "u_core.u_peak_unit.entry[*].u_entry.declared",
+    "u_core.u_peak_unit.entry[*].u_entry.state",
+    "u_core.u_peak_unit.lag_break",
+    "u_core.u_peak_unit.phase_clear",
+    "u_core.u_peak_unit.result_aborted",
+    "u_core.u_peak_unit.result_ready",
+    "u_core.u_peak_unit.seen",
+    "u_core.u_peak_unit.threshold",
+    "u_core.u_peak_unit.time_down",
+    "u_core.u_peak_unit.u_clock_gate.u_cell*.GATE",
+    "u_core.u_peak_unit.u_closed_gate.u_cell*.GATE",
+    "u_core.u_peak_unit.u_interpolator.state",
+    "u_core.u_peak_unit.u_threshold_gate.u_cell*.GATE",
+    "u_core.u_peak_unit.u_window_length_gate.u_cell*.GATE",
+    "u_core.u_peak_unit.u_window_start_gate.u_cell*.GATE",
+    "u_core.u_peak_unit.window_length",
+    "u_core.u_peak_unit.window_start",
+    "u_core.u_phase_unit.delay_scale",
+    "u_core.u_phase_unit.phase_per_lag",
+    "u_core.u_phase_unit.reference",
+    "u_core.u_phase_unit.u_delay_scale_gate.u_cell*.GATE",
+    "u_core.u_phase_unit.u_phase_per_lag_gate.u_cell*.GATE",
+    "u_core.u_register_ring.gen_node[3].u_port.ok",
+    "u_core.u_register_ring.gen_node[3].u_port.rdata",
+    "u_core.u_register_ring.gen_node[4].u_port.ok",
+    "u_core.u_register_ring.gen_node[4].u_port.rdata",
+    "u_core.u_register_ring.u_chip_registers.irq_enable",
+    "u_core.u_register_ring.u_chip_registers.irq_enable_bist",
+    "u_core.u_register_ring.u_chip_registers.reg_ok",
+    "u_core.u_register_ring.u_chip_registers.reg_rdata",
+    "u_core.u_register_ring.u_chip_registers.scratch",
+    "u_core.u_register_ring.u_chip_registers.u_scratch_gate.u_cell*.GATE",
+]
 reason = "command and write data held stable by the node until the acknowledge; the core side acts on the synchronized request"
