@@ -207,11 +207,6 @@ if {$differs} {
     set diagnosis [dict get [json::json2dict [read_text $design/report.json]] diagnosis]
     set found [dict get $diagnosis failing_found]
     set failing [dict get $diagnosis failing]
-    if {[dict get $diagnosis undecided] != 0 || [llength $failing] != $found} {
-        puts stderr "EQUIVALENCE FAIL changed: [dict get $diagnosis undecided] points undecided,\
-            [llength $failing] of $found differences reported"
-        exit 1
-    }
 }
 set changed {}
 foreach point $failing {
@@ -236,6 +231,11 @@ foreach name [dict keys $expected] {
         puts stderr "EQUIVALENCE FAIL changed: $name is listed but equal to revision 2"
         set failed 1
     }
+}
+if {$differs && ([dict get $diagnosis undecided] != 0 || [llength $failing] != $found)} {
+    puts stderr "EQUIVALENCE FAIL changed: [dict get $diagnosis undecided] points undecided,\
+        [llength $failing] of $found differences reported"
+    set failed 1
 }
 if {$failed} {
     exit 1
