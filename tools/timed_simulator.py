@@ -49,7 +49,7 @@ def check_total(text):
 
 
 def violations(path, scope):
-    """Rows of the violation report as (time in ps, instance below the scope, cell, check)."""
+    """Rows of the violation report as (time in ps, instance below the scope, cell, check, limit in ps)."""
     lines = Path(path).read_text().splitlines()
     if not lines or lines[0] != REPORT_HEADER:
         raise ValueError(f"{path}: not a violation report")
@@ -58,5 +58,5 @@ def violations(path, scope):
         fields = line.split("\t")
         if len(fields) != 8 or not fields[1].startswith(scope + "."):
             raise ValueError(f"{path}:{number}: unparsed line: {line}")
-        rows.append((int(fields[0]), fields[1][len(scope) + 1:], fields[2], fields[3].lstrip("$")))
+        rows.append((int(fields[0]), fields[1][len(scope) + 1:], fields[2], fields[3].lstrip("$"), int(fields[6])))
     return rows

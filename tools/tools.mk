@@ -35,6 +35,12 @@ RESET_X_NETLIST_SIMULATOR = poppy sim --top reset_x_tb +define+FUNCTIONAL +defin
 BIST_NETLIST_SIMULATOR = poppy sim --top bist_netlist_tb +define+FUNCTIONAL -nospecify --threads 2 --build-threads 2 \
 	$(TB_KIT_MODELS)
 
+# CROSSING STABILITY SIMULATIONS
+# A reference copy of the design runs beside the bench's, and two simulations share the four threads of a check.
+STABILITY_RTL_SIMULATOR = poppy sim +define+FUNCTIONAL --top abaya_bf_tb --threads 2 --build-threads 2 $(TB_KIT_MODELS)
+STABILITY_NETLIST_SIMULATOR = poppy sim +define+FUNCTIONAL -nospecify --top abaya_bf_tb --threads 2 --build-threads 2 \
+	$(TB_KIT_MODELS)
+
 # TIMING-ANNOTATED NETLIST RUNS
 # The kit's cell and SRAM models keep their specify blocks, negative limits act, and a violation toggles the
 # cell's notifier. The SRAMs are timed at their pins, so the SDF's clock-to-output is the macro's own.
