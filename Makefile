@@ -285,10 +285,11 @@ CHECK_LAYOUT := python3 scripts/check_layout.py $(CHECK_LEFS)
 	check-decap-bad check-tm2-bad check-bist-netlist check-bist-netlist-bad
 
 checks: check-scan-shift check-reset-x check-reset-x-netlist check-utilization check-spares check-decap check-tm2 \
-	check-bist-netlist check-fill-timing ir-shift timing-report power-breakdown gating-report equivalence-rtl
+	check-bist-netlist check-fill-timing ir-shift timing-report power-breakdown gating-report equivalence-rtl timed-runs
 
 checks-bad: check-scan-shift-bad check-reset-x-bad check-utilization-bad check-spares-bad check-decap-bad check-tm2-bad \
-	check-bist-netlist-bad check-fill-timing-bad ir-shift-bad timing-report-bad gating-report-bad equivalence-rtl-bad
+	check-bist-netlist-bad check-fill-timing-bad ir-shift-bad timing-report-bad gating-report-bad equivalence-rtl-bad \
+	timed-runs-bad
 
 # A check given a bad input must fail, and with the miss that the input was made for.
 define expect_failure
@@ -526,12 +527,59 @@ timing-report-bad:
 
 .PHONY: timing-report timing-report-bad
 
+# CROSSING STABILITY
+# Sign-off judges the crossings' structure only. Here the source of every qualified crossing is made unknown for
+# its destinations' clock while their synchronized qualifier is low, in the bench runs on the RTL and the final
+# netlist, and each destination is compared with a second copy of the design that sees the real source. The
+# destinations are traced in the netlist, and the RTL runs watch the same ones.
+STABILITY := $(CHECKS)/crossing_stability
+STABILITY_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+STABILITY_LIBERTY := $(addprefix --liberty ,$(STABILITY_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(STABILITY_KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+	$(foreach size,512x16 512x32 512x64,$(STABILITY_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_typ_1p20V_25C.lib))
+STABILITY_CHECK = python3 scripts/check_crossing_stability.py --simulator "$(STABILITY_NETLIST_SIMULATOR)" \
+	$(STABILITY_LIBERTY) --parallel 2
+
+.PHONY: check-crossing-stability check-crossing-stability-bad rel21-netlist
+
+checks: check-crossing-stability
+checks-bad: check-crossing-stability-bad
+
+check-crossing-stability: $(FINAL_DEF) $(RTL) tb/abaya_bf_tb.sv tb/crossing_stability_probe.sv
+	$(STABILITY_CHECK) --rtl-simulator "$(STABILITY_RTL_SIMULATOR)" --rtl $(RTL) --work $(STABILITY)/release \
+		$(FINAL_NETLIST)
+
+# Release 2.1 is rebuilt by its own make in a tree taken from its release commit, so a shallow checkout cannot
+# build it. Variables given on this command line are kept from that make, since they name this tree's folders.
+REL21_COMMIT := 3058f60
+REL21_TREE := build/release_2.1
+REL21_NETLIST ?= $(REL21_TREE)/build/rel21/final/abaya_bf.v
+
+rel21-netlist: $(REL21_TREE)/build/rel21/final/abaya_bf.v
+
+$(REL21_TREE)/build/rel21/final/abaya_bf.v:
+	rm -rf $(REL21_TREE)
+	mkdir -p $(REL21_TREE)
+	git archive -o $(REL21_TREE).tar $(REL21_COMMIT)
+	tar -xf $(REL21_TREE).tar -C $(REL21_TREE)
+	cd $(REL21_TREE) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) rel21
+
+# Release 2.1's peak read registers load in every cycle a value that the ring's command selects, and the second
+# case ties the enable of release 3.0's time_down gate high. Each must fail by that register's name in the peak
+# run, which reads the peak registers while the entries hold declared peaks.
+check-crossing-stability-bad: $(FINAL_DEF) $(REL21_NETLIST) tb/abaya_bf_tb.sv tb/crossing_stability_probe.sv
+	@mkdir -p $(STABILITY)
+	sed -f tests/cases/stability/time_down_gate_tied.sed $(FINAL_NETLIST) > $(STABILITY)/time_down_gate_tied.v
+	@! cmp -s $(FINAL_NETLIST) $(STABILITY)/time_down_gate_tied.v || { echo "time_down_gate_tied: no gate to tie"; exit 1; }
+	$(call expect_failure,$(STABILITY_CHECK) --runs peak --work $(STABILITY)/release_2.1 $(REL21_NETLIST),stability_release_2.1,STABILITY ERROR .*u_core.u_peak_unit.time_down)
+	$(call expect_failure,$(STABILITY_CHECK) --runs peak --work $(STABILITY)/time_down_gate_tied $(STABILITY)/time_down_gate_tied.v,time_down_gate_tied,STABILITY ERROR .*u_core.u_peak_unit.time_down)
+
 # TIMING-ANNOTATED NETLIST RUNS
 # SDF of the final netlist at the slow corner (maximum delays) and the fast corner (minimum delays), from
 # sign-off's extraction, which holds no density fill. The slow SDF is therefore about 0.3 ns optimistic at the
 # worst path, and the fill-load timing (check-fill-timing) stays the timing figure of the layout.
-# The scan shift, BIST, reset and workload benches then run on the kit's timed models with that SDF. The
-# netlist, chain record and SPEF folder are variables, so the same targets serve release 2.1.
+# The scan shift, BIST, reset and workload benches then run on the kit's timed models with that SDF, each
+# at both corners.
 TIMED ?= build/timed
 TIMED_NETLIST ?= $(FINAL_NETLIST)
 TIMED_CHAINS ?= $(SCAN_CHAINS)
@@ -539,11 +587,11 @@ TIMED_SPEF_DIR ?= build/signoff/abaya_bf/parasitics
 TIMED_RESET_FLAGS ?= $(RESET_X_NETLIST_FLAGS)
 TIMED_PARALLEL ?= 6
 TIMED_SDF := $(TIMED)/sdf
-TIMED_RUNS := scan-slow scan-fast bist-slow bist-fast reset-slow reset-fast workload-slow
+TIMED_RUNS := scan-slow scan-fast bist-slow bist-fast reset-slow reset-fast workload-slow workload-fast
 spef_corner = $(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C)
 
 .PHONY: sdf timed-runs timed-runs-bad timed-summary timed-bist-bad timed-scan-bad timed-missing-bad \
-	check-reset-x-scan-out-bad check-reset-x-mux-tied-bad $(addprefix timed-,$(TIMED_RUNS))
+	timed-reset-window-bad check-reset-x-scan-out-bad $(addprefix timed-,$(TIMED_RUNS))
 
 sdf: $(TIMED_SDF)/abaya_bf_slow.sdf $(TIMED_SDF)/abaya_bf_fast.sdf
 
@@ -571,8 +619,12 @@ endef
 
 $(foreach run,$(TIMED_RUNS),$(eval $(call timed_target,$(word 1,$(call run_words,$(run))),$(word 2,$(call run_words,$(run))))))
 
+# The two workload runs take about 16 minutes each, so they start first and the others run beside them.
+TIMED_JOBS ?= 4
+TIMED_ORDER := workload-slow workload-fast bist-slow bist-fast scan-slow scan-fast reset-slow reset-fast
+
 timed-runs:
-	@status=0; for run in $(TIMED_RUNS); do $(MAKE) --no-print-directory timed-$$run || status=1; done; \
+	@status=0; $(MAKE) --no-print-directory -k -j $(TIMED_JOBS) $(addprefix timed-,$(TIMED_ORDER)) || status=1; \
 	$(MAKE) --no-print-directory timed-summary; exit $$status
 
 timed-summary:
@@ -580,7 +632,7 @@ timed-summary:
 		cat $(TIMED)/$$run/summary.txt 2>/dev/null || echo "TIMED $$run: not run"; \
 	done
 
-timed-runs-bad: timed-bist-bad timed-scan-bad timed-missing-bad check-reset-x-scan-out-bad
+timed-runs-bad: timed-bist-bad timed-scan-bad timed-missing-bad timed-reset-window-bad check-reset-x-scan-out-bad
 
 # The case gives u_ring_3's macro a clock-to-output of 10 ns, longer than the core period, so its engine
 # reads old words and BIST must fail.
@@ -591,7 +643,7 @@ timed-bist-bad: $(TIMED_SDF)/abaya_bf_slow.sdf
 	$(call expect_failure,$(call timed_run,bist,slow,$(CHECKS)/sram_output_late.sdf,$(CHECKS)/sram_output_late),sram_output_late,u_ring_3 failed on a good memory)
 
 # The case takes the delay out of one scan link at the fast corner (the launching flop's clock-to-output and the
-# wire) and makes the capturing flop's clock 60 ps later, so the shifted bit reaches the scan input inside its
+# wire) and gives the capturing flop's clock wire 100 ps, so the shifted bit reaches the scan input inside its
 # setup and hold window. The kit's hold limit there is negative, so the data edge comes before the clock edge and
 # the simulator names the violation a setup one.
 timed-scan-bad: $(TIMED_SDF)/abaya_bf_fast.sdf
@@ -607,20 +659,21 @@ timed-missing-bad: $(TIMED_SDF)/abaya_bf_slow.sdf
 	@! cmp -s $< $(CHECKS)/instance_missing.sdf || { echo "instance_missing: no instance renamed"; exit 1; }
 	$(call expect_failure,$(call timed_run,reset,slow,$(CHECKS)/instance_missing.sdf,$(CHECKS)/instance_missing),instance_missing,TIMED ERROR .* SDF entries not applied)
 
-# Release 2.0's scan_out follows the ring node counters in functional mode, so the check that it holds 0 must
-# refuse that netlist.
-check-reset-x-scan-out-bad: $(TIMED_NETLIST) tb/reset_x_tb.sv
-	$(call expect_failure,python3 scripts/check_reset_x.py --simulator "$(RESET_X_NETLIST_SIMULATOR)" --scan-out-low \
-		--log $(CHECKS)/scan_out_toggles_simulation.log $(TIMED_NETLIST),scan_out_toggles,RESET ERROR .* scan_out is .* not 0000)
-
-# Release 2.1's netlist with the select pin of each scan_out mux moved to its group's tie-high net, as an ECO
-# that tied the selects high would leave it. The muxes are the cells that drive the scan_out_held nets.
-check-reset-x-mux-tied-bad: $(TIMED_NETLIST) tb/reset_x_tb.sv
+# The case gives the core's configuration request flop a setup limit of 8 ns, so that it fails at its first
+# changes after the core reset has ended. The ring reset is still asserted then, and its window must not
+# cover a flop of clk_core.
+timed-reset-window-bad: $(TIMED_SDF)/abaya_bf_slow.sdf
 	@mkdir -p $(CHECKS)
-	awk '/^ sg13g2_mux2_1 spare_/ {mux = $$2} /\.X\(scan_out_held_/ {group = mux; sub(/_mux2.*/, "", group); \
-		print "/ " mux " (/,/);/s/\\.S([^)]*)/.S(" group "_high_0_net)/"}' $(TIMED_NETLIST) > $(CHECKS)/mux_select_tied.sed
-	sed -f $(CHECKS)/mux_select_tied.sed $(TIMED_NETLIST) > $(CHECKS)/mux_select_tied.v
-	@test $$(diff $(TIMED_NETLIST) $(CHECKS)/mux_select_tied.v | grep -c '^>') -eq 4 \
-		|| { echo "mux_select_tied: not all four mux selects were moved"; exit 1; }
+	sed -f tests/cases/timed/config_req_setup_long.sed $< > $(CHECKS)/config_req_setup_long.sdf
+	@! cmp -s $< $(CHECKS)/config_req_setup_long.sdf || { echo "config_req_setup_long: no limit changed"; exit 1; }
+	$(call expect_failure,$(call timed_run,reset,slow,$(CHECKS)/config_req_setup_long.sdf,$(CHECKS)/config_req_setup_long,$(addprefix --check-flag=,$(TIMED_RESET_FLAGS))),config_req_setup_long,TIMED VIOLATION .* setup u_core.u_capture.config_req.* inside the rst_ring_n window)
+
+# The final netlist with the test_mode input of the four scan_out gates tied high, so that the chain ends
+# reach the pads in functional mode.
+check-reset-x-scan-out-bad: $(TIMED_NETLIST) tb/reset_x_tb.sv
+	@mkdir -p $(CHECKS)
+	sed -f tests/cases/timed/scan_out_gate_open.sed $(TIMED_NETLIST) > $(CHECKS)/scan_out_gate_open.v
+	@test $$(diff $(TIMED_NETLIST) $(CHECKS)/scan_out_gate_open.v | grep -c '^>') -eq 4 \
+		|| { echo "scan_out_gate_open: not all four gate inputs were tied"; exit 1; }
 	$(call expect_failure,python3 scripts/check_reset_x.py --simulator "$(RESET_X_NETLIST_SIMULATOR)" --scan-out-low \
-		--log $(CHECKS)/mux_select_tied_simulation.log $(CHECKS)/mux_select_tied.v,mux_select_tied,RESET ERROR .* scan_out is .* not 0000)
+		--log $(CHECKS)/scan_out_gate_open_simulation.log $(CHECKS)/scan_out_gate_open.v,scan_out_gate_open,RESET ERROR .* scan_out is .* not 0000)

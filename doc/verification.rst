@@ -209,115 +209,167 @@ delays at the fast one. The SRAMs are timed at their pins, with the clock to
 the slow SDF is about 0.3 ns optimistic at the worst path, and the
 fill-load timing check stays the timing figure of the layout.
 
-===================  ================================================  ==========
-Target               Run                                               Corners
-===================  ================================================  ==========
-timed-scan-CORNER    scan shift through all four chains at 40 ns,      slow, fast
-                     ``test_mode`` high
-timed-bist-CORNER    the twelve BIST cases with ``ring_irq``           slow, fast
-timed-reset-CORNER   the four-state reset run with one ring frame      slow, fast
-timed-workload-slow  the locked bench's workload run at 8.695 ns       slow
-===================  ================================================  ==========
+======================  ================================================  ==========
+Target                  Run                                               Corners
+======================  ================================================  ==========
+timed-scan-CORNER       scan shift through all four chains at 40 ns,      slow, fast
+                        ``test_mode`` high
+timed-bist-CORNER       the twelve BIST cases with ``ring_irq``           slow, fast
+timed-reset-CORNER      the four-state reset run with one ring frame      slow, fast
+timed-workload-CORNER   the locked bench's workload run at 8.695 ns       slow, fast
+======================  ================================================  ==========
 
-A run fails when its own check fails, when an SDF entry is not applied or
-a model path keeps its default delay, and when a timing check is violated
-outside the exemptions below. Each run writes its violation reports and a
-summary (``summary.txt``) with the corner, wall time, checks annotated and
-violated, the exempt counts by group and the violations left.
+Every bench starts its clocks at time 0 and asserts the resets on a design
+that starts unknown, as on silicon. ``make timed-runs`` runs all eight and
+prints their summaries. A run fails when its own check fails, when an SDF
+entry is not applied or a model path keeps its default delay, and when a
+timing check is violated outside the groups below. Each run writes its
+violation reports and a summary (``summary.txt``) with the corner, wall
+time, checks annotated and violated, the exempt count of each group and the
+violations left, each named with the reset windows that it fell in.
 
-Exemptions
-~~~~~~~~~~
+In timed runs the workload bench is given ``+gain_window_ns``, the clk_adc
+period less the output budget of ``adc_gain`` in the specification's limits
+(40 - 26 = 14 ns). A change of a gain pin later than that after the clk_adc
+rising edge is an error. Zero-delay runs keep the check that the pins change
+in the time step of the edge.
 
-Some checks fire by design (design review, R1 and R2). They are taken only
-from lists that the project keeps, and each group is counted apart:
+Exempt groups
+~~~~~~~~~~~~~
 
-==================  ===================================  =========================
-Group               Cells                                When
-==================  ===================================  =========================
-synchronizer        the first flop of another domain     always
-                    behind each ``synchroniser`` source
-                    of the crossing table
-reset_synchronizer  the ``to`` flops of the ``reset``    always
-                    crossings
-gate_in_reset       the gate cells (clones included) of  from the fall of
-                    every RTL clock gate whose enable    ``rst_core_n`` until its
-                    holds ``~rst_n``                     synchronizer releases
-                                                         the core
-scan_after_lockup   the flop behind each lockup latch    functional runs only
-                    of the chain record
-==================  ===================================  =========================
+Some checks fire by design (design review, R1, R2 and T2). The groups are
+built from lists that the project keeps: ``tb/timed_exemptions.toml`` names
+the crossing table, each reset with its clock pad and release flop, and the
+scan pin of group 3, whose flops come from the chain record. Each group is
+counted apart in every run.
 
-A module bound into the bench holds the notifier of each listed cell at 0
-for its group's time, so that an exempt violation is still reported and
-counted but makes no X, as a metastable first stage resolves in silicon.
-The report names the cell and the kind of check but not the pin, so a
-setup or hold violation of a listed flop counts in its group whichever
-data pin it was on. Recovery and removal are exempt for the reset
-synchronizers alone, and a width check never.
+=====  ==================  ========================================  ==============  ===============================
+Group  Name                Cells                                     Checks          When
+=====  ==================  ========================================  ==============  ===============================
+1      synchronizer        the first flop of another domain behind   setup, hold     functional runs
+                           each ``synchroniser`` source of the
+                           crossing table
+1      reset_synchronizer  the ``to`` flops of the ``reset``         setup, hold,    functional runs
+                           crossings                                 recovery,
+                                                                     removal
+2      reset_window        the flops, lockup latches and clock       setup, hold     from the fall of the reset pin
+                           gates whose clock comes from the reset's                  until the release flop of its
+                           own pad (clk_core for ``rst_core_n``,                     synchronizer
+                           clk_adc for ``rst_adc_n``, clk_ring for                   (``u_core_release.stage2`` and
+                           ``rst_ring_n``)                                           so on) rises
+3      scan_after_lockup   the flop behind each lockup latch of the  setup, hold of  functional runs
+                           chain record                              SCD
+=====  ==================  ========================================  ==============  ===============================
 
-Our own benches (BIST and the reset run) hold all three clocks low for
-20 ns and 80 ns from time 0 (``+clock_hold_ns``), until the resets, which
-fall at 0.5 ns and 53.3 ns, have reached every flop. Every flop starts
-unknown, and without the hold the first reset turned D inputs from X to
-known within 0.3 ns of a clk_core edge at the slow corner, which fired 84
-setup checks in each BIST case and 24 in the reset run that have no
-counterpart on silicon (design review, E6). The clocks then run for most of
-each reset, so gates with the reset term still clear their banks. The
-zero-delay runs keep their clocks from the start.
+Groups 1 and 3 apply to functional runs only, since in shift the three
+pads take one clock and the scan input is the data path.
 
-Results on release 2.1
+The domain of a cell is found by tracing its clock pin back through the
+tree's buffers, inverters and clock gates to a clock pad, so a gated clock
+belongs to its master. In test mode the reset pins reach the flops directly,
+and a window closes with its pin.
+
+A module bound into the bench holds the notifier of every cell of groups 1
+and 3 at 0, so that their violations are reported and counted but make no
+X, as a metastable first stage resolves on silicon and a scan input is not
+selected in function. In group 2 the notifier acts. A flop that the reset
+clears is held by it, and one that the reset does not clear keeps the X
+until it loads again, so the bench's own checks after the reset fail on a
+register that keeps it. Flops of the other domains keep every check inside
+the window, and recovery and removal at the release stay checked for every
+cell but the reset synchronizers. A width check is never exempt.
+
+The simulator's report names the instance, the kind of check and its limit,
+but not the pin. The SDF gives D and SCD limits of their own, so group 3
+takes a violation only when its limit equals an SCD limit of that flop and
+no D limit. A run prints a note for a flop whose SCD and D limits are equal,
+and a violation with that limit then fails the run.
+
+Bench checks for release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Clock gates whose enable holds the reset term open while the reset is
+asserted and close at the release edge (design review, T1). A gate that
+closed one edge late would load the ring node's data register, which no
+reset clears. Every run of the locked bench therefore reads every reset
+value (``check_reset_values``) as its first accesses after power-up. It then
+writes ones to SCRATCH, WINDOW_START, WINDOW_LENGTH, THRESHOLD, DELAY_SCALE
+and PHASE_PER_LAG, ends with a refused read of the BIST node whose data
+field is all ones, so that the data register of every node holds ones,
+pulses ``rst_core_n`` alone for its minimum length and reads every reset
+value again. The check after a core reset in mid-traffic also reads
+WINDOW_LENGTH, THRESHOLD and PHASE_PER_LAG. The other core resets of the
+resets, gain and irq runs keep their own first accesses, such as a write in
+the first cycle after the release, and are not each followed by a full
+read. On the RTL with the registered reset term of the first draft, every
+run fails at the first read of WINDOW_LENGTH, and the second read finds ones
+in all six banks.
+
+Results on release 3.0
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Run r25 on the layout of run r24, which the release run r26 rebuilt byte
-for byte (``make rel21-timed``). The SDF holds 150,613 checks at the slow
-corner, and every entry was applied in every run.
+We ran ``make timed-runs`` on the final netlist and chain record of
+release 3.0, with SDF written from sign-off's extraction of that layout. It
+ended with status 0 after 35 minutes, the two workload runs taking about
+16 minutes each with one thread. The SDF holds 150,893 checks, and every
+entry was applied in every run. The group columns give exempt violations.
 
-===================  ======  =========  ==========  ======================  ====  =======
-Run                  Corner  Wall       Violations  Exempt                  Left  Verdict
-===================  ======  =========  ==========  ======================  ====  =======
-scan shift           slow    49 s       0           0                       0     PASS
-scan shift           fast    50 s       0           0                       0     PASS
-BIST, 12 cases       slow    42 s       12          12 synchronizer         0     PASS
-BIST, 12 cases       fast    36 s       12          12 synchronizer         0     PASS
-reset run            slow    2 s        0           0                       0     PASS
-reset run            fast    2 s        0           0                       0     PASS
-workload             slow    1,138 s    434         213 synchronizer,       220   FAIL
-                                                    1 gate in reset
-===================  ======  =========  ==========  ======================  ====  =======
+===================  ======  ======  ==========  =======  =======  =======  ====  =======
+Run                  Corner  Wall    Violations  Group 1  Group 2  Group 3  Left  Verdict
+===================  ======  ======  ==========  =======  =======  =======  ====  =======
+scan shift           slow    57 s    0           0        0        0        0     PASS
+scan shift           fast    51 s    0           0        0        0        0     PASS
+BIST, 12 cases       slow    45 s    792         0        756      36       0     PASS
+BIST, 12 cases       fast    38 s    12          0        0        12       0     PASS
+reset run            slow    2 s     15          1        14       0        0     PASS
+reset run            fast    2 s     0           0        0        0        0     PASS
+workload             slow    950 s   285         217      68       0        0     PASS
+workload             fast    955 s   73          73       0        0        0     PASS
+===================  ======  ======  ==========  =======  =======  =======  ====  =======
 
-The workload run is a listed miss on three counts. The locked bench's own
-check fails with 15 errors of one kind (``adc_gain pins changed 6.033 ns
-after the clk_adc edge``), since it wants the pins to change in the time
-step of the edge (design review, E8). Of the 220 violations left, 84 are
-the first reset's X-to-known edges, because the locked bench asserts the
-resets with the clocks running (E6), and 136 are setup checks of the peak
-unit's ``time_down`` and ``declared_down``, which load a value selected by
-ring node command bits in every cycle (E7). Every other violation of the
-run fell in an exempt group: 202 at the FIFO's write pointer synchronizers,
-11 at the ring ports' request synchronizers and one gate input while the
-core reset was asserted. The bench's own figure, ``FIGURE sample_cycles
-1280``, equals the zero-delay run's.
+Every group 2 violation fell in a ``rst_core_n`` window. In the BIST cases
+and the reset run they are the first reset's X-to-known edges at the first
+clk_core edges, and in the workload run 63 of them are that edge and 5 are
+the bench's second core reset, on the peak unit's banks that hold ones. The
+group 3 violations are the scan inputs of ``gen_node[3].u_node.bit_index[2]``
+(slow) and ``bit_index[0]`` (fast), the last flops of chains 0 and 2, each
+told from D by its limit. At the fast corner the SCD and D hold limits of
+``u_adc_frontend.pad_ovr`` are both 99 ps, so a hold violation there would
+fail the run. The workload's own figure, ``FIGURE sample_cycles 1280``,
+equals the zero-delay run's.
 
-Each check refuses its bad input (``make rel21-checks-bad``, run r25):
+Release 2.1's workload run failed on three counts (``adc_gain`` pins 6 ns
+after the edge, the first reset's edges, and 136 setup checks of the peak
+unit's ``time_down`` and ``declared_down``). With the checks above and
+release 2.1's netlist it still fails on 159 setup checks of those two
+registers alone, which release 3.0 loads in the request cycle only.
 
-================================  ===================================================  ==========================================
-Target                            Bad input                                            Refused with
-================================  ===================================================  ==========================================
-``timed-bist-bad``                slow SDF with u_ring_3's clock-to-output at 10 ns    ``u_ring_3 failed on a good memory``
-``timed-scan-bad``                fast SDF with one scan link at zero delay and its    a setup violation at
-                                  capture clock 60 ps later                            ``gen_node[2].u_port.rdata[4]``
-``timed-missing-bad``             SDF with one spare flop renamed                      ``22 SDF entries not applied``
-``check-reset-x-mux-tied-bad``    release 2.1's netlist with the four selects on       ``scan_out is 1000, not 0000``
-                                  tie-high nets
-``check-reset-x-scan-out-bad``    release 2.0's netlist                                ``scan_out is 1000, not 0000``
-================================  ===================================================  ==========================================
+Bad inputs
+~~~~~~~~~~
+
+Each check refuses its bad input (``make timed-runs-bad`` on release 3.0):
+
+==============================  ===================================================  ==========================================
+Target                          Bad input                                            Refused with
+==============================  ===================================================  ==========================================
+``timed-bist-bad``              slow SDF with u_ring_3's clock-to-output at 10 ns    ``u_ring_3 failed on a good memory``
+``timed-scan-bad``              fast SDF with one scan link at zero delay and its    a setup violation at
+                                capture clock wire at 100 ps                         ``gen_node[2].u_port.rdata[4]``
+``timed-missing-bad``           SDF with one spare flop renamed                      ``22 SDF entries not applied``
+``timed-reset-window-bad``      slow SDF with an 8 ns setup limit on the D input     a setup violation at ``config_req``
+                                of the core's ``config_req`` flop, which changes     inside the ``rst_ring_n`` window
+                                after the core reset ends and before the ring
+                                reset ends
+``check-reset-x-scan-out-bad``  the final netlist with the test_mode input of the    ``scan_out is 0100, not 0000``
+                                four ``scan_out_gate`` cells tied high
+==============================  ===================================================  ==========================================
 
 Notes
 ~~~~~
 
 * The SRAM models time ``A_DOUT`` from both clock pins, and the Liberty has
   the ``A_CLK`` arc only. The wrappers drive both pins from one clock, so
-  the SDF carries each ``A_CLK`` arc for ``A_BIST_CLK`` as well; BIST reads
+  the SDF carries each ``A_CLK`` arc for ``A_BIST_CLK`` as well. BIST reads
   were otherwise timed at the model's own 1 ns.
 * The SRAM models take no notice of their notifier, so a violation at an
   SRAM pin fails the run but makes no X.
@@ -326,16 +378,11 @@ Notes
   the simulator reports the violation as a setup one, or none at all when
   the bit arrives before the setup window opens. The scan check's bit
   comparison catches the second case.
-* The locked bench requires every change of the ``adc_gain`` pins in the
-  time step of the clk_adc edge, which only a zero-delay run meets.
-* The report names the cell and the kind of check but not the pin, so an
-  exemption covers every setup and hold check of a listed flop. No reset
-  synchronizer and no flop behind a lockup latch violated a check in these
-  runs, so those two groups are untested by a real violation.
-* The SDF has no on-chip variation derate, and the simulator reported 11
-  pairs of negative setup and hold limits at the slow corner as infeasible,
-  which were not looked into.
-* The failing self-test of a scan link at the fast corner needed the
-  capture clock 60 ps later as well as the link's delay at 0, because the
-  kit's hold limit there is negative. Its bad input is therefore stronger
-  than a short delay alone.
+* The failing self-test of a scan link at the fast corner needs the
+  capture clock wire at 100 ps as well as the link's delay at 0, because
+  the kit's hold limit there is negative. With 160 ps or more the bit races
+  through before the window opens, and only the scan check's comparison
+  fails. The bad input is therefore stronger than a short delay alone.
+* The SDF has no on-chip variation derate, and the simulator reports a few
+  pairs of negative setup and hold limits as infeasible, which were not
+  looked into.

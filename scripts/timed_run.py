@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import re
 import shlex
 import subprocess
@@ -12,7 +13,8 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "tools"))
 import timed_simulator as simulator  # noqa: E402
 
-CROSSINGS = ROOT / "signoff" / "abaya_bf.common.toml"
+EXEMPTIONS = ROOT / "tb" / "timed_exemptions.toml"
+LIMITS = ROOT / "signoff" / "abaya_bf.limits.toml"
 BENCHES = {
     "scan": ("scan_shift_tb", ROOT / "tb" / "scan_shift_tb.sv"),
     "bist": ("bist_netlist_tb", ROOT / "tb" / "bist_netlist_tb.sv"),
@@ -20,18 +22,16 @@ BENCHES = {
     "workload": ("abaya_bf_tb", ROOT / "tb" / "abaya_bf_tb.sv"),
 }
 FUNCTIONAL = {"bist", "reset", "workload"}
-# Our own benches hold the clocks until the resets, asserted from an unknown state, have reached every flop.
-# The resets fall at 0.5 ns in the BIST bench and at 53.3 ns in the reset bench, and take up to 6.5 ns to
-# reach the flops at the slow corner. The locked bench keeps its own sequence.
-CLOCK_HOLD_NS = {"bist": 20.0, "reset": 80.0}
 GROUPS = {
-    "synchronizer": "R1 first stage of a synchronizer",
-    "reset_synchronizer": "R1 reset synchronizer",
-    "gate_in_reset": "R2 clock gate input while rst_core_n is asserted",
-    "scan_after_lockup": "R2 scan input after a lockup latch, functional run",
+    "synchronizer": "group 1, first stage of a synchronizer, functional run",
+    "reset_synchronizer": "group 1, reset synchronizer, functional run",
+    "reset_window": "group 2, own domain from a reset pin's fall to its release",
+    "scan_after_lockup": "group 3, scan input after a lockup latch, functional run",
 }
+DATA_CHECKS = ("setup", "hold", "setuphold")
+RELEASE_CHECKS = ("recovery", "removal", "recrem")
+CLOCK_PINS = {"sg13g2_sdf": "CLK", "sg13g2_slgcp": "CLK", "sg13g2_dllrq": "GATE_N"}
 OUTPUT_PINS = {"Q", "X", "Y", "GCLK", "p2c"}
-RELEASE = "u_core.u_reset_control.u_{domain}_release.stage2"
 
 
 class RunError(Exception):
@@ -69,10 +69,51 @@ def matching(instances, pattern, cell_prefix):
                   if cell.startswith(cell_prefix) and expression.match(name))
 
 
+def clock_pin(cell):
+    for prefix, pin in CLOCK_PINS.items():
+        if cell.startswith(prefix):
+            return pin
+    return None
+
+
+def clock_domains(instances, clocks):
+    """Clock pad of every flop, lockup latch and clock gate, traced back through the tree's buffers,
+    inverters and gates. A gated clock belongs to its master."""
+    drivers = {}
+    for name, (cell, pins) in instances.items():
+        for pin, net in pins.items():
+            if pin in OUTPUT_PINS:
+                drivers[net] = (name, pin)
+    domains = {}
+    for name, (cell, pins) in instances.items():
+        pin = clock_pin(cell)
+        if pin is None:
+            continue
+        net = pins[pin]
+        for _ in range(100):
+            if net in clocks:
+                domains[name] = net
+                break
+            if net not in drivers:
+                raise RunError(f"clock of {name} traced to {net}, which no cell drives")
+            driver, _ = drivers[net]
+            driver_cell, driver_pins = instances[driver]
+            if driver_cell.startswith("sg13g2_IOPadIn"):
+                net = driver_pins["pad"]
+            elif re.match(r"sg13g2_(buf|inv|dlygate)", driver_cell):
+                net = driver_pins["A"]
+            elif driver_cell.startswith("sg13g2_slgcp"):
+                net = driver_pins["CLK"]
+            else:
+                raise RunError(f"clock of {name} passes {driver} ({driver_cell}), which the trace cannot follow")
+        else:
+            raise RunError(f"clock of {name} does not reach a clock pad")
+    return domains
+
+
 # CHAIN RECORD
 def read_chains(path):
-    """Clock domain of every chained flop, and the flop behind each lockup latch."""
-    domains = {}
+    """The flop behind each lockup latch."""
     after_lockup = []
     pending = None
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
@@ -82,7 +123,6 @@ def read_chains(path):
         if words[2] == "lockup":
             pending = (words[1], words[3])
             continue
-        domains[words[3]] = words[4]
         if pending is not None:
             if pending[0] != words[1]:
                 raise RunError(f"{path}:{number}: lockup latch {pending[1]} ends chain {pending[0]}")
@@ -90,66 +130,57 @@ def read_chains(path):
             pending = None
     if pending is not None:
         raise RunError(f"{path}: lockup latch {pending[1]} ends its chain")
-    return domains, after_lockup
+    return after_lockup
 
 
-# RTL CLOCK GATES
-def rtl_modules():
-    """Each RTL module's instances, and its clock gates whose enable holds the reset term."""
-    modules = {}
-    keywords = {"module", "always", "assign", "if", "else", "begin", "end", "case", "for", "wire", "reg",
-                "localparam", "parameter", "input", "output", "generate", "endgenerate", "function", "return"}
-    for path in sorted((ROOT / "rtl").glob("*.v")):
-        text = re.sub(r"//.*", "", path.read_text())
-        for name, body in re.findall(r"\bmodule\s+(\w+)(.*?)\bendmodule\b", text, re.S):
-            instances = {}
-            reset_gates = set()
-            for found in re.finditer(r"^\s*(\w+)\s*(?:#\s*\((?:[^()]|\([^()]*\))*\)\s*)?(\w+)\s*\(", body, re.M):
-                master, instance = found.groups()
-                if master in keywords or instance in keywords:
-                    continue
-                instances[instance] = master
-                if master == "clock_gate":
-                    ports = body[found.end():body.index(");", found.end())]
-                    enable = re.search(r"\.enable\s*\((.*?)\),?\s*\n", ports, re.S)
-                    if enable and re.search(r"~\s*rst_n\b", enable.group(1)):
-                        reset_gates.add(instance)
-            modules[name] = (instances, reset_gates)
-    return modules
+# SDF LIMITS
+def check_limits(sdf, names):
+    """Setup and hold limits in ps of the named instances, by kind of check and data pin."""
+    wanted = {re.sub(r"([.\[\]$])", r"\\\1", name): name for name in names}
+    limits = {name: {"setup": {}, "hold": {}} for name in names}
+    current = None
+    with open(sdf) as source:
+        for line in source:
+            found = re.match(r"\s*\(INSTANCE (\S+)\)", line)
+            if found:
+                current = wanted.get(found.group(1))
+                continue
+            if current is None or not re.match(r"\s*\((SETUP|HOLD|SETUPHOLD) ", line):
+                continue
+            check = re.match(r"\s*\((SETUP|HOLD|SETUPHOLD) \((?:posedge|negedge) (\w+)\) \(posedge \w+\)"
+                             r" \((-?[\d.]+)::-?[\d.]+\)(?: \((-?[\d.]+)::-?[\d.]+\))?\)\s*$", line)
+            if check is None:
+                raise RunError(f"{sdf}: unparsed timing check of {current}: {line.strip()}")
+            kind, pin, first, second = check.groups()
+            values = [("setup", first), ("hold", second)] if kind == "SETUPHOLD" else [(kind.lower(), first)]
+            for key, value in values:
+                limits[current][key].setdefault(pin, set()).add(abs(round(float(value) * 1000)))
+    missing = [name for name, table in limits.items() if not table["setup"]]
+    if missing:
+        raise RunError(f"{sdf}: no setup limits for {', '.join(missing)}")
+    return limits
 
 
-def reset_gate_cells(instances, modules):
-    """Gate cells of the netlist, clones included, whose RTL gate has the reset term in its enable."""
-    cells = []
-    for name, (cell, _) in instances.items():
-        if cell != "sg13g2_slgcp_1":
-            continue
-        parts = re.sub(r"\.u_cell(_copy\d+)?$", "", name).split(".")
-        module = "abaya_bf"
-        for index, part in enumerate(parts):
-            own, reset_gates = modules[module]
-            bare = re.sub(r"\[\d+\]$", "", part)
-            if index == len(parts) - 1:
-                if own.get(bare) != "clock_gate":
-                    raise RunError(f"gate cell {name}: {part} is no clock gate of {module}")
-                if bare in reset_gates:
-                    cells.append(name)
-            elif bare in own:
-                module = own[bare]
-            elif part == bare:
-                raise RunError(f"gate cell {name}: {part} is no instance of {module}")
-    return sorted(cells)
+def limit_pins(table, check, limit):
+    """Data pins whose limit for this kind of check equals the reported one."""
+    kinds = ("setup", "hold") if check == "setuphold" else (check,)
+    return {pin for kind in kinds for pin, values in table[kind].items() if abs(limit) in values}
 
 
 # EXEMPTIONS
-def exemptions(netlist, chains, functional):
+def exemptions(netlist, chains, sdf, functional):
     instances = read_netlist(netlist)
-    domains, after_lockup = read_chains(chains)
     loads = net_loads(instances)
-    crossings = tomllib.loads(CROSSINGS.read_text()).get("crossing", [])
+    listed = tomllib.loads(EXEMPTIONS.read_text())
+    crossings = tomllib.loads((ROOT / listed["crossings"]).read_text()).get("crossing", [])
+    clocks = {reset["clock"] for reset in listed["reset"]}
+    domains = clock_domains(instances, clocks)
     groups = {group: [] for group in GROUPS}
 
-    # First synchronizer stage behind each source register, through buffers and delay cells only.
+    # First synchronizer stage behind each source register, through buffers and delay cells only. In shift
+    # the three pads take one clock, so these stages are held to every check there.
+    if not functional:
+        crossings = []
     for crossing in crossings:
         if crossing["scheme"] != "synchroniser":
             continue
@@ -165,7 +196,7 @@ def exemptions(netlist, chains, functional):
                         cell, pins = instances[load]
                         if re.match(r"sg13g2_(buf|dlygate)", cell):
                             nets.append(pins["X"])
-                        elif cell.startswith("sg13g2_sdf") and pin == "D" and domains.get(load) != domains.get(source):
+                        elif cell.startswith("sg13g2_sdf") and pin == "D" and domains[load] != domains[source]:
                             stages.append(load)
                 if not stages:
                     raise RunError(f"synchronizer source {source} feeds no flop of another domain")
@@ -179,69 +210,83 @@ def exemptions(netlist, chains, functional):
                 raise RunError(f"reset synchronizer {pattern} matches {len(found)} flops")
             groups["reset_synchronizer"] += found
 
-    groups["gate_in_reset"] = reset_gate_cells(instances, rtl_modules())
-    if not groups["gate_in_reset"]:
-        raise RunError("no clock gate with the reset term in its enable")
+    # Cells of each reset's own domain, and the flop whose output ends its window.
+    windows = {}
+    releases = {}
+    for reset in listed["reset"]:
+        windows[reset["pin"]] = sorted(name for name, clock in domains.items() if clock == reset["clock"])
+        if not windows[reset["pin"]]:
+            raise RunError(f"no flop or gate on {reset['clock']}")
+        found = matching(instances, reset["release"], "sg13g2_sdf")
+        if len(found) != 1:
+            raise RunError(f"{reset['release']} matches {len(found)} flops")
+        releases[reset["pin"]] = found[0]
+
+    # Scan input of the flop behind each lockup latch, told from its data input by the SDF's limits.
+    lockup_limits = {}
     if functional:
+        after_lockup = read_chains(chains)
         missing = [name for name in after_lockup if name not in instances]
         if missing:
             raise RunError(f"flops after lockup latches not in the netlist: {', '.join(missing)}")
+        if not after_lockup:
+            raise RunError(f"no lockup latch in {chains}")
         groups["scan_after_lockup"] = after_lockup
-
-    releases = {}
-    for domain in ("core", "adc", "ring"):
-        found = matching(instances, RELEASE.format(domain=domain), "sg13g2_sdf")
-        if len(found) != 1:
-            raise RunError(f"{RELEASE.format(domain=domain)} matches {len(found)} flops")
-        releases[domain] = found[0]
-    return {group: sorted(set(names)) for group, names in groups.items()}, releases
+        lockup_limits = check_limits(sdf, after_lockup)
+        pin = listed["lockup"]["pin"]
+        for name, table in lockup_limits.items():
+            for kind in ("setup", "hold"):
+                if pin not in table[kind]:
+                    raise RunError(f"{sdf}: no {kind} limit on {pin} of {name}")
+                shared = table[kind][pin] & table[kind].get("D", set())
+                if shared:
+                    print(f"TIMED NOTE {name}: {pin} and D share the {kind} limit {min(shared)} ps, so a violation "
+                          "with that limit is not exempt")
+    groups = {group: sorted(set(names)) for group, names in groups.items()}
+    return groups, windows, releases, lockup_limits, listed
 
 
 def write_bind(path, top, groups, releases):
-    """A module bound into the bench that holds the notifiers of the exempt cells, so that an exempt violation
-    is reported but makes no X."""
+    """A module bound into the bench. It holds the notifiers of the synchronizer stages and of the flops
+    behind lockup latches at 0, so that their violations are reported but make no X, and it logs each
+    reset window. Inside a window the notifiers act."""
     def notifier(name):
         return f"dut.\\{name} .notifier"
 
-    lines = ["`timescale 1ps / 1ps", "", "module timed_exemptions;", "", "    // SYNCHRONIZERS", "    initial begin"]
+    lines = ["`timescale 1ps / 1ps", "", "module timed_exemptions;", "",
+             "    // SYNCHRONIZERS AND SCAN INPUTS", "    initial begin"]
     for group in ("synchronizer", "reset_synchronizer", "scan_after_lockup"):
         lines += [f"        force {notifier(name)} = 1'b0;" for name in groups[group]]
     lines += ["    end", ""]
 
-    # RESET WINDOWS
-    # Each reset counts as asserted from the fall of its pin until its own synchronizer releases the domain;
-    # in test mode the pin reaches the flops directly, so the window closes with the pin. The gate cells are
-    # exempt only inside the core reset's window.
+    # In test mode the pins reach the flops directly, so the window closes with the pin.
     lines.append("    // RESET WINDOWS")
-    for domain in ("core", "adc", "ring"):
-        pin = f"dut.rst_{domain}_n"
-        lines += [f"    bit {domain}_in_reset;",
-                  f"    wire {domain}_released = dut.test_mode ? {pin} : dut.\\{releases[domain]} .Q;",
+    for pin, release in releases.items():
+        lines += [f"    bit {pin}_asserted;",
+                  f"    wire {pin}_released = dut.test_mode ? dut.{pin} : dut.\\{release} .Q;",
                   "",
-                  f"    always @(negedge {pin}) begin",
-                  f"        if (!{domain}_in_reset) begin",
-                  f"            {domain}_in_reset = 1'b1;",
-                  f'            $display("TIMED WINDOW reset_{domain} from %0d ps", $time);']
-        if domain == "core":
-            lines += [f"            force {notifier(name)} = 1'b0;" for name in groups["gate_in_reset"]]
-        lines += ["        end", "    end", "",
-                  f"    always @(posedge {domain}_released) begin",
-                  f"        if ({domain}_in_reset) begin",
-                  f"            {domain}_in_reset = 1'b0;",
-                  f'            $display("TIMED WINDOW reset_{domain} to %0d ps", $time);']
-        if domain == "core":
-            lines += [f"            release {notifier(name)};" for name in groups["gate_in_reset"]]
-        lines += ["        end", "    end", ""]
+                  f"    always @(negedge dut.{pin})",
+                  f"        if (!{pin}_asserted) begin",
+                  f"            {pin}_asserted = 1'b1;",
+                  f'            $display("TIMED WINDOW {pin} from %0d ps", $time);',
+                  "        end",
+                  "",
+                  f"    always @(posedge {pin}_released)",
+                  f"        if ({pin}_asserted) begin",
+                  f"            {pin}_asserted = 1'b0;",
+                  f'            $display("TIMED WINDOW {pin} to %0d ps", $time);',
+                  "        end",
+                  ""]
     lines += ["endmodule", "", f"bind {top} timed_exemptions u_timed_exemptions ();", ""]
     Path(path).write_text("\n".join(lines))
 
 
 # JUDGEMENT
-def windows(text, name, end_ps):
+def window_spans(text, pin, end_ps):
     """Intervals of one reset window from the run's log; one left open lasts to the end of the run."""
     spans = []
     start = None
-    for side, stamp in re.findall(rf"^TIMED WINDOW {name} (from|to) (\d+) ps$", text, re.M):
+    for side, stamp in re.findall(rf"^TIMED WINDOW {pin} (from|to) (\d+) ps$", text, re.M):
         if side == "from":
             start = int(stamp)
         elif start is not None:
@@ -252,8 +297,9 @@ def windows(text, name, end_ps):
     return spans
 
 
-def judge(log, report, scope, groups):
-    """Annotation, exempt counts by group and the violations left in one simulation."""
+def judge(log, report, scope, exempt_lists):
+    """Annotation, exempt counts by group and by reset, and the violations left in one simulation."""
+    groups, windows, _, lockup_limits, listed = exempt_lists
     text = Path(log).read_text(errors="replace")
     counts = simulator.annotation(text)
     if counts is None:
@@ -269,29 +315,37 @@ def judge(log, report, scope, groups):
     if len(rows) != total[0]:
         raise RunError(f"{report} holds {len(rows)} violations, the simulator counted {total[0]}")
 
-    members = {name: group for group, names in groups.items() for name in names}
+    members = {name: group for group in ("synchronizer", "reset_synchronizer", "scan_after_lockup")
+               for name in groups[group]}
+    domain_of = {name: pin for pin, names in windows.items() for name in names}
     last = max([row[0] for row in rows], default=0)
-    spans = windows(text, "reset_core", last)
-    resets = [span for domain in ("core", "adc", "ring") for span in windows(text, f"reset_{domain}", last)]
+    spans = {pin: window_spans(text, pin, last) for pin in windows}
+    scan_pin = listed["lockup"]["pin"]
     exempt = {group: 0 for group in GROUPS}
+    by_reset = {pin: 0 for pin in windows}
     left = []
-    for stamp, instance, cell, check in rows:
+    for stamp, instance, cell, check, limit in rows:
         group = members.get(instance)
-        data_check = check in ("setup", "hold", "setuphold")
-        release_check = check in ("recovery", "removal", "recrem")
-        if group == "gate_in_reset":
-            if not (data_check and any(start <= stamp <= end for start, end in spans)):
+        if group == "reset_synchronizer" and check not in DATA_CHECKS + RELEASE_CHECKS:
+            group = None
+        elif group == "synchronizer" and check not in DATA_CHECKS:
+            group = None
+        elif group == "scan_after_lockup":
+            if check not in DATA_CHECKS or limit_pins(lockup_limits[instance], check, limit) != {scan_pin}:
                 group = None
-        elif group == "reset_synchronizer" and not (data_check or release_check):
-            group = None
-        elif group in ("synchronizer", "scan_after_lockup") and not data_check:
-            group = None
+        pin = domain_of.get(instance)
+        if group is None and pin is not None and check in DATA_CHECKS:
+            if any(start <= stamp <= end for start, end in spans[pin]):
+                group = "reset_window"
+                by_reset[pin] += 1
         if group is None:
-            in_reset = any(start <= stamp <= end for start, end in resets)
-            left.append((stamp, instance, cell, check, in_reset))
+            inside = [pin for pin, pin_spans in spans.items() if any(start <= stamp <= end for start, end in pin_spans)]
+            left.append((stamp, instance, cell, check, inside))
         else:
             exempt[group] += 1
-    return counts, len(rows), exempt, left
+    if not any(spans.values()):
+        raise RunError(f"{log}: no reset window logged")
+    return counts, len(rows), exempt, by_reset, left
 
 
 def simulate(command, log, timeout):
@@ -310,6 +364,18 @@ def run_check(arguments, command, log, check_log):
     verdicts = re.findall(r"^BENCH (PASS|FAIL).*$", log.read_text(errors="replace"), re.M)
     check_log.write_text(f"simulator status {status}, bench verdicts {verdicts}\n")
     return status == 0 and verdicts[-1:] == ["PASS"] and "FAIL" not in verdicts
+
+
+def board_timing():
+    """Core clock period and the window after a clk_adc edge in which the gain pins may change, which
+    is the ADC period less the port's output budget, from the specification's limits."""
+    limits = tomllib.loads(LIMITS.read_text())["timing"]
+    periods = {clock["name"]: clock["period_ns"] for clock in limits["clock"] if "func" in clock["modes"]}
+    budgets = [port["output_ns"][1] for port in limits["port"]
+               if "func" in port["modes"] and fnmatch.fnmatch("adc_gain", port["name"])]
+    if "clk_core" not in periods or "clk_adc" not in periods or len(budgets) != 1:
+        raise RunError(f"{LIMITS}: no func period of clk_core and clk_adc, or not one output budget of adc_gain")
+    return periods["clk_core"], periods["clk_adc"] - budgets[0]
 
 
 def main():
@@ -340,17 +406,16 @@ def main():
         if not Path(path).is_file():
             raise RunError(f"no file {path}")
 
-    groups, releases = exemptions(arguments.netlist, arguments.chains, arguments.run in FUNCTIONAL)
+    exempt_lists = exemptions(arguments.netlist, arguments.chains, arguments.sdf, arguments.run in FUNCTIONAL)
+    groups, windows, releases = exempt_lists[:3]
     bind = output / "exemptions.sv"
     write_bind(bind, top, groups, releases)
-    listed = ", ".join(f"{group} {len(names)}" for group, names in groups.items())
-    print(f"TIMED {label}: exempt cells by group: {listed}")
+    cells = [f"{group} {len(names)}" for group, names in groups.items() if group != "reset_window"]
+    cells += [f"{pin} window {len(names)}" for pin, names in windows.items()]
+    print(f"TIMED {label}: exempt cells: {', '.join(cells)}")
 
     simulator_command = (f"{arguments.simulator} {arguments.top_option.format(top=top)} "
                          f"{arguments.sdf_option.format(scope=scope, file=Path(arguments.sdf).resolve())} {bind}")
-    if arguments.run in CLOCK_HOLD_NS:
-        simulator_command += f" +clock_hold_ns={CLOCK_HOLD_NS[arguments.run]}"
-        print(f"TIMED {label}: clocks held for {CLOCK_HOLD_NS[arguments.run]} ns while the resets reach every flop")
     report = arguments.report_option
     started = time.monotonic()
 
@@ -374,10 +439,13 @@ def main():
                    "--log", str(log), *arguments.check_flag, arguments.netlist]
         simulations = [(log, output / "reset_x.tchk")]
     else:
+        period_ns, gain_window_ns = board_timing()
         log = output / "workload.log"
         command = shlex.split(f"{simulator_command} {report.format(file=output / 'workload.tchk')}")
-        command += [str(bench), arguments.netlist, "+test=workload", "+period_ns=8.695", *arguments.check_flag]
+        command += [str(bench), arguments.netlist, "+test=workload", f"+period_ns={period_ns}",
+                    f"+gain_window_ns={gain_window_ns}", *arguments.check_flag]
         simulations = [(log, output / "workload.tchk")]
+        print(f"TIMED {label}: adc_gain pins may change up to {gain_window_ns} ns after a clk_adc edge")
 
     check_log = output / "check.log"
     try:
@@ -395,35 +463,41 @@ def main():
 
     # JUDGEMENT
     exempt = {group: 0 for group in GROUPS}
+    by_reset = {pin: 0 for pin in windows}
     seen = 0
     annotated = 0
     unapplied = 0
     left = []
     for log, report_file in simulations:
-        counts, rows, run_exempt, run_left = judge(log, report_file, scope, groups)
+        counts, rows, run_exempt, run_by_reset, run_left = judge(log, report_file, scope, exempt_lists)
         seen += rows
         annotated += counts["timingcheck_applied"]
         unapplied += simulator.unapplied(counts) + simulator.at_default(counts)
         for group, count in run_exempt.items():
             exempt[group] += count
+        for pin, count in run_by_reset.items():
+            by_reset[pin] += count
         left += [(log.stem, *row) for row in run_left]
         if simulator.unapplied(counts):
             print(f"TIMED ERROR {log.stem}: {simulator.unapplied(counts)} SDF entries not applied")
         if simulator.at_default(counts):
             print(f"TIMED ERROR {log.stem}: {simulator.at_default(counts)} instances or model paths left at their default")
 
-    for name, stamp, instance, cell, check, in_reset in left[:30]:
-        during = ", a reset asserted" if in_reset else ""
+    for name, stamp, instance, cell, check, inside in left[:30]:
+        during = "".join(f", inside the {pin} window" for pin in inside)
         print(f"TIMED VIOLATION {name} {stamp / 1000:.3f} ns {check} {instance} ({cell}{during})")
-    left_in_reset = sum(1 for row in left if row[-1])
+    left_asserted = sum(1 for row in left if row[-1])
     passed = check_passed and unapplied == 0 and not left
-    hold = f", clocks held {CLOCK_HOLD_NS[arguments.run]} ns at the start" if arguments.run in CLOCK_HOLD_NS else ""
     lines = [
-        f"TIMED {label}: {len(simulations)} simulation(s), wall {wall:.0f} s{hold}",
+        f"TIMED {label}: {len(simulations)} simulation(s), wall {wall:.0f} s",
         f"TIMED {label}: timing checks annotated {annotated}, violations seen {seen}, SDF entries not applied or paths left at default {unapplied}",
     ]
-    lines += [f"TIMED {label}: exempt {group} {exempt[group]} ({GROUPS[group]})" for group in GROUPS]
-    lines += [f"TIMED {label}: violations left {len(left)} ({left_in_reset} while a reset was asserted), "
+    for group in GROUPS:
+        detail = ""
+        if group == "reset_window":
+            detail = ", " + ", ".join(f"{pin} {count}" for pin, count in by_reset.items())
+        lines.append(f"TIMED {label}: exempt {group} {exempt[group]} ({GROUPS[group]}{detail})")
+    lines += [f"TIMED {label}: violations left {len(left)} ({left_asserted} inside a reset window), "
               f"own check {'passed' if check_passed else 'failed'}",
               f"TIMED {label}: {'PASS' if passed else 'FAIL'}"]
     summary.write_text("\n".join(lines) + "\n")

@@ -484,9 +484,16 @@ module abaya_bf_tb;
     end
 
     // The gain pads must only change right after a clk_adc rising edge, also when
-    // rst_adc_n is asserted.
+    // rst_adc_n is asserted. A run with delays gives the port's output budget as
+    // +gain_window_ns, and the pins may then change up to that long after the edge.
+    real gain_window_ns;
+
+    initial
+        if (!$value$plusargs("gain_window_ns=%f", gain_window_ns))
+            gain_window_ns = 0.0;
+
     always @(adc_gain_stb or adc_gain_ch or adc_gain) begin
-        if (gain_watch && $realtime != adc_rise_ns)
+        if (gain_watch && $realtime - adc_rise_ns > gain_window_ns)
             error($sformatf("adc_gain pins changed %0.3f ns after the clk_adc edge", $realtime - adc_rise_ns));
     end
 
@@ -928,6 +935,28 @@ module abaya_bf_tb;
         expect_broadcast(0, 16'hFFFF, "broadcast after power-up");
         if (ring_irq !== 1'b0)
             error("ring_irq is not low after reset");
+
+        // Reset values after power-up
+        // The reads and the second reset take about 1.5 ms, which the watchdog of power-up allows for.
+        watchdog_ns += 2.0e6;
+        check_reset_values();
+
+        // Reset values after rst_core_n alone
+        // The banks behind the reset-term clock gates hold ones, and so does the data register of every
+        // node, since the last frame is a refused read of the last node with a data field of ones. A gate
+        // that closed one edge late would load ones.
+        reg_write(NODE_CHIP, REG_SCRATCH, 32'hFFFFFFFF);
+        reg_write(NODE_PEAK, REG_WINDOW_START, 32'hFFFFFFFF);
+        reg_write(NODE_PEAK, REG_WINDOW_LENGTH, 32'hFFFFFFFF);
+        reg_write(NODE_PEAK, REG_THRESHOLD, 32'hFFFFFFFF);
+        reg_write(NODE_PHASE, REG_DELAY_SCALE, 32'hFFFFFFFF);
+        reg_write(NODE_PHASE, REG_PHASE_PER_LAG, 32'hFFFFFFFF);
+        reg_refused(1'b0, NODE_BIST, 63, 32'hFFFFFFFF, "data field of ones before rst_core_n");
+        core_reset_pulse(CORE_RESET_NS);
+        check_reset_values();
+
+        // Power is taken from here on, so that the reads above do not dilute the workload's average
+        $display("FIGURE power_from_ns %0.0f", $realtime);
     endtask
 
     task automatic core_reset_pulse(input real length_ns);
@@ -2180,10 +2209,16 @@ module abaya_bf_tb;
         burst_sent[n++] = frame_bits(1'b0, NODE_PEAK, REG_WINDOW_START, 32'h0);
         burst_sent[n++] = frame_bits(1'b0, NODE_PEAK, REG_SEARCH_STATUS, 32'h0);
         burst_sent[n++] = frame_bits(1'b0, NODE_PHASE, REG_DELAY_SCALE, 32'h0);
+        burst_sent[n++] = frame_bits(1'b0, NODE_PEAK, REG_WINDOW_LENGTH, 32'h0);
+        burst_sent[n++] = frame_bits(1'b0, NODE_PEAK, REG_THRESHOLD, 32'h0);
+        burst_sent[n++] = frame_bits(1'b0, NODE_PHASE, REG_PHASE_PER_LAG, 32'h0);
         host_burst(n, what);
         for (int i = 0; i < n; i++)
             if (burst_ack[i] !== 1'b1)
                 error($sformatf("%s: read %0d refused", what, i));
+        if (burst_value[10] !== 32'h1 || burst_value[11] !== 32'h0 || burst_value[12] !== 32'h0)
+            error($sformatf("%s: WINDOW_LENGTH, THRESHOLD and PHASE_PER_LAG read %h %h %h", what, burst_value[10],
+                            burst_value[11], burst_value[12]));
         if (burst_value[0] !== 32'h0 || burst_value[1] !== 32'h1 || (burst_value[2] & 32'h7F) !== 32'h0 ||
             burst_value[3] !== GAIN_CONFIG_RESET || burst_value[4][15:0] !== 16'h0 || burst_value[5] !== 32'h0 ||
             burst_value[6] !== 32'h0 || burst_value[7] !== 32'h0 || burst_value[8] !== 32'h0 ||

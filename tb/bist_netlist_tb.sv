@@ -80,29 +80,21 @@ module bist_netlist_tb;
     );
 
     // CLOCKS
-    // A timed run from an unknown state holds the clocks for +clock_hold_ns, until every flop has seen
-    // the resets. Otherwise the first reset turns D inputs from X to known at clock edges, which fires
-    // timing checks that have no counterpart on silicon.
-    function automatic real clock_hold();
-        real hold_ns;
-        return $value$plusargs("clock_hold_ns=%f", hold_ns) ? hold_ns : 0.0;
-    endfunction
-
     initial begin
         clk_core = 1'b0;
-        #(clock_hold() + 1.3);
+        #1.3;
         forever #(CORE_PERIOD_NS / 2.0) clk_core = ~clk_core;
     end
 
     initial begin
         clk_adc = 1'b0;
-        #(clock_hold() + 5.7);
+        #5.7;
         forever #(ADC_PERIOD_NS / 2.0) clk_adc = ~clk_adc;
     end
 
     initial begin
         clk_ring = 1'b0;
-        #(clock_hold() + 13.1);
+        #13.1;
         forever #(RING_PERIOD_NS / 2.0) clk_ring = ~clk_ring;
     end
 
