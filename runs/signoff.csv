@@ -1,19 +1,19 @@
 name,figure,value
 abaya_bf,bench_sample_cycles,1280
-abaya_bf,cell_area_um2,870685
+abaya_bf,cell_area_um2,876609
 abaya_bf,core_area_um2,3.48666e+06
-abaya_bf,core_power_mw,13.5118
+abaya_bf,core_power_mw,13.4279
 abaya_bf,die_area_um2,6.72884e+06
-abaya_bf,excepted_endpoints,1870
-abaya_bf,exceptions,18
-abaya_bf,hold_slack_ns,0.069315
+abaya_bf,excepted_endpoints,1866
+abaya_bf,exceptions,16
+abaya_bf,hold_slack_ns,0.05518
 abaya_bf,max_delays_ns,16
 abaya_bf,period_ns,8.695
-abaya_bf,power_mw,13.8889
-abaya_bf,setup_slack_ns,0.593016
-abaya_bf,synth_cells,34310
-abaya_bf,timed_endpoints,37111
-abaya_bf,wire_length_um,2.92874e+06
+abaya_bf,power_mw,13.5035
+abaya_bf,setup_slack_ns,0.51707
+abaya_bf,synth_cells,34217
+abaya_bf,timed_endpoints,37163
+abaya_bf,wire_length_um,2.92843e+06
 abaya_bf-rel21,bench_sample_cycles,1280
 abaya_bf-rel21,cell_area_um2,870685
 abaya_bf-rel21,core_area_um2,3.48666e+06
