@@ -1,4 +1,5 @@
 name,figure,value
+abaya_bf,bench_power_from_ns,1.31591e+06
 abaya_bf,bench_sample_cycles,1280
 abaya_bf,cell_area_um2,876609
 abaya_bf,core_area_um2,3.48666e+06
