@@ -311,17 +311,66 @@ E5    serious   Splitting the func SDC could change    The same lines in two fil
 E6    moderate  Found on the first timed runs: from    Our own benches hold the clocks for   timed BIST and reset runs
                 the unknown start state, the first     20 ns (BIST) or 80 ns (reset run)     (no violation left); the
                 reset turns D inputs from X to known   while the resets reach every flop,    workload run counts 84 and
-                within 0.3 ns of a clk_core edge at    as at power-up. The locked bench      fails (listed)
-                the slow corner, so setup checks fire  cannot be changed.
-                that have no counterpart on silicon.
+                within 0.3 ns of a clk_core edge at    as at power-up. The locked bench      fails (listed). Release
+                the slow corner, so setup checks fire  cannot be changed. Closed in release  3.0: every timed run (r31)
+                that have no counterpart on silicon.   3.0 by the reset group (T2), with
+                                                       the clocks running from time 0.
 E7    moderate  Found on the timed workload run: the   None in metal: the value is used      timed workload run (136
-                peak unit's ``time_down`` and          only while the command is held by     violations, listed)
-                ``declared_down`` load in every cycle  the qualified handshake, so the
-                a value that ring node command bits    results match. Listed for a later
-                select, and those shift with every     RTL change that loads them on the
-                frame, so setup checks fire.           request.
+                peak unit's ``time_down`` and          only while the command is held by     violations, listed).
+                ``declared_down`` load in every cycle  the qualified handshake, so the       Release 3.0: timed
+                a value that ring node command bits    results match. Listed for a later     workload runs and the
+                select, and those shift with every     RTL change that loads them on the     crossing stability check
+                frame, so setup checks fire.           request. Closed in release 3.0,       (r31)
+                                                       which makes that change
+                                                       (specification, Crossings).
 E8    moderate  The locked bench requires the          None: the bench is locked. The timed  timed workload run (own
                 ``adc_gain`` pins to change in the     workload run is kept and recorded as  check fails with 15
-                time step of the clk_adc edge, which   failing.                              errors, listed)
-                no run with delays meets.
+                time step of the clk_adc edge, which   failing. Closed in release 3.0: in    errors, listed). Release
+                no run with delays meets.              timed runs the bench accepts a        3.0: timed workload runs
+                                                       change up to 14 ns after the edge.    at both corners (r31)
+====  ========  =====================================  ====================================  ==========================
+
+Release 3.0
+-----------
+
+Release 3.0 is a new mask set with revision 2's function and release 2.1's
+quiet scan outputs, made because release 2.1's timed workload run failed
+(E6 to E8 above, which release 3.0 closes). Its plan was read before the
+work for faults in ordinary operation, at resets and mode changes, and
+against the budgets, and the reading found three serious ones.
+
+====  ========  =====================================  ====================================  ==========================
+Case  Severity  Failing case                           Fix                                   Covered by
+====  ========  =====================================  ====================================  ==========================
+T1    serious   A reset term taken from a register of  The registered term is dropped. The   bench reset-value reads in
+                the gate's own clock, sampling the     gates keep release 2.1's enables,     the first access after
+                synchronized reset, would keep the     and their gate-input checks during a  each reset, in the timed
+                reset-term gates open for one edge     reset fall in the reset group of T2.  runs (r31)
+                after the release. At that edge
+                SCRATCH, WINDOW_START, WINDOW_LENGTH,
+                THRESHOLD and the phase unit's scale
+                registers would load the ring node's
+                unreset data register (X after
+                power-up) instead of their reset
+                values.
+T2    serious   An exempt group of registers that a    For each reset, from its pin's fall   every timed run at both
+                reset does not clear misses the        until its synchronizer releases, the  corners with the clocks
+                cleared ones and exempts other         setup and hold checks on flops and    from time 0, the group
+                domains. With the clocks running from  clock gates of that reset's own       counted per run (r31)
+                time 0, rst_core_n reaches the flops   domain form the reset group. The
+                up to 6.5 ns after its pin at the      notifier still makes X, other
+                slow corner, so a cleared flop         domains keep every check, and
+                changes its neighbours' D inputs near  recovery and removal at release stay
+                a clock edge (84 setup checks per      checked.
+                BIST case, E6). rst_ring_n alone
+                would exempt every core check.
+T3    serious   A check that a crossing's destination  Every qualified crossing gets an      the own crossing stability
+                is listed could not fail on the        explicit ``to`` list. The own check   check on release 3.0 and
+                structure it was meant for.            holds each destination (register      its two bad inputs (r31)
+                ``time_down`` and ``declared_down``    holds, SRAM not written, gate
+                keep their names and inputs, the ring  closed) while its qualifier is low,
+                nodes' qualified entry had no ``to``   and refuses release 2.1's netlist
+                list, and sign-off's crossings check   and release 3.0's with
+                already fails an unlisted crossing     ``time_down``'s enable tied high,
+                but does not judge data stability.     each by name.
 ====  ========  =====================================  ====================================  ==========================

@@ -8,24 +8,35 @@ board and package designers and for whoever builds the die into a product.
 Releases
 --------
 
-Two dies can reach an integrator with the same pads, pin order, clocks,
-timing budgets, register map and ID (0xABAF0302). Release 2.1 differs from
-release 2.0 only in Metal1 to Metal5 and their vias, and firmware cannot
-tell them apart, so the package marking must name the release. On a board
-the two can be told apart with ``test_mode`` low: release 2.1's ``scan_out``
-pads stay low, while release 2.0's follow ring node 3's frame counter and
-toggle with every ring frame.
+Releases 2.0, 2.1 and 3.0 can reach an integrator with the same pads, pin
+order, clocks, timing budgets, register map, ring protocol and ID
+(0xABAF0302). The ID has no mask-set field, so firmware cannot tell the dies apart, and the
+package marking must name the release. Release 2.1 differs from release 2.0
+only in Metal1 to Metal5 and their vias. Release 3.0 is a new mask set with
+the same function. It holds the ``scan_out`` pads low in function as
+release 2.1 does, and its peak unit and replica SRAM load only under their
+handshakes, which firmware cannot see either.
 
-===========================  ==============================  ==============================
-Item                         Release 2.0                     Release 2.1
-===========================  ==============================  ==============================
-``scan_out`` in function     last flop of each chain         0
-``scan_out`` in shift        last flop of each chain         last flop of each chain
-pad power at the workload    0.377 mW (run r22)              0.074 mW (run r24)
-core power at the workload   13.512 mW (run r22)             13.512 mW (run r24)
-func SDC of the hand-off     ``func.sdc`` with the           ``func.sdc`` without them
-                             ``scan_out`` exceptions
-===========================  ==============================  ==============================
+On a board, release 2.0 can be told from the other two with ``test_mode``
+low: its ``scan_out`` pads follow ring node 3's frame counter and toggle
+with every ring frame, while those of releases 2.1 and 3.0 stay low.
+Releases 2.1 and 3.0 look the same at every pin, and only the marking tells
+them apart.
+
+===========================  ====================  ====================  =========================
+Item                         Release 2.0           Release 2.1           Release 3.0
+===========================  ====================  ====================  =========================
+``scan_out`` in function     last flop of each     0 (multiplexer)       0 (AND gate with
+                             chain                                       ``test_mode``)
+``scan_out`` in shift        last flop of each     last flop of each     last flop of each chain
+                             chain                 chain
+die side                     2,594 um              2,594 um              2,594 um (run r31)
+pad power at the workload    0.377 mW (run r22)    0.074 mW (run r24)    0.076 mW (run r31)
+core power at the workload   13.512 mW (run r22)   13.512 mW (run r24)   13.428 mW (run r31)
+func SDC of the hand-off     ``func.sdc`` with     ``func.sdc`` without  ``func.sdc`` without them
+                             the ``scan_out``      them
+                             exceptions
+===========================  ====================  ====================  =========================
 
 Pads
 ----
@@ -35,7 +46,8 @@ its outer side. Signal ports are drawn on their bond pads in Metal5, the
 supply ports in TopMetal2. Pads are listed west and east from the south
 corner, north and south from the west corner, and the pitches are those of
 run r21's DEF (release 2.0). Release 1.x had a 2,620 um die with the same
-pads in the same order.
+pads in the same order. Release 3.0's core is sized again from its netlist
+for 53% (a die of 2,594 um again, run r31), with the same pads in the same order.
 
 =====  =====  ==========  ==================================================
 Side   Pads   Pitch (um)  Pads in order
@@ -145,7 +157,8 @@ revision answered.
 Release 2.0 is a new mask set with revision 2's function and ID
 (0xABAF0302), so firmware cannot tell it from release 1.1 and need not. The
 two dies differ in power (Power and IR) and size (2,594 against 2,620 um),
-with the same pads in the same order.
+with the same pads in the same order. Release 3.0 is revision 2 again on a
+new mask set, with the same ID (Releases).
 
 Start-up
 --------
@@ -197,7 +210,12 @@ slow corner (6.333 ns at the pin, 53.8% with the 1.2 ns uncertainty), 27.8%
 at typical and 19.2% at fast. In the functional mode the scan ports are
 bounded by 10 ns of path delay only (margins 5.747 ns in, 4.399 ns out at
 the slow corner). Release 1.x's margins were within 0.4 ns of these
-(run r10).
+(run r10). Release 3.0's margins, from the same tables of run r31
+(``runs/r31_timing.rst``), are 10.988 and 0.161 ns on the ADC inputs,
+6.543 and 2.021 ns on the gain outputs, 47.452 and 0.118 ns on the ring
+inputs, 44.567 and 2.162 ns on the ring outputs, and in shift 26.647 and
+0.142 ns on the scan inputs and 20.783 and 2.323 ns on the scan outputs
+(setup at slow, hold at fast).
 
 Clock insertion delay at the slow corner, over every clock sink of the final
 database (``runs/r22_clocks.txt``), is 2.04 to 2.38 ns at the clk_core
@@ -217,7 +235,10 @@ r16). The dies differ in power alone: the same pins, clocks, timing budgets,
 registers and ID. In release 2.0 the scan_out pads take 0.27 mW more than
 before, because the chains now end on ring-node counters that toggle in
 operation. Release 2.1 holds them low in function and draws 13.59 mW, of
-which the pads take 0.074 mW (run r24).
+which the pads take 0.074 mW (run r24). Release 3.0 holds them low too, and
+it draws 13.50 mW, of which the core takes 13.43 mW and the pads
+0.076 mW (run r31), against a core goal of 20.85 mW. Its static drop at
+the workload is 0.219% on VDD and 0.187% on VSS.
 
 The static drop at the workload power, fed only at the six VDD and six VSS
 pads, is 0.221% on VDD (2.39 mV) and 0.19% on VSS (2.10 mV), against the
@@ -319,16 +340,25 @@ drives 0 otherwise. The multiplexer and its wires move the arrival at the
 ``scan_out`` pins in shift from 6.84 to 7.17 ns at the slow corner (required
 28.8 ns), and the hold margin from 5.49 to 5.87 ns (runs r22 and r24).
 
+In release 3.0 the scan stage places an AND gate beside the last flop of
+each chain (``scan_out_gate_0`` to ``scan_out_gate_3``), with the chain end
+and ``test_mode`` on its inputs, so each ``scan_out`` pad is 0 while
+``test_mode`` is low and follows its chain in shift. The chains keep their
+lengths (2058, 2057, 2057 and 2053 flops), and the gate and its wires put
+the arrival at the ``scan_out`` pins in shift at 8.02 ns at the slow corner
+(required 28.8 ns), with a hold margin of 5.99 ns (run r31).
+
 Hand-off views
 --------------
 
 ``make handoff`` writes the views into ``build/handoff`` from the final
 layout, and ``make handoff-check`` reads them back. Release 1.1's views
-came from its own commit (run r14). Release 2.0's views have the same pins
-as release 1.1's, on a smaller LEF outline. ``make rel21-handoff`` and
-``make rel21-handoff-check`` do the same for release 2.1 into
-``build/rel21/handoff``, whose ``func.sdc`` has no ``scan_out`` exceptions,
-so the check finds no ``scan_out`` path in that mode.
+came from its own commit (run r14), and those of releases 2.0 and 2.1 come
+from commit 3058f60 (runs r21 and r25). Release 2.0's views have the same
+pins as release 1.1's, on a smaller LEF outline. Release 3.0's views have
+the same pins again. Its ``func.sdc``, like release 2.1's, has no
+``scan_out`` exceptions, so the check finds no ``scan_out`` path in that
+mode.
 
 ======================  ====================================  ==================================
 View                    File                                  Read back by make handoff-check
@@ -407,12 +437,14 @@ Known limitations
   netlist also runs with SDF delays at the slow and fast corners, on the
   kit's timed cell and SRAM models: scan shift, BIST and the reset run at
   both corners, and the workload at the slow corner (verification notes,
-  Timing-annotated netlist runs). The SDF leaves out the fill's load, like
-  sign-off's extraction, so the slow runs are about 0.3 ns optimistic at
-  the worst path, and the fill-load bound stays the timing figure.
+  Timing-annotated netlist runs). Release 3.0's final netlist runs all four
+  at both corners, the workload included. The SDF leaves out the fill's
+  load, like sign-off's extraction, so the slow runs are about 0.3 ns
+  optimistic at the worst path, and the fill-load bound stays the timing
+  figure. The SDF carries no on-chip variation derate either.
 * In release 2.0 the scan chains end on ring-node counters that toggle in
   operation, so the scan_out pads draw about 0.27 mW into the board's load
-  while ``test_mode`` is low. Release 2.1 holds them low.
+  while ``test_mode`` is low. Releases 2.1 and 3.0 hold them low.
 * The density fill's load on timing is a bound from the fill rules and the
   drawn density, counting floating fill as grounded, since sign-off's
   extraction reads no fill (specification, Metal fill).

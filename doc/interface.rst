@@ -16,8 +16,10 @@ does not name a revision, it describes both. Release 2.0 is a new mask set
 with revision 2's function, registers and ID, and differs from release 1.1
 in power alone, so this document describes it as revision 2. Release 2.1
 changes release 2.0 in metal alone so that the scan outputs stay low in
-function (Scan outputs below). Firmware sees no difference between the two,
-and the ID is the same.
+function (Scan outputs below). Release 3.0 is a new mask set with revision
+2's function, registers and ID, and keeps the scan outputs low in function
+as release 2.1 does. Firmware sees no difference between releases 2.0, 2.1
+and 3.0, and the ID is the same.
 
 Pins
 ----
@@ -50,25 +52,28 @@ scan_out       out  4      -         scan chain outputs (see Scan outputs)
 =============  ===  =====  ========  =====================================================
 
 All inputs are sampled and all outputs change on the rising edge of their
-clock. Every clocked pin is registered at the pad in both directions.
+clock. Every ADC pin is registered at the pad, and every ring output comes
+from a register. ``ring_sdi`` and ``ring_sfr`` pass through the first ring
+node's logic before its registers, within their 45 ns input budget.
 
 Scan outputs
 ------------
 
-==========================  ======================  ======================================
-Mode                        Release 2.1             Release 2.0
-==========================  ======================  ======================================
-function (test_mode low)    0                       last flop of chain i, a bit of ring
-                                                    node 3's frame counter, which toggles
-                                                    with every ring frame
-shift (test_mode high)      last flop of chain i    last flop of chain i
-reset asserted              0 with test_mode low    0 (the counter is reset)
-==========================  ======================  ======================================
+==========================  ======================  ======================  ======================================
+Mode                        Release 3.0             Release 2.1             Release 2.0
+==========================  ======================  ======================  ======================================
+function (test_mode low)    0                       0                       last flop of chain i, a bit of ring
+                                                                            node 3's frame counter, which toggles
+                                                                            with every ring frame
+shift (test_mode high)      last flop of chain i    last flop of chain i    last flop of chain i
+reset asserted              0 with test_mode low    0 with test_mode low    0 (the counter is reset)
+==========================  ======================  ======================  ======================================
 
-In release 2.1 each ``scan_out`` pad is driven through a multiplexer whose
-select is ``test_mode``, so a board that ties ``test_mode`` low sees four
-static outputs. In releases 1.0 and 1.1 the pads follow the last flop of
-each chain in every mode, as in release 2.0.
+In release 3.0 each ``scan_out`` pad is driven by an AND gate of its chain
+end and ``test_mode``, and in release 2.1 by a multiplexer whose select is
+``test_mode``, so a board that ties ``test_mode`` low sees four static
+outputs. In releases 1.0 and 1.1 the pads follow the last flop of each
+chain in every mode, as in release 2.0.
 
 ADC port
 --------

@@ -98,6 +98,112 @@ whose logic the reset clears) and the behaviour of each reset alone are in
 the interface description. In test mode the synchronizers are bypassed and
 the reset pins drive the flops directly.
 
+Crossings
+---------
+
+Every signal that passes between the three clock domains takes one of the
+paths below, and the crossing table of the sign-off configuration lists
+each of them.
+
+==================  ==================  ==================================================
+From                To                  Scheme
+==================  ==================  ==================================================
+ADC front end       capture             8-deep FIFO, Gray pointers through two-flop
+                                        synchronizers
+ring node           core registers      four-phase request, command and write data held
+                                        until the acknowledge
+core registers      ring node           four-phase acknowledge, read data held until the
+                                        request falls
+capture             ADC front end       configuration word held until the acknowledge
+result-ready level  ``ring_irq``        two-flop synchronizer
+each reset          other domains       reset synchronizer
+==================  ==================  ==================================================
+
+The data of a qualified crossing is held stable by its source while the
+synchronized qualifier (request, acknowledge or FIFO write pointer) shows
+it valid. Every destination must therefore load (register), be written
+(SRAM input) or open (clock gate enable) only while that qualifier is high,
+and hold its value otherwise. From release 3.0 the crossing table names
+every destination of each qualified crossing in its ``to`` list, and
+``make check-crossing-stability`` checks that each destination holds its
+value, is not written or stays closed while its qualifier is low.
+
+Qualified destinations
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1's timed workload run found destinations of the ring nodes'
+command and data registers that loaded in every cycle (design review, E7).
+Release 3.0 changes the RTL after its freeze for this reason alone:
+
+* The peak unit's read registers ``time_down`` and ``declared_down`` load
+  only in the cycle of ``reg_req``, through their own clock gate
+  (``u_time_down_gate``), and hold otherwise. Before, they loaded in every
+  cycle a value that the node's command bits selected. The read data at the
+  ring pins is unchanged.
+* The replica SRAM's write data (``A_DIN``) carries the ring's write data
+  only in the two write steps of a REPLICA_DATA write and is 0 otherwise.
+  Before, it followed the ring node's data register while no write was
+  under way.
+
+The destinations of each qualified crossing and their qualifiers are listed
+below. "Node n" stands for that node's ``command`` and ``data`` registers,
+and ``request_sync`` for the synchronized request of the same node's port.
+Clones of a clock gate are named once. Many of these registers are also
+changed by their own unit (counters, peak entries, answer registers), and
+for them "holds" means that they take nothing from the source while the
+qualifier is low.
+
+==============================================================  ==========================  ==========================
+Destination                                                     Source                      Qualifier
+==============================================================  ==========================  ==========================
+Chip registers ``scratch``, ``irq_enable``,                     node 0                      ``request_sync`` of node 0
+``irq_enable_bist``, ``reg_ok``, ``reg_rdata``
+Clock gate ``u_scratch_gate``                                   node 0                      ``request_sync`` of node 0
+Capture ``enabled``, ``gain_codes``, ``gain_manual``,           node 1                      ``request_sync`` of node 1
+``gain_recovery``, ``config_pending``, ``restart_count``,
+``stream_restart``, ``fill_count``, ``fill_ahead``,
+``reg_ok``, ``reg_rdata``
+Correlator ``array_enabled``, ``accepted``, ``done``,           node 2                      ``request_sync`` of node 2
+``answer``, ``step``, ``step_replica``,
+``replica_address``, ``replica_loaded``,
+``result_address``, ``result_pending``, ``ring_address``,
+``ring_addr_even``, ``ring_addr_odd``, ``ring_rd_en``,
+``read_channel``, ``read_host``, ``read_sweep``,
+``read_valid``, ``pass_cycles_last``,
+``pass_cycles_longest``
+Correlator clock gates ``u_answer_gate``,                       node 2                      ``request_sync`` of node 2
+``u_newest_lag_gate``, ``u_pass_cycles_last_gate``,
+``u_pass_cycles_longest_gate``, ``u_replica_address_gate``,
+``u_result_address_gate``, ``u_ring_address_gate``
+Replica SRAM ``A_DIN``, ``A_WEN``, ``A_REN``                    node 2                      ``request_sync`` of node 2
+Result SRAMs (up and down) ``A_ADDR``, ``A_MEN``, ``A_REN``,    node 2                      ``request_sync`` of node 2
+and each wrapper's ``macro_read_q``
+Peak unit ``armed``, ``closed``, ``seen``, ``lag_break``,       node 3                      ``request_sync`` of node 3
+``result_ready``, ``result_aborted``, ``phase_clear``,
+``window_start``, ``window_length``, ``threshold``,
+``time_down``, ``declared_down``, and ``state`` and
+``declared`` of entries 0 to 15
+Peak clock gates ``u_clock_gate``, ``u_closed_gate``,           node 3                      ``request_sync`` of node 3
+``u_window_start_gate``, ``u_window_length_gate``,
+``u_threshold_gate``
+Peak interpolator ``state``                                     nodes 2 and 3               ``request_sync`` of each
+Port 3 ``ok`` and ``rdata``, since the peak unit's read data    node 3                      ``request_sync`` of node 3
+is combinational
+Phase unit ``reference``, ``delay_scale``,                      node 4                      ``request_sync`` of node 4
+``phase_per_lag``, and port 4 ``ok`` and ``rdata``
+Phase clock gates ``u_delay_scale_gate``,                       node 4                      ``request_sync`` of node 4
+``u_phase_per_lag_gate``
+BIST control ``bist_busy``, ``engine_start``, ``reg_ok``,       node 5                      ``request_sync`` of node 5
+``reg_rdata``
+Node n ``data`` and ``granted``                                 port n ``ok`` and           the node's ``ack_sync``
+                                                                ``rdata``
+Capture ``word``                                                FIFO ``storage``            entry written, as the
+                                                                                            synchronized write pointer
+                                                                                            shows
+Front end ``manual_codes``, ``manual_mode``,                    capture ``config_word``     the front end's
+``recovery_limit``                                                                          synchronized ``request``
+==============================================================  ==========================  ==========================
+
 Capture
 -------
 
@@ -320,7 +426,9 @@ Release 1.x had a fixed core of 1,893.60 x 1,893.78 um (501 rows) in a
 lost its hold multiplexers to the clock gates, so its cell area with scan
 fell to 770,799 um2 (825,967 um2 before), and the floorplan gives a core of
 1,867.20 x 1,867.32 um (494 rows) in a die of 2,594 um square, which read
-53.17% routed (release run r22). The sides, pad order and macro arrangement are
+53.17% routed (release run r22). Release 3.0's core is derived the same
+way and comes out the same, 1,867.20 x 1,867.32 um in a 2,594 um die, at
+53.34% routed (run r31). The sides, pad order and macro arrangement are
 those of release 1.x, placed by query relative to the core:
 
 * Sample rings 0 to 3 lie along the north edge (R0, pins facing south) and
@@ -576,7 +684,9 @@ A bank is gated through the ``clock_gate`` wrapper of ``sg13g2_slgcp_1``:
   at the macro's pins, on the port that A_BIST_EN selects and after the
   guard, since the macro changes A_DOUT only on an edge that reads. The
   wrapper adds that one flop.
-* No synchronizer is gated, and no register named in a crossing.
+* No synchronizer is gated. A register named in a crossing is gated
+  only by its synchronized qualifier, as ``time_down`` and
+  ``declared_down`` are from release 3.0 (Crossings).
 
 A closed ``sg13g2_slgcp_1`` takes about 11 fJ a cycle at its clock pin.
 A bank of n flops that loads in a share a of the cycles saves
@@ -602,7 +712,8 @@ result SRAMs                      2      128      SRAM output registers
 ================================  =====  =======  ==========================================
 
 These 115 gates add to release 1.1's 26 unit gates (lanes, decimator, peak
-and phase units, BIST engines and answers). The replica SRAM's output
+and phase units, BIST engines and answers), and release 3.0 adds the peak
+unit's ``u_time_down_gate``. The replica SRAM's output
 register stays ungated because the replica is read in most cycles of a
 pass. The capture unit's banks and the ring nodes' command and data
 registers were gated in a first version too, but the equivalence checker
@@ -653,14 +764,15 @@ database. Its ECO scripts, patches and checks stay in release 1.1's commit
 5e1e672. Release 2.0 takes revision 2's RTL and bench as its source and
 differs from release 1.1 in power alone.
 
-Release 2.1 is a change in metal alone on release 2.0's final database.
-Release 2.0's chains end on ring node 3's frame counter, so its scan_out
-pads toggle in function with every ring frame, four 16 mA outputs switching
-10 pF beside the hydrophone inputs. In release 2.1 each pad's core pin is
-driven by a spare ``sg13g2_mux2_1`` with ``test_mode`` on S, the chain end on
-A1 and A0 left on its group's tie-low net, so the pad is 0 whenever
-``test_mode`` is low and follows its chain in shift. The groups hold no AND
-cell, which is why a multiplexer is used.
+Release 2.1 is a change in metal alone on release 2.0's final database, and
+its ECO scripts and checks stay in commit 3058f60, which builds releases
+2.0 and 2.1. Release 2.0's chains end on ring node 3's frame counter, so
+its scan_out pads toggle in function with every ring frame, four 16 mA
+outputs switching 10 pF beside the hydrophone inputs. In release 2.1 each
+pad's core pin is driven by a spare ``sg13g2_mux2_1`` with ``test_mode`` on
+S, the chain end on A1 and A0 left on its group's tie-low net, so the pad
+is 0 whenever ``test_mode`` is low and follows its chain in shift. The
+groups hold no AND cell, which is why a multiplexer is used.
 
 * ``flow/scan_out_eco.tcl`` finds the pads by the ports on their pad pins,
   ``test_mode`` as the pad's own output net, and the free spare mux2 cells
@@ -681,13 +793,45 @@ cell, which is why a multiplexer is used.
   shape.
 * The function mode's two scan output exceptions (``set_max_delay`` and
   ``set_false_path -hold`` to ``scan_out[*]``) match no path once the pads
-  are constant, so they sit in ``constraints/func_scan_out.sdc``, which only
-  release 2.0's configuration and flow read. Release 2.0 rebuilt with the
-  split gives the same DEF, netlist and chain record byte for byte.
-* Release 2.1's sign-off configuration (``signoff/abaya_bf_rel21.toml``)
-  holds ``test_mode`` low beside ``scan_en`` and lists only ``scan_in*`` as
-  inserted, so sign-off's equivalence check compares ``scan_out`` with the
-  RTL's constant 0.
+  are constant. At commit 3058f60 they sit in their own constraints file,
+  which only release 2.0's configuration and flow read. Release 2.0 rebuilt
+  with the split gives the same DEF, netlist and chain record byte for
+  byte. Release 3.0 needs neither line, and main no longer holds that file.
+* Release 2.1's sign-off configuration holds ``test_mode`` low beside
+  ``scan_en`` and lists only ``scan_in*`` as inserted, so sign-off's
+  equivalence check compares ``scan_out`` with the RTL's constant 0.
+
+Release 3.0 is a new mask set with revision 2's function and release 2.1's
+quiet scan outputs, built by the whole flow as release 2.0 was. Release
+2.1's timing-annotated workload run failed (design review, E6 to E8), so
+its ``make signoff`` ended with status 1. One cause lay in the RTL, the
+peak unit's read registers, and two in the checks: no exempt group covered
+the checks that a reset assertion fires in its own domain, and the bench
+required the ``adc_gain`` pins to change in the time step of the clk_adc
+edge.
+
+* Two destinations of qualified crossings load only under their qualifier
+  (Crossings, Qualified destinations).
+* The scan stage places an ``sg13g2_and2_1`` beside the last flop of each
+  chain (``scan_out_gate_0`` to ``scan_out_gate_3``), with the chain end
+  and ``test_mode`` on its inputs and its output on the ``scan_out`` pad's
+  core pin. The pad is 0 whenever ``test_mode`` is low and follows its
+  chain in shift.
+* Sign-off's configuration holds ``test_mode`` low beside ``scan_en`` and
+  lists only ``scan_in*`` as inserted, as release 2.1's does, so its
+  equivalence check proves ``scan_out`` equal to the RTL's 0.
+* Clock gates with a reset term in their enable keep release 2.1's
+  enables. They open while the reset is asserted and close at the release
+  edge (design review, T1).
+* The core is sized again from the netlist for 53%, with release 2.0's
+  sides, pad order and macro arrangement (a 2,594 um die, run r31).
+* Pads, pin order, clocks, modes, port budgets, the register map, the ring
+  protocol and the ID (0xABAF0302) are kept. The ID has no mask-set field,
+  so the package marking tells the dies apart.
+
+Every timing-annotated run must pass on release 3.0's final netlist at the
+slow and fast corners, the workload included (verification notes,
+Timing-annotated netlist runs). All eight pass (run r31).
 
 Budgets
 -------
@@ -702,6 +846,7 @@ cells, release 1.0           41,019 after the peak unit's lag-skip abort
                              (run r09)
 cells, release 2.0           34,310 synthesized, the hold multiplexers of
                              the gated banks gone (run r21)
+cells, release 3.0           34,217 synthesized (run r31)
 flops                        8,303, all scan, 78 of them spares (run r21)
 macro area                   983,276 um2
 standard-cell area           release 2.0: 0.77 mm2 after scan, 0.87 mm2

@@ -142,7 +142,13 @@ the commit that folded revision 2 in), register by register and with each
 clock gate taken as the enable of its registers. All 856 registers of
 revision 2 are paired, and the ten SRAM read strobes that release 2.0 adds
 are listed in ``tests/cases/equivalence/added_registers.txt``, each with its
-reason. The proof assumes the following:
+reason. Release 3.0 changes three next states on purpose, and
+``tests/cases/equivalence/changed_registers.txt`` lists them with their
+reasons: ``time_down`` (24 bits) and ``declared_down`` load only in the
+request cycle, and the replica SRAM's write data (16 bits at the array's
+pins) is 0 outside the host write steps. The checker then has to find
+exactly these points different and every other one equal, with none left
+undecided. The proof assumes the following:
 
 * ``scan_en`` is held low. With it high, every gate is open and a bank
   without its hold multiplexer loads in every cycle, which is scan shift.
@@ -160,7 +166,7 @@ reason. The proof assumes the following:
 * Glitches and crossings are not checked, because three clocks are named.
 
 ``make equivalence-rtl-bad`` ties the enable of the peak value gate high and
-must end with the designs found different. The reference comes from the
+must fail on the peak value bank, a difference that is not listed. The reference comes from the
 repository's history, so a shallow checkout cannot run the proof.
 
 The capture unit's banks and the ring nodes' command and data registers
@@ -308,23 +314,24 @@ in all six banks.
 Results on release 3.0
 ~~~~~~~~~~~~~~~~~~~~~~
 
-We ran ``make timed-runs`` on the final netlist and chain record of
-release 3.0, with SDF written from sign-off's extraction of that layout. It
-ended with status 0 after 35 minutes, the two workload runs taking about
-16 minutes each with one thread. The SDF holds 150,893 checks, and every
-entry was applied in every run. The group columns give exempt violations.
+The release run r31 ran ``make timed-runs`` on the final netlist and
+chain record of release 3.0, with SDF written from that run's extraction.
+The runs go four at a time, the two workload runs first, which take about
+16 minutes each with one thread. All eight passed. The SDF holds 150,893
+checks, and every entry was applied in every run. The group columns give
+exempt violations.
 
 ===================  ======  ======  ==========  =======  =======  =======  ====  =======
 Run                  Corner  Wall    Violations  Group 1  Group 2  Group 3  Left  Verdict
 ===================  ======  ======  ==========  =======  =======  =======  ====  =======
-scan shift           slow    57 s    0           0        0        0        0     PASS
-scan shift           fast    51 s    0           0        0        0        0     PASS
-BIST, 12 cases       slow    45 s    792         0        756      36       0     PASS
-BIST, 12 cases       fast    38 s    12          0        0        12       0     PASS
+scan shift           slow    41 s    0           0        0        0        0     PASS
+scan shift           fast    43 s    0           0        0        0        0     PASS
+BIST, 12 cases       slow    41 s    792         0        756      36       0     PASS
+BIST, 12 cases       fast    33 s    12          0        0        12       0     PASS
 reset run            slow    2 s     15          1        14       0        0     PASS
 reset run            fast    2 s     0           0        0        0        0     PASS
-workload             slow    950 s   285         217      68       0        0     PASS
-workload             fast    955 s   73          73       0        0        0     PASS
+workload             slow    985 s   285         217      68       0        0     PASS
+workload             fast    968 s   73          73       0        0        0     PASS
 ===================  ======  ======  ==========  =======  =======  =======  ====  =======
 
 Every group 2 violation fell in a ``rst_core_n`` window. In the BIST cases
@@ -386,3 +393,142 @@ Notes
 * The SDF has no on-chip variation derate, and the simulator reports a few
   pairs of negative setup and hold limits as infeasible, which were not
   looked into.
+
+Crossing stability
+------------------
+
+Sign-off's crossings check judges how each crossing is built, not whether
+its destinations hold still. ``make check-crossing-stability`` checks that
+each destination of a qualified crossing holds its value (register), is not
+written (SRAM input) or stays closed (clock gate enable) while its
+synchronized qualifier is low. The source is made unknown for the
+destination's clock while the qualifier is low, and the destinations must
+not take the unknown.
+
+* The check traces the final netlist forward from every source flop of a
+  qualified entry in the crossing table, through combinational cells, to the
+  first registers, SRAM pins and clock gate enables of the destination
+  clock. On release 3.0 that gives 140 destinations with 876 bits. On
+  release 2.1's netlist it finds the 138 destinations of sign-off's
+  crossing report on release 2.0, bit for bit. Release 3.0 adds two clones
+  of clock gates.
+* Each source net gets a second net for its destination side, driven by
+  ``qualifier ? source : 1'bx``. A combinational cell that reaches both clocks
+  is copied (36 cells), so that the source side keeps the real value. Scan
+  inputs stay on the real net, because ``scan_en`` is low in these runs.
+* A second copy of the design (the reference) is bound into the bench and
+  sees the same pins without the unknown source. Each destination is sampled
+  in the middle of every cycle of its clock, when a register has settled and
+  a gate enable or SRAM input already stands for the next edge. A bit that
+  the reference knows and the design does not, or that differs from the
+  reference, fails the run with the destination's name. Comparing with the
+  reference keeps out unknowns that the design has anyway, such as the
+  answer to a read of a result SRAM that was never written.
+* The RTL runs force the same unknown at the destination side's view of each
+  source: the port's register bus (``reg_write``, ``reg_addr``,
+  ``reg_wdata``), the node's ``ok`` and ``rdata`` inputs, the FIFO's read
+  data and the front end's configuration input. They watch the same
+  destinations by their RTL names, with clones of a clock gate merged (134
+  destinations).
+* All eight runs of the locked bench are used, on the RTL and on the final
+  netlist at zero delay with the cell models' specify blocks off. Each run
+  must also end with ``BENCH PASS``.
+
+=============  ==========================  ===========  ==================================================
+Crossing       Source flops                Destination  Qualifier
+                                           clock
+=============  ==========================  ===========  ==================================================
+request        node ``command`` and        clk_core     the port's synchronized request (``request_sync``,
+               ``data``, 6 x 42                         ``u_request_sync.stage2``) of the same node
+answer         port ``ok`` and ``rdata``,  clk_ring     the node's synchronized acknowledge (``ack_sync``,
+               6 x 33                                   ``u_ack_sync.stage2``)
+FIFO           ``storage``, 8 x 23         clk_core     the entry lies between ``rd_bin`` and the write
+                                                        pointer decoded from ``wr_gray_seen``
+configuration  capture ``config_word``,    clk_adc      the front end's synchronized request (``request``,
+               25                                       ``u_request_sync.stage2``)
+=============  ==========================  ===========  ==================================================
+
+For a destination reached from several nodes (the interpolator state, from
+nodes 2 and 3) each source keeps its own qualifier, and the destination
+counts as seen with its qualifier low when either is low. The FIFO
+qualifier is the window of entries that the read side may take. It is
+worked out in the probe file from the read pointer and the synchronized
+write pointer, not taken from the design's ``rd_empty``.
+
+The check lists each destination with the number of samples in which its
+qualifier was low while the reference knew at least one of its bits, and
+lists every destination with none as not exercised. The table is written
+to ``build/checks/crossing_stability/release/destinations.txt``.
+
+Results on release 3.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+On release 3.0's RTL and final netlist (release run r31) no destination
+differs from the reference in any of the eight runs, every run ends with
+``BENCH PASS``, and every destination was seen with its qualifier low. The
+whole target took 375 s on four cores. ``runs/r31_crossing_destinations.txt``
+holds the table of destinations.
+
+==============  ============  ==================================  =============
+Crossing        Destinations  Samples with the qualifier low,     Not exercised
+                              fewest for one destination
+==============  ============  ==================================  =============
+request         124 (118)     502,007 (``time_down``)             none
+answer          12            436,551 (node 3 ``data``)           none
+FIFO            1             3,370,169 (capture ``word``)        none
+configuration   3             1,102,264                           none
+==============  ============  ==================================  =============
+
+Figures in brackets are the RTL's, where the clones of a clock gate count as
+one destination. The sample counts are the same on the RTL and the netlist.
+``time_down`` has the fewest because it is unknown until the first read of a
+peak register, and only the workload and peak runs declare peaks. The ring
+run alone leaves ``time_down`` and the capture ``word`` unexercised, which is
+why every run of the bench is used.
+
+Bad inputs
+~~~~~~~~~~
+
+``make check-crossing-stability-bad`` runs the peak run alone, in which the
+peak entries hold declared peaks when their registers are read. Release
+2.1's netlist is rebuilt from its release commit by ``make rel21-netlist``
+and a rebuild made while the target was written was byte for byte the
+netlist that release run r26 signed off. Both cases were refused in run
+r31.
+
+===================================  ==========================================  ====================================
+Bad input                            Change                                      Refused with
+===================================  ==========================================  ====================================
+release 2.1's final netlist          ``time_down`` and ``declared_down`` load    ``request destination``
+(rebuilt from commit 3058f60)        in every cycle a value that the node's      ``u_core.u_peak_unit.time_down[12,``
+                                     command selects, and the replica's          ``...,23] unknown at 7629167.3 ns``
+                                     ``A_DIN`` follows the node's data register  (also ``declared_down`` and the
+                                                                                 replica's ``A_DIN``)
+release 3.0's final netlist with     ``time_down`` loads in every cycle          ``request destination``
+``u_time_down_gate``'s GATE tied                                                 ``u_core.u_peak_unit.time_down[12,``
+to 1                                                                             ``...,23] unknown at 7629167.3 ns``
+===================================  ==========================================  ====================================
+
+The same release 2.1 changes in the RTL (its ``peak_unit.v`` and
+``correlator.v`` in release 3.0's RTL) fail the RTL runs too, with
+``time_down``, ``declared_down`` and the replica's ``A_DIN``. That was run by
+hand and is not a target.
+
+What the check does not show
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The runs are at zero delay. The check says nothing about the timing of
+  the data against its qualifier, which the synchronizer depth and the
+  crossings' maximum delays cover.
+* The unknown stands at the destination side in every cycle with the
+  qualifier low, but it reaches a destination only where the logic does not
+  mask it in the state that the run has reached. A load that happens only
+  in a state that no bench run visits is not seen.
+* In the RTL an ``if`` or ``case`` on an unknown takes one branch. A load
+  guarded by an unknown condition can then be missed, and the comparison
+  with the reference finds it only where the value changes. The netlist
+  runs are the result of record.
+* Scan inputs and lockup latches are left on the real source, so the scan
+  path is not checked. It carries no function with ``scan_en`` low.
+* A reset in mid-transfer is covered only as far as the resets, restart and
+  gain runs reach it.

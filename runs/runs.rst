@@ -34,4 +34,8 @@ r24   2026-12-26  ECO GDS     3      +0.593     0          +0.069  -         0  
 r25   2026-12-26  timed sim   3      -          -          -       -         -           -
 r26   2026-12-26  ECO GDS     3      +0.593     0          +0.069  -         0           34,310 (870,685)
 r27   2026-12-26  DRC         3      -          -          -       -         0           -
+r28   2026-12-26  GDS         3      +0.517     0          +0.055  0         0           34,217 (876,609)
+r29   2026-12-26  DRC         3      -          -          -       -         0           -
+r30   2026-12-26  GDS         3      +0.517     0          +0.055  0         0           34,217 (876,609)
+r31   2026-12-26  GDS         3      +0.517     0          +0.055  0         0           34,217 (876,609)
 ====  ==========  ==========  =====  =========  =========  ======  ========  ==========  =====================

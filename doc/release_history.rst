@@ -1,0 +1,369 @@
+Release history
+===============
+
+Before release 3.0 the block was signed off as four releases. Release 1.0
+(revision 1, run r10) and release 1.1 (revision 2 by a change in metal
+alone, run r14) share one mask set below Metal1. Release 2.0 is a new mask
+set with revision 2's function and 48% less core power on the sustained
+workload: run r22, ``make signoff`` with ``signoff run --release`` in a
+clean clone of the release commit placed beside the locked files, reads
+**SIGNOFF PASS**, and every own check passed and refused its bad input. Release 2.1 changes release 2.0
+in metal alone, so that the scan_out pads stay low in function, and adds
+netlist runs with the layout's delays: run r26, the same ``make signoff``,
+reads **SIGNOFF PASS** for both releases' configurations. Commit 3058f60
+builds releases 2.0 and 2.1.
+
+The sections below keep each release's figures as they were recorded. File
+names and make targets in them are those of the release's own commit, since
+main builds release 3.0 alone (README, Building each release).
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with each ``scan_out`` pad driven by a spare
+``sg13g2_mux2_1``: ``test_mode`` on its select, the chain end on A1, and A0
+on its spare group's tie-low net. The pads are 0 in function and follow
+their chains in shift. The ECO stage (``flow/scan_out_eco.tcl``) takes the
+cells by query on release 2.0's final database (groups 75 and 4), routes
+13 nets again, and adds, removes, moves or resizes no cell. TopMetal1,
+TopMetal2 and every layer below Metal1 keep release 2.0's shapes, and the
+GDS redraws metal fill only around the metal that changed. Firmware sees
+the same function, register map and ID (0xABAF0302), and the package
+marking tells the dies apart (integration notes, Releases).
+
+Release 2.1's func constraints leave out the two ``scan_out`` exceptions,
+which sit in ``constraints/func_scan_out.sdc`` for release 2.0 alone, and
+its sign-off configuration (``signoff/abaya_bf_rel21.toml``) holds
+``test_mode`` low and lists only the scan inputs as inserted, so sign-off's
+equivalence check compares ``scan_out`` with the RTL's 0.
+
+Release 2.1 is commit 3058f60. In a clean clone of it placed beside the
+locked files (run r26), ``make signoff SIGNOFF_FLAGS=--release`` rebuilt
+both releases from the sources, byte for byte the DEFs of runs r22 and r24,
+and read **SIGNOFF PASS** for ``signoff/abaya_bf.toml`` and for
+``signoff/abaya_bf_rel21.toml`` (frozen 11 of 11). The figures below are
+from run r26 unless named otherwise.
+
+======================================  ========================  ==============================  =======
+Target                                  Required                  Release 2.1                     Run
+======================================  ========================  ==============================  =======
+scan_out with test_mode low             0                         0 (sign-off equiv against the   r26
+                                                                  RTL; reset run)
+cells added, removed, resized, moved    0                         0, 0, 0, 0; 13 nets rerouted    r26
+layers kept (TopMetal1 and 2, and       unchanged                 unchanged (sign-off frozen;     r26
+below Metal1 in the GDS)                                          29 GDS layers equal)
+clk_core at the slow corner             8.695 ns (115 MHz)        +0.593 ns worst setup slack     r26
+                                                                  (clk_ring to clk_core bound);
+                                                                  clk_core's own paths +0.651 ns
+setup and hold, every mode and corner   no negative slack         met (hold +0.069 ns)            r26
+timing with the density fill's load     no negative slack         +0.269 ns setup (bound)         r26
+core power (power less pads), workload  at most 20.85 mW          13.51 mW                        r26
+pad power at the workload               -                         0.074 mW (release 2.0: 0.377)   r26
+static IR drop at workload power        1.6% per rail             0.22% VDD, 0.19% VSS            r26
+static IR drop in scan shift, 25 MHz    2% per rail               0.36% VDD, 0.33% VSS (0101)     r26
+spare cells left unused                 1.5%, 250 um reach        1.91%, 220.6 um                 r26
+decap                                   4% of row area            61.4%                           r26
+TopMetal2 spacing (TM2.bR)              5 um                      5.00 um closest                 r26
+antenna, DRC (main rules), LVS          clean                     clean                           r26
+scan shift through four chains          every chain               passes (2058/2057/2057/2053)    r26
+BIST of 11 SRAMs on the final netlist   pass, catch a fault, and  12 of 12 cases, ``ring_irq``    r26
+                                        raise ``ring_irq``        set in each
+no control output or clock gate         RTL and netlist           passes on both, scan_out 0000   r26
+unknown after reset
+timing-annotated netlist runs           every check met but the   scan, BIST, reset at slow and   r26
+                                        listed groups             fast pass; workload fails
+                                                                  (listed)
+hand-off views read back                within 1% of the period   9 ps (slow), 1 ps (typ, fast)   r25
+DRC, the kit's extra rules              clean                     clean (863 rules)               r27
+======================================  ========================  ==============================  =======
+
+* Closed: every sign-off check of both configurations with the release
+  bars, the frozen layers and the goals of 0 on changed cells, the core
+  power goal, scan_out proved 0 in function, release 2.0's timing with the
+  split constraints equal to run r22's in every mode and corner, every
+  other own check of release 2.1 with its bad input, and the
+  timing-annotated scan, BIST and reset runs at both corners. Those two
+  benches hold the clocks at the start until the resets have reached every
+  flop, as at power-up (design review, E6).
+* Open and listed: the timing-annotated workload run fails. The locked
+  bench requires the ``adc_gain`` pins to change in the time step of the
+  clk_adc edge, which no run with delays meets, and the run leaves setup
+  violations that fire by design but are in no exempt group: at the first
+  reset, where the bench asserts the resets with the clocks running from an
+  unknown state, and at the peak unit's read registers, which load a
+  ring-side address in every cycle (verification notes). The four surviving
+  mutants of release 2.0 stay.
+* Not checked: as for release 2.0, less the zero-delay item for the scan,
+  BIST and reset runs. The kit's extra DRC rules were run outside the
+  release run, on the same layout (run r27, clean, 863 rules).
+
+Release 2.0
+-----------
+
+Release 2.0 is commit ae0e411, at which run r22 read SIGNOFF PASS with the
+release bars (``runs/r22_release_2_0.rst``). The commits after it add
+records, documents and the gate-enable group of the worst-path report, and
+change no source of the design, the flow or the sign-off configuration.
+
+Release 2.0 keeps revision 2's function, pads, pin order, clocks, modes,
+port budgets, register map and ID (0xABAF0302), and draws less power. The
+bench of revision 2 is locked, and revision 2's RTL became the source, a
+change of the RTL after its freeze made for this respin alone
+(specification, Power and clock gating).
+
+* Measured first (run r16): release 1.1's core took 26.064 mW at the locked
+  corner, 13.90 mW of it in flop clock pins and 7.27 mW in the clock tree.
+  The goal ``core_power_mw`` in ``signoff/abaya_bf.toml`` is 20.85 mW.
+* 115 new clock gates stop 3,764 flops whose banks load once per result,
+  search, slot, register write or SRAM read, with each gate's enable
+  exactly its bank's load condition and the hold multiplexer gone. The
+  gates sit at the root of their sinks and are copied where the sinks lie
+  far apart, leaf buffers are stepped down, and a power recovery stage
+  after routing downsizes cells against the slack with the fill's load.
+* The core is sized again for 53% from the synthesized netlist: 1,867.20 x
+  1,867.32 um in a 2,594 um die, with the same pad sides, pin order,
+  clk_adc at the centre of the west edge, and macro arrangement.
+* ``make equivalence-rtl`` proves the RTL equal to revision 2's, register by
+  register with the gates as enables, and lists the ten SRAM read strobes
+  that it adds.
+
+============================  ==============  ==============  ==========
+Power at the workload (mW)    Release 1.1     Release 2.0     Change
+                              (run r16)       (run r22)
+============================  ==============  ==============  ==========
+total (power_mw)              26.176          13.889          -46.9%
+pads (pad_power_mw)           0.112           0.377           +0.265
+core                          26.064          13.512          -48.2%
+flop clock pins               13.903          5.031           -8.872
+clock tree                    7.269           3.569           -3.700
+============================  ==============  ==============  ==========
+
+``runs/r22_power_breakdown.rst`` compares both runs by unit and by kind.
+
+* Closed: every sign-off check with the release bars, the core power goal,
+  every own check with its bad input (scan shift at the new chain lengths,
+  the four-state reset run on RTL and netlist, BIST on the final netlist,
+  spares, utilization, decap, TopMetal2, timing with the fill's load, IR in
+  shift, timing tables, worst paths and clock trees, the power breakdown,
+  the gating report and the RTL proof), and the hand-off views read back.
+* Open and listed: four surviving mutants (16, 100, 101, 106), with their
+  reasons in the verification notes; none changes a pin, and the bars hold.
+  The capture unit's banks and the ring nodes' registers keep their hold
+  multiplexers, since the equivalence checker could not pair them gated
+  (about 0.5 mW). The scan_out pads now toggle in operation and take
+  0.27 mW more pad power (design review, G11).
+* Not checked: as for release 1.0 below, and the clock gates' behaviour
+  with the layout's delays (every netlist run is at zero delay). The
+  kit's extra DRC rules were run outside the release run, on the same
+  layout (run r23, clean).
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+Release 2.0's figures are from its release run r22, whose layout equals
+that of run r21 in the working tree.
+
+======================================  ========================  ==============================  =======
+Target                                  Required                  Measured                        Run
+======================================  ========================  ==============================  =======
+core power (power less pads), workload  at most 20.85 mW, 80% of  13.51 mW (release 1.1: 26.06    r22
+at slow_1p08V_125C                      release 1.1's             mW in run r16)
+clk_core at the slow corner             8.695 ns (115 MHz)        +0.593 ns worst setup slack     r22
+                                                                  (clk_ring to clk_core bound);
+                                                                  clk_core's own paths +0.651 ns
+setup and hold, every mode and corner   no negative slack         met (hold +0.069 ns)            r22
+timing with the density fill's load     no negative slack         +0.269 ns setup (bound)         r22
+ADC port budget, 10 pF                  26 ns of 40 ns, at pin    met                             r22
+register ring port budget, 10 pF        45 ns of 100 ns, at pin   met                             r22
+cells (planned 32,000, ceiling 64,000)  32,000                    34,310 at three lanes           r22
+LANES                                   3 to 6                    3                               r01
+throughput, cycles per input sample     3,840 / LANES, 1,280      1,280                           r22
+die area                                6,864,400 um2             6,728,836 um2 (2,594 um)        r22
+core utilization (routed)               53%                       53.17%                          r22
+static IR drop at workload power        1.6% per rail             0.22% VDD, 0.19% VSS            r22
+static IR drop in scan shift, 25 MHz    2% per rail               0.36% VDD, 0.33% VSS (0101)     r22
+total power at the workload             -                         13.89 mW, pads 0.38 mW          r22
+spare cells                             1.5%, 250 um reach        1.92%, 220.6 um                 r22
+decap                                   4% of row area            61.4%, no empty site            r22
+TopMetal2 spacing (TM2.bR)              5 um                      5.00 um closest                 r22
+antenna, DRC and density, LVS           clean                     clean (main rules)              r22
+DRC, the kit's extra rules              clean                     clean (863 rules)               r23
+scan shift through four chains          every chain               passes (2058/2057/2057/2053)    r22
+BIST of 11 SRAMs on the final netlist   pass, catch a fault, and  12 of 12 cases, ``ring_irq``    r22
+                                        raise ``ring_irq``        set in each
+no control output or clock gate         RTL and netlist           passes on both                  r22
+unknown after reset
+RTL equal to revision 2's               every register matched    856 paired, 10 strobes added    r22
+mutants caught, all / control           85% / 70%                 96.7% / 85.0%                   r22
+line and branch coverage                90% / 90%                 99.8% / 99.2%                   r22
+======================================  ========================  ==============================  =======
+
+Each run is described in ``runs/`` (table in ``runs/runs.rst``). Release
+2.1's table is in its own section, and the tables of releases 1.0 and 1.1
+stay in theirs.
+
+Building each release
+~~~~~~~~~~~~~~~~~~~~~
+
+* Releases 2.0 and 2.1: check out commit 3058f60, then ``make signoff``
+  builds and signs off both (``make gds`` and ``make rel21-gds`` build them
+  alone, ``make signoff-rel20`` and ``make signoff-rel21`` sign off one).
+  ``make handoff`` and ``make handoff-check`` give release 2.0's views,
+  ``make rel21-handoff`` and ``make rel21-handoff-check`` release 2.1's.
+* Release 1.1: check out commit 5e1e672, then ``make rev2-gds`` and ``make
+  signoff-rev2`` (``make rev2-handoff``).
+* Release 1.0: check out commit 9d41fcc, then ``make gds`` and ``make
+  signoff``.
+
+Releases 1.0 and 1.1 stay signed off by runs r10 and r14. A sign-off of a
+rebuild of either must stand beside the locked limits and bench of its
+time, because the current lock holds release 2.0's bench, which fails
+release 1.0's function and is not the bench file of release 1.1's commit.
+
+Own checks of releases 2.0 and 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make gds`` builds release 2.0's final GDS from a clean checkout in about
+seven minutes, and ``make rel21-gds`` release 2.1's from it in two more.
+``make signoff`` rebuilds both, runs the sign-off command for each
+release's configuration side by side, and then the project's own checks
+(``make checks`` and ``make checks-bad`` for release 2.0, ``make
+rel21-checks`` and ``make rel21-checks-bad`` for release 2.1), which cover
+what the command does not measure:
+
+* scan shift through all four chains, and the four-state reset run on the
+  RTL and the final netlist, in which every output and every clock gate
+  must be known (``check-scan-shift``, ``check-reset-x``,
+  ``check-reset-x-netlist``);
+* every BIST engine on the final netlist, with one stuck data bit per SRAM
+  and ``ring_irq`` after each run (``check-bist-netlist``);
+* utilization, spare cells, decap and fill in the rows, and TopMetal2
+  spacing (``check-utilization``, ``check-spares``, ``check-decap``,
+  ``check-tm2``);
+* timing in both modes with the density fill's load added, since the fill
+  lives in the GDS alone (``check-fill-timing``);
+* static IR drop in scan shift (``ir-shift``), and the timing tables, worst
+  paths and clock trees of the sign-off run (``timing-report``);
+* power by unit and kind (``power-breakdown``; ``POWER_COMPARE`` names an
+  earlier sign-off folder and netlist for a side-by-side table), and each
+  clock gate with its sinks, enable activity and saving, with every ungated
+  flop against its reason (``gating-report``);
+* the RTL proved equal to revision 2's (``equivalence-rtl``), which takes
+  the reference from the repository's history, so a shallow checkout
+  cannot run it; CI therefore leaves it out;
+* for release 2.1, the GDS below Metal1 and on TopMetal1 and 2 compared
+  with release 2.0's shape for shape (``check-base-layers``), the reset run
+  with ``scan_out`` held at 0000 through a ring frame, and the
+  timing-annotated netlist runs (``timed-runs``, about 25 minutes): an SDF
+  a corner from sign-off's extraction, then scan shift, BIST and the reset
+  run at the slow and fast corners and the workload at the slow corner, on
+  the kit's timed cell and SRAM models.
+
+Each script has a ``-bad`` target in ``make checks-bad``, a bad input that
+it must refuse. The pad sides and the clk_adc pad's position are checked on
+the placed design (``make check-floorplan``, in CI), since pads do not move
+after the floorplan. The constraints set no slew limit on clock paths, so
+the project has no clock-slew check of its own, and the sign-off command
+judges clock slew against the Liberty limits.
+
+``make signoff SIGNOFF_FLAGS=--record`` writes ``runs/signoff.csv``, and
+``SIGNOFF_FLAGS=--release`` applies the release bars; the command refuses
+the two together. ``make handoff`` writes the hand-off views from the
+signed-off build, and ``make handoff-check`` reads them back.
+``make fill-density`` and ``make decap-capacitance`` give the figures that
+the specification's Metal fill and Decap sections use.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 9d41fcc, at which run r10 read SIGNOFF PASS with the
+release bars. Its layout was built in the same clean clone from commit
+e625ef0 (run r09), and the later commit changes only the run records. The
+commits after it add records and documents and change no source of the
+design, the flow or the checks.
+
+* Closed: every sign-off check, the locked goals (1,280 cycles a sample at
+  three lanes and the 2,620 um die), every own check with its bad input, the
+  fill's load on timing (a bound, since sign-off's extraction reads no fill,
+  specification, Metal fill), BIST and scan on the final netlist, and IR in
+  both modes.
+* Open and listed: five surviving mutants (16, 91, 101, 102, 106), each with
+  its reason in the verification notes. The bench stops clk_core for 0.8 us
+  to overflow the FIFO, which normal operation cannot do.
+* Not checked: timing with the fill extracted (only bounded), dynamic IR
+  drop, the pad ring's IOVDD and IOVSS rails, scan capture timing and test
+  patterns beyond shift, and the BIST simulation with the layout's delays
+  (it runs at zero delay). The integration notes list the known
+  limitations.
+* Hand-off: ``make handoff`` writes into ``build/handoff`` the GDS, the DEF,
+  the LEF abstract, Liberty at the slow, typical and fast corners (one
+  session a corner), the netlist with and without supply pins, SPEF per
+  corner and one SDC per mode, and ``make handoff-check`` reads the LEF and
+  Liberty views back against flat timing of the netlist and SPEF. The
+  integration notes give the pads, clocks and resets, port timing, power
+  and IR, register ring, BIST and scan usage. The run records ``runs/r10_*`` hold the timing tables of both modes,
+  the worst paths and the clock trees.
+
+Release 1.1
+-----------
+
+Revision 2 adds one interrupt source: with IRQ_ENABLE bit 1 set,
+``ring_irq`` is also asserted while BIST is complete, and the ID reads
+0xABAF0302 (interface, Revisions and Interrupt). Release 1.0 is taken as
+fabricated, so revision 2 is a change in metal alone on its final database.
+At commit 5e1e672 the RTL and testbench changes are patches in ``eco/``.
+The ECO stage (``flow/rev2_eco.tcl``) builds the logic cones that change between the two syntheses from 26 spare cells, routes 61 nets again,
+and adds, removes, moves or resizes no cell. TopMetal1, TopMetal2 and every
+layer below Metal1 keep release 1.0's shapes, and the GDS redraws metal
+fill only around the metal that changed.
+
+Release 1.1 is commit 5e1e672, and the commits after it change only
+records and documents. In a clean clone of it placed beside the locked
+limits (run r14), ``make signoff-rev2`` and ``make signoff-rev1`` (the two
+halves of ``make signoff``, run side by side) rebuilt both layouts from the
+sources and read **SIGNOFF PASS** for ``signoff/abaya_bf_rev2.toml`` (31
+passed, frozen 11 of 11) and for ``signoff/abaya_bf.toml`` (30 passed), both
+with ``--release``, and every own check of both revisions passed and refused
+its bad input. The first ECO layout (run r12) had missed the fill bound by
+0.123 ns on the new read path, which the ECO script then rebuilt.
+
+======================================  ========================  ==============================  =======
+Target                                  Required                  Revision 2                      Run
+======================================  ========================  ==============================  =======
+clk_core at the slow corner             8.695 ns (115 MHz)        +0.447 ns worst setup slack     r14
+                                                                  (clk_ring to clk_core bound);
+                                                                  clk_core's own paths +0.539 ns
+setup and hold, every mode and corner   no negative slack         met (hold +0.079 ns)            r14
+timing with the density fill's load     no negative slack         +0.177 ns setup (bound)         r14
+cells added, removed, resized, moved    0                         0, 0, 0, 0                      r14
+layers kept (TopMetal1 and 2, and       unchanged                 unchanged (sign-off frozen;     r14
+below Metal1 in the GDS)                                          29 GDS layers equal)
+throughput, cycles per input sample     3,840 / LANES, 1,280      1,280                           r14
+static IR drop at workload power        1.6% per rail             0.46% VDD, 0.33% VSS            r14
+static IR drop in scan shift, 25 MHz    2% per rail               0.38% VDD, 0.38% VSS (0101)     r14
+workload power                          -                         26.2 mW                         r14
+spare cells left unused                 1.5%, 250 um reach        1.85%, 217.7 um                 r14
+decap                                   4% of row area            59.9%                           r14
+antenna, DRC (main rules), LVS          clean                     clean                           r14
+DRC, the kit's extra rules              clean                     clean (863 rules)               r15
+scan shift through four chains          every chain               passes (2054/2056/2054/2051)    r14
+BIST of 11 SRAMs on the ECO netlist     pass, catch a fault, and  12 of 12 cases, ``ring_irq``    r14
+                                        raise ``ring_irq``        set in each
+no control output unknown after reset   RTL and netlist           passes on both                  r14
+mutants caught, all / control           85% / 70%                 96.7% / 80.0%                   r14
+line and branch coverage                90% / 90%                 99.8% / 99.2%                   r14
+======================================  ========================  ==============================  =======
+
+* Closed: every sign-off check of both configurations, the frozen layers
+  and the goals of 0 on changed cells, the bench's ``irq`` run on the
+  patched RTL and on the netlists (and its failure on the 1.0 RTL), the
+  ECO netlist's cones against the patched RTL's synthesis, the GDS below
+  Metal1, and the hand-off views of revision 2 read back against flat
+  timing.
+* Open and listed: the same five surviving mutants as release 1.0 (16, 91,
+  101, 102, 106); the one mutant drawn in the new logic is caught by the
+  ``irq`` run. A BIST_START that names no engine leaves BIST complete set,
+  as the interface states.
+* Not checked: as for release 1.0, and the BIST-complete level with the
+  layout's delays (the netlist runs are at zero delay).
+* Build: see Building each release, under Release 2.0.
