@@ -30,7 +30,7 @@ cells synthesized                        34,310           34,217
 standard cell area (um2)                 870,685          876,609
 utilization (routed)                     53.17%           53.34%
 die (um)                                 2,594            2,594
-setup, func slow, clk_core (ns)          +0.593           +0.517
+setup, func slow, worst (ns)             +0.593           +0.517
 hold, func slow / typical / fast (ns)    +0.211 / +0.137  +0.234 / +0.152
                                          / +0.069         / +0.055
 hold, shift fast (ns)                    +0.097           +0.093
@@ -48,8 +48,16 @@ mutants, all / control                   96.7% / 85.0%    96.7% / 85.0%
 line / branch coverage                   99.83% / 99.16%  99.83% / 99.17%
 =======================================  ===============  ===============
 
-In release 2.1 the worst setup path came from clk_ring into clk_core; in
-release 3.0 it is clk_core's own (+0.517 ns). The fill bound's worst hold
+In both releases the worst setup path is the clk_ring to clk_core bound
+(set_max_delay of 6 ns), not a path of clk_core's own. In release 2.1 it
+was +0.593 ns and clk_core's own paths +0.651 ns (run r26). In release 3.0
+it is +0.517 ns, from ``gen_node[3].u_node.command[4]`` to
+``gen_node[3].u_port.rdata[20]``, 5.160 ns in 33 stages with the hold
+delay cell ``hold12562`` (0.334 ns) on it; clk_core's own worst path is
++0.719 ns, from ``u_peak_unit.channel_2[1]`` to the enable of
+``entry[11].u_entry.u_maximum_gate``, 6.778 ns in 42 stages. Both paths
+are read from the setup report of run r31, whose layout is this run's
+byte for byte (``runs/r31_worst_paths.rst``). The fill bound's worst hold
 is func at the fast corner, which the fill's load improves from +0.055 to
 +0.073 ns. The four surviving mutants are those of release 2.0.
 

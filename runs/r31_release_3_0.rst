@@ -63,8 +63,16 @@ timed endpoints                          37,107           37,163
 exceptions                               16               16
 =======================================  ===============  ===============
 
-The worst setup path of release 2.1 came from clk_ring into clk_core; that
-of release 3.0 is clk_core's own. Release 3.0's core power is measured from
+The worst setup path of both releases is the clk_ring to clk_core bound
+(set_max_delay of 6 ns), not a path of clk_core's own. In release 2.1 it
+was +0.593 ns and clk_core's own paths +0.651 ns (run r26). In release 3.0
+(run r31, func slow) it is +0.517 ns, from
+``gen_node[3].u_node.command[4]`` to ``gen_node[3].u_port.rdata[20]``,
+5.160 ns in 33 stages with the hold delay cell ``hold12562`` (0.334 ns) on
+it; clk_core's own worst path is +0.719 ns, from
+``u_peak_unit.channel_2[1]`` to the enable of
+``entry[11].u_entry.u_maximum_gate``, 6.778 ns in 42 stages
+(``runs/r31_worst_paths.rst``). Release 3.0's core power is measured from
 the end of the bench's power-up (1.316 ms) to the end of the workload run,
 8.447 ms, the length of the whole run before the power-up reads were added.
 Release 2.1's run counted from time 0.

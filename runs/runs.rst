@@ -1,8 +1,11 @@
 Run table
 =========
 
-Each row is one run that reached a stage. Slack is clk_core setup at the slow
-corner with 5% derates; hold is clk_core hold at the stage's own corner.
+Each row is one run that reached a stage. Slack is the worst setup slack at
+the slow corner, with 5% derates, of the paths that clk_core captures, the
+bounded clk_ring to clk_core crossing included: in releases 1.1 to 3.0 that
+crossing is the worst path, and each release's record gives clk_core's own
+paths apart. Hold is clk_core hold at the stage's own corner.
 
 ====  ==========  ==========  =====  =========  =========  ======  ========  ==========  =====================
 Run   Date        Stage       LANES  WNS (ns)   TNS (ns)   Hold    Overflow  DRC         Cells (area um2)
