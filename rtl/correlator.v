@@ -104,14 +104,25 @@ module correlator #(
     wire write_strobe = immediate & reg_write & ~refused;
 
     // PASS SCHEDULING
+    // A pass with a backlog waiting at its end chains on: it starts in slot 8 of the pass before,
+    // whose last LANES - 1 cycles then preload its channel 0, and its slot 1 follows slot 8 with
+    // no gap. The results of the earlier pass drain while it runs.
     reg  [15:0] newest_lag;            // T, newest lag of the last pass
     reg  [15:0] pass_lag;              // t of the running or last pass
     reg  [15:0] completed_lag;         // t of the last completed pass, for PASS_LAG
     reg  [7:0]  full_at_start;
+    reg  [7:0]  result_full;           // full_at_start of the pass whose results drain
+    reg         counting;
+    reg         chained;
+    reg  [3:0]  slot;
+    reg  [8:0]  slot_cycle;
     wire        pass_done;
 
     wire [15:0] backlog = sample_index - newest_lag;
-    wire        pass_start = array_enabled & ~array_busy & (backlog >= LANE_COUNT);
+    wire        backlog_ready = array_enabled & (backlog >= LANE_COUNT);
+    wire        start_idle = backlog_ready & ~array_busy;
+    wire        start_chained = backlog_ready & counting & (slot == 4'd8) & (slot_cycle == PRELOAD_START - 9'd1);
+    wire        pass_start = start_idle | start_chained;
     wire [15:0] next_lag = (backlog > 16'd16) ? sample_index : newest_lag + LANE_COUNT;
     wire        array_start = write_strobe & (reg_addr == ARRAY_CONTROL) & reg_wdata[0] & ~array_enabled;
 
@@ -126,7 +137,7 @@ module correlator #(
             if (pass_start) begin
                 array_busy <= 1'b1;
             end
-            if (pass_done) begin
+            if (pass_done & ~counting) begin
                 array_busy <= 1'b0;
             end
         end
@@ -184,17 +195,14 @@ module correlator #(
         if (!rst_n) begin
             completed_lag <= 16'd0;
         end else begin
-            completed_lag <= pass_lag;
+            completed_lag <= result_lag;
         end
     end
 
     // SLOT COUNTER
     // The counter runs four cycles ahead of the lanes, where the replica read for that tap is issued.
     // Slot 0 holds only the preload of channel 0, and slot s reads the taps for channel s - 1.
-    reg        counting;
-    reg  [3:0] slot;
-    reg  [8:0] slot_cycle;
-
+    // A chained pass has no slot 0.
     wire slot_end = slot_cycle == LAST_TAP;
     wire slot_clk;
 
@@ -208,10 +216,16 @@ module correlator #(
     always @(posedge slot_clk or negedge rst_n) begin
         if (!rst_n) begin
             counting <= 1'b0;
+            chained <= 1'b0;
             slot <= 4'd0;
-        end else if (pass_start) begin
+        end else if (start_idle) begin
             counting <= 1'b1;
             slot <= 4'd0;
+        end else if (start_chained) begin
+            chained <= 1'b1;
+        end else if (chained) begin
+            chained <= 1'b0;
+            slot <= 4'd1;
         end else begin
             counting <= slot != 4'd8;
             slot <= slot + 4'd1;
@@ -221,7 +235,7 @@ module correlator #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             slot_cycle <= 9'd0;
-        end else if (pass_start) begin
+        end else if (start_idle) begin
             slot_cycle <= PRELOAD_START;
         end else if (counting) begin
             if (slot_end) begin
@@ -233,8 +247,9 @@ module correlator #(
     end
 
     wire       in_slot = counting & (slot != 4'd0);
-    wire       preload = counting & (slot != 4'd8) & (slot_cycle >= PRELOAD_START);
-    wire       preload_begin = counting & (slot != 4'd8) & (slot_cycle == PRELOAD_START);
+    wire       preload_slot = counting & ((slot != 4'd8) | chained);
+    wire       preload = preload_slot & (slot_cycle >= PRELOAD_START);
+    wire       preload_begin = preload_slot & (slot_cycle == PRELOAD_START);
     wire [2:0] main_channel = slot[2:0] - 3'd1;
     wire [2:0] preload_channel = slot[2:0];
 
@@ -340,7 +355,7 @@ module correlator #(
     reg  [3:0] first_mark;
     reg  [5:0] last_mark;
     reg  [3:0] pass_first_mark;
-    reg  [3:0] pass_last_mark;
+    reg  [4:0] pass_last_mark;        // bit 4 follows the last broadcast
 
     wire first_tap = in_slot & (slot_cycle == 9'd0);
     wire last_tap = in_slot & slot_end;
@@ -350,12 +365,12 @@ module correlator #(
             first_mark <= 4'd0;
             last_mark <= 6'd0;
             pass_first_mark <= 4'd0;
-            pass_last_mark <= 4'd0;
+            pass_last_mark <= 5'd0;
         end else begin
             first_mark <= {first_mark[2:0], first_tap};
             last_mark <= {last_mark[4:0], last_tap};
             pass_first_mark <= {pass_first_mark[2:0], first_tap & (slot == 4'd1)};
-            pass_last_mark <= {pass_last_mark[2:0], last_tap & (slot == 4'd8)};
+            pass_last_mark <= {pass_last_mark[3:0], last_tap & (slot == 4'd8)};
         end
     end
 
@@ -417,9 +432,12 @@ module correlator #(
 
     assign result_up = {{6{head_up[51]}}, head_up[51:26], {6{head_up[25]}}, head_up[25:0]};
     assign result_dn = {{6{head_dn[51]}}, head_dn[51:26], {6{head_dn[25]}}, head_dn[25:0]};
-    assign result_ok = full_at_start[result_channel];
+    assign result_ok = result_full[result_channel];
 
     // RESULT WRITES
+    // Each pass's results take their lags and fill flags at channel 0's load, since a chained pass
+    // has replaced pass_lag and full_at_start by the time the pass before writes channel 7. A
+    // channel's writes leave result_lag LANES above its first lag, which the next channel shares.
     reg  [2:0] writes_left;
 
     wire       result_write_clk;
@@ -433,6 +451,23 @@ module correlator #(
         .gated_clk   (result_write_clk)
     );
 
+    wire result_full_clk;
+
+    clock_gate u_result_full_gate (
+        .clk         (clk),
+        .enable      (bank_load & (result_channel == 3'd0)),
+        .test_enable (scan_en),
+        .gated_clk   (result_full_clk)
+    );
+
+    always @(posedge result_full_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            result_full <= 8'd0;
+        end else begin
+            result_full <= full_at_start;
+        end
+    end
+
     always @(posedge result_write_clk or negedge rst_n) begin
         if (!rst_n) begin
             result_valid <= 1'b0;
@@ -441,7 +476,7 @@ module correlator #(
             writes_left <= 3'd0;
         end else if (bank_load) begin
             result_valid <= 1'b1;
-            result_lag <= pass_lag - LAG_SPAN;
+            result_lag <= (result_channel == 3'd0) ? pass_lag - LAG_SPAN : result_lag - LANE_COUNT;
             writes_left <= LAST_LANE;
         end else begin
             result_valid <= writes_left != 3'd0;
@@ -541,7 +576,10 @@ module correlator #(
     reg  [15:0] pass_cycles_longest;
     reg  [15:0] passes;
 
+    // A pass's length is taken in the cycle after its last broadcast, before a chained pass's
+    // first broadcast restarts the timer.
     wire pass_cycles_clear = write_strobe & (reg_addr == PASS_CYCLES);
+    wire pass_measured = pass_last_mark[4];
     wire pass_longer = pass_timer > pass_cycles_longest;
     wire pass_cycles_last_clk;
     wire pass_cycles_longest_clk;
@@ -570,7 +608,7 @@ module correlator #(
 
     clock_gate u_pass_cycles_last_gate (
         .clk         (clk),
-        .enable      (pass_cycles_clear | pass_done),
+        .enable      (pass_cycles_clear | pass_measured),
         .test_enable (scan_en),
         .gated_clk   (pass_cycles_last_clk)
     );
@@ -587,7 +625,7 @@ module correlator #(
 
     clock_gate u_pass_cycles_longest_gate (
         .clk         (clk),
-        .enable      (pass_cycles_clear | (pass_done & pass_longer)),
+        .enable      (pass_cycles_clear | (pass_measured & pass_longer)),
         .test_enable (scan_en),
         .gated_clk   (pass_cycles_longest_clk)
     );

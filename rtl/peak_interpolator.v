@@ -46,12 +46,16 @@ module peak_interpolator (
     end
 
     // SEQUENCE
+    // The work on an entry is dropped once the entry leaves READ, which a larger maximum does at
+    // any step, the cycle that loads index included; the entry then waits to be promoted again.
     // An abort can leave a granted read in flight. Every abort passes through IDLE, so that read's
     // data arrives in IDLE or REQUEST, where rd_valid is ignored.
+    wire dropped = (state != IDLE) & ~pending[index];
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= IDLE;
-        end else if (abort) begin
+        end else if (abort | dropped) begin
             state <= IDLE;
         end else begin
             case (state)

@@ -100,8 +100,10 @@ module peak_unit (
     end
 
     // SEARCH CONTROL
+    // The end of a BIST run aborts an armed search, since it overwrites the memories that the
+    // search reads.
     reg  lag_break;
-    wire abort = armed & (abort_request | stream_restart | lag_break);
+    wire abort = armed & (abort_request | stream_restart | lag_break | bist_clear);
     wire clear = arm | abort | bist_clear;
     wire all_final;
     wire finished = armed & all_final & phase_done;
@@ -132,10 +134,12 @@ module peak_unit (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             result_aborted <= 1'b0;
-        end else if (bist_clear | arm) begin
+        end else if (arm) begin
             result_aborted <= 1'b0;
         end else if (abort) begin
             result_aborted <= 1'b1;
+        end else if (bist_clear) begin
+            result_aborted <= 1'b0;
         end
     end
 
@@ -204,39 +208,6 @@ module peak_unit (
         ok_2 <= ok_1;
         inside_2 <= inside_1;
         past_2 <= past_1;
-    end
-
-    // LAG SEQUENCE
-    // Channel 0's first result of a pass must follow the last lag of the pass before. A pass that
-    // skipped lags, after a backlog skip or an array enable, aborts the search, because a waiting
-    // candidate could then read lags that the pass has already overwritten in the result memories.
-    reg         seen;
-    reg  [15:0] next_lag;
-
-    always @(posedge gated_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            seen <= 1'b0;
-            lag_break <= 1'b0;
-        end else if (clear) begin
-            seen <= 1'b0;
-            lag_break <= 1'b0;
-        end else begin
-            seen <= seen | valid_1;
-            lag_break <= valid_1 & seen & (channel_1 == 3'd0) & (lag_1 != next_lag);
-        end
-    end
-
-    wire next_lag_clk;
-
-    clock_gate u_next_lag_gate (
-        .clk         (gated_clk),
-        .enable      (valid_1),
-        .test_enable (scan_en),
-        .gated_clk   (next_lag_clk)
-    );
-
-    always @(posedge next_lag_clk) begin
-        next_lag <= lag_1 + 16'd1;
     end
 
     peak_magnitude u_magnitude_up (
@@ -347,6 +318,46 @@ module peak_unit (
     endgenerate
 
     assign all_final = &final_entry;
+
+    // LAG SEQUENCE
+    // The unit follows the correlator's lags whether armed or not, so that channel 0's first
+    // result of a pass can be compared with the lag after the last one written. A pass that
+    // skipped lags aborts the search when it holds a maximum, since a waiting candidate could then
+    // read lags already overwritten, or when a skipped lag lies in the window of a channel that
+    // has not closed, since those lags would never be searched.
+    reg  [15:0] expected_lag;
+    wire        expected_clk;
+
+    clock_gate u_expected_gate (
+        .clk         (clk),
+        .enable      (result_valid),
+        .test_enable (scan_en),
+        .gated_clk   (expected_clk)
+    );
+
+    always @(posedge expected_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            expected_lag <= 16'd1;
+        end else begin
+            expected_lag <= result_lag + 16'd1;
+        end
+    end
+
+    wire [15:0] skip_count = result_lag - expected_lag;
+    wire [15:0] skip_offset = expected_lag - window_start;
+    wire [15:0] skip_to_start = window_start - expected_lag;
+    wire        skip_from_inside = ~skip_offset[15] & (skip_offset[14:0] < window_length[14:0]);
+    wire        skip_over_start = (skip_to_start < skip_count) & (window_length[14:0] != 15'd0);
+    wire        skip = result_valid & (result_channel == 3'd0) & (result_lag != expected_lag);
+    wire        skip_hit = skip & ((|held) | ((skip_from_inside | skip_over_start) & ~&closed));
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lag_break <= 1'b0;
+        end else begin
+            lag_break <= armed & skip_hit;
+        end
+    end
 
     // INTERPOLATION
     wire replace = take[engine_index[0]] & (engine_index[3:1] == channel_2);
