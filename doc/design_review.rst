@@ -221,11 +221,16 @@ G6    moderate  In scan shift every gate is open, so   None needed: shift power 
                 drew.                                  2% limit.
 G7    serious   As P1, for any downsizing that the     Recovery is judged against the        ``make check-fill-timing``
                 ECO or repair does later.              slack with the fill's load.
-G8    moderate  A new gate in front of a bank with an  The gate also opens while its reset   bench ``ring`` (reset
-                asynchronous reset stays shut while    is low. The equivalence proof drops   values), ``make
-                the reset is low from power-up, so     that term and checks that the same    equivalence-rtl``
-                the bank never loads its reset value   reset clears every register behind
-                in simulation.                         it.
+G8    moderate  A new gate in front of a bank with an  The gates of the configuration banks  bench ``ring`` (reset
+                asynchronous reset stays shut while    and flags and the unit gates also     values), ``make
+                the reset is low from power-up, so     open while the reset is low. The      equivalence-rtl``
+                the bank never loads its reset value   correlator's banks and the peak
+                in simulation.                         unit's expected lag take their reset
+                                                       value from its falling edge
+                                                       (specification, Register banks). The
+                                                       equivalence proof drops the term and
+                                                       checks that the same reset clears
+                                                       every register behind it.
 G9    moderate  With the output registers behind       An SRAM may be clocked up to 0.4 ns   clock tree stage, sign-off
                 their gates, the SRAM clock pins       before its read registers, since its  ``slack``
                 arrive 0.17 to 0.27 ns before their    inputs have several ns to spare; a

@@ -277,7 +277,8 @@ BIST_START     5, 0         engine mask: bits 7:0 sample rings 0 to 7, bit 8
                             the replica, bit 9 result up, bit 10 result down
 BIST_STATUS    5, 1         bit 31 busy while any engine runs, then done in
                             bits 10:0 and failed in bits 26:16 in the mask's
-                            order, held until the next start
+                            order. Each engine's done and failed bits hold
+                            until that engine's next start.
 =============  ===========  ===============================================
 
 The write of BIST_START is acknowledged only while capture and the array are

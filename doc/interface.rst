@@ -81,30 +81,45 @@ ADC port
 The ADC presents one sample per ``adc_valid`` cycle, channels in ascending
 order 0 to 7; eight samples starting with channel 0 form a frame. At 320 kS/s
 per channel a sample arrives on average every 9.77 clk_adc cycles, but
-``adc_valid`` may be high in consecutive cycles.
+``adc_valid`` may be high in consecutive cycles. Sustained input faster than
+one frame in 27 clk_adc cycles (about 2.9 times the nominal rate) is not
+supported: a channel's baseband words, one in four frames, must come at least
+480 + LANES clk_core cycles apart, or a sample ring's one-word write buffer
+can lose a word while the correlator reads that ring. Between the array's
+capacity and that rate the correlator's backlog rule applies (specification,
+Pass scheduling).
 
 Gain control keeps a 2-bit code per channel (3 after reset). In automatic
-mode an over-range sample steps its channel down by one code (not below 0):
-the command leaves the chip on ``adc_gain_*`` with ``adc_gain_stb`` high
-exactly four clk_adc edges after the edge that captured the sample (the edge
-of capture is edge 0, the pins change right after edge 4). A channel steps up
-by one code (not above 3) once it has delivered R consecutive samples
-without over-range (R from GAIN_CONFIG, 0 disables stepping up); its counter
-restarts after every step. A step-up leaves only in a cycle in which no
-step-down is due, in the first such cycle. In manual mode the codes are the
-manual codes and over-range is ignored. A step-up that is still waiting when its own
-channel steps down is dropped, because the step-down already carries the
-channel's code.
+mode an over-range sample steps its channel down by one code: the command
+leaves the chip on ``adc_gain_*`` with ``adc_gain_stb`` high exactly four
+clk_adc edges after the edge that captured the sample (the edge of capture
+is edge 0, the pins change right after edge 4). A channel steps up by one
+code once it has delivered R consecutive samples without over-range (R from
+GAIN_CONFIG, 0 disables stepping up), and its recovery count restarts after
+every step. A step that would pass code 0 or 3 sends no command, and the
+recovery count still restarts.
+
+A step-up is on the pins right after edge 5, counted from the R-th sample as
+for a step-down, and one edge later for each edge at which a step-down is due
+instead. A step-up that is still waiting at the edge after its own channel's
+over-range sample is captured is dropped, because the step-down already
+carries the channel's code. One issued at the edge of that capture still
+goes out.
+
+In manual mode the codes are the manual codes and over-range is ignored. The
+recovery counts hold while manual mode is on, and a configuration transfer
+leaves them as they are.
 
 After ``rst_adc_n`` ends, the front end waits for the first configuration
 transfer from the core, then sends all eight codes (channel 0 to 7, one per
 cycle on eight consecutive cycles, ``adc_gain_stb`` high), and only then
-accepts samples. It sends all eight codes again, in the same way, after any
-configuration transfer that leaves manual mode on or changes the manual
-codes while in manual mode. A transfer that turns manual mode off sends no
-codes: every channel keeps its code, and the automatic loop goes on from it.
-The gain pins never change on a reset alone: the output registers are reset
-at a clk_adc edge.
+accepts samples. It accepts those captured from the load edge + 9 on (edge
+13 after ``rst_adc_n``, Broadcast timing). It sends all eight codes again, in
+the same way, after any configuration transfer that leaves manual mode on or
+changes the manual codes while in manual mode. A transfer that turns manual
+mode off sends no codes: every channel keeps its code, and the automatic
+loop goes on from it. The gain pins never change on a reset alone: the
+output registers are reset at a clk_adc edge.
 
 Broadcast timing
 ~~~~~~~~~~~~~~~~
@@ -249,10 +264,11 @@ Reg   Name             Type  Reset  Fields
                                     is not loaded or BIST is busy
 1     REPLICA_ADDRESS  RW    0      8:0 next tap address
 2     REPLICA_DATA     RW    -      15:0 tap at the address, 31:16 tap at address + 1;
-                                    the address then advances by 2 (modulo 512).
-                                    Refused while the array is enabled or busy, or
-                                    BIST is busy. A write at address 478 sets the
-                                    replica-loaded flag.
+                                    the address then advances by 2 (modulo 512)
+                                    after a read or a write. Refused while the
+                                    array is enabled or busy, or BIST is busy. A
+                                    write at address 478 sets the replica-loaded
+                                    flag.
 3     ARRAY_STATUS     RO    0      0 enabled, 1 busy, 2 replica loaded,
                                     31:16 completed passes (wraps)
 4     PASS_CYCLES      RW    0      15:0 last pass, 31:16 longest pass, in clk_core
@@ -297,6 +313,11 @@ Reg        Name            Type  Reset  Fields
 56 + c     TIME_SCALE      RO    0      23:0 down minus up peak time, 31 valid
 =========  ==============  ====  =====  ============================================
 
+A SEARCH_CONTROL write with both bits set is an abort. An abort with no
+search armed is acknowledged and changes nothing. With PEAK_TIME bit 30 set,
+bits 23:0 read 0, and PEAK_LEVEL gives the largest magnitude among the valid
+results that the entry saw in the window, or 0 when it saw none.
+
 Node 4, phase
 ~~~~~~~~~~~~~
 
@@ -325,6 +346,15 @@ Reg   Name         Type  Reset  Fields
 1     BIST_STATUS  RO    0      10:0 done, 26:16 failed, 31 busy
 ====  ===========  ====  =====  ==============================================
 
+Each engine's done and failed bits hold until that engine's next start, so
+after BIST_START 0x001 and then 0x100, BIST_STATUS reads 0x00000101.
+
+The end of a run clears the fill counts (FILL) and the replica-loaded flag.
+An armed search is aborted at the same time, as on a stream restart:
+aborted is set, ready stays clear, the valid bits clear, and ``ring_irq``
+rises while IRQ_ENABLE bit 0 is set. A search that is not armed loses ready, aborted
+and every peak and phase result.
+
 Interrupt
 ---------
 
@@ -336,8 +366,9 @@ level and two clk_ring flops synchronize it to the pin.
 BIST is complete from the end of a BIST run until the next BIST_START that
 starts an engine, or until ``rst_core_n``. A run ends when BIST_STATUS busy
 falls, and the done bits of the engines that it started are then set. A
-BIST_START write that is refused, or that names no engine, leaves the state
-as it is. IRQ_ENABLE bit 1 only masks the level: clearing it does not clear
+BIST_START write that is refused leaves the state as it is. One that names
+no engine is acknowledged unless it is refused, and starts nothing.
+IRQ_ENABLE bit 1 only masks the level: clearing it does not clear
 BIST complete, and setting it again shows a run that ended before.
 
 Every run takes the same time, since all engines test 512 words with the
@@ -375,9 +406,19 @@ GAIN_CONFIG written twice quickly              the later value reaches the front
                                                last; transfers are never lost
 stream restart while a search is armed         the search is aborted, ready stays clear,
                                                aborted is set, valid bits clear
-array enabled again after new samples, or a    aborted as on a stream restart by the
-backlog over 16 skipped, while a search is     first pass that skips lags, once the
-armed                                          search has taken a result
+pass that skips lags (array enabled after new  aborted as on a stream restart when the
+samples, backlog over 16) while a search is    search holds a maximum, or when a skipped
+armed                                          lag lies in the window while the window of
+                                               some channel is open. A skip wholly before
+                                               the window, with no maximum held, does not
+                                               abort. The skipped lags are those after
+                                               the last result written, also when the
+                                               array was off at the arm, and the lag
+                                               expected after ``rst_core_n`` is 1
+end of a BIST run while a search is armed      aborted as on a stream restart (Node 5)
+WINDOW_START, WINDOW_LENGTH or THRESHOLD       taken at once. The window applies to the
+written while a search is armed                results written after it, THRESHOLD to
+                                               each window that closes after it
 configuration registers written while the      taken at once, the order is free; results
 phase unit runs                                computed before and after the write differ
 =============================================  ===========================================
@@ -402,13 +443,20 @@ rst_ring_n  400 ns    ring nodes and their handshakes, the ``ring_irq``
 
 A reset of one domain alone:
 
-* ``rst_adc_n``: the sample stream is lost, so capture restarts all channels
-  at the next frame start and aborts an armed search. Core registers keep
-  their values. When the reset ends the core sends the configuration again
-  and the front end broadcasts the eight gain codes.
+* ``rst_adc_n``: the sample stream is lost. While capture is enabled, it
+  restarts all channels at the next frame start and aborts an armed search,
+  unless it already waits for a frame start. With capture disabled nothing
+  restarts, and the restart when capture is enabled aborts the search. Core
+  registers keep their values. When the reset ends the core sends the
+  configuration again and the front end broadcasts the eight gain codes.
 * ``rst_core_n``: every core register returns to its reset value. The front
   end keeps running and receives the reset configuration when the core
-  comes back. Ring accesses during the reset are refused.
+  comes back. Ring accesses during the reset are refused. Node n raises the
+  request of an access at edge 10 + n of a read frame and 50 + n of a write
+  (counted as in Broadcast timing). After the release, an access whose
+  request rises at or before the second clk_ring edge after the release is
+  refused, and one at the fourth or later is done. At the third, either can
+  happen.
 * ``rst_ring_n``: frames are lost and handshakes cancelled. Core registers
   keep their values and a register write is either done whole or not at all.
   ``ring_irq`` follows the ready flag again after the reset.

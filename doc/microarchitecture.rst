@@ -122,12 +122,39 @@ pulses in the cycle it advances. The ring address of sample s is s mod 512.
 last stream restart or BIST. ``stream_restart`` pulses once for every stream
 restart.
 
+Pass schedule
+-------------
+
+The slot counter runs four cycles ahead of the tap broadcast, where the
+replica read for that tap is issued, and slot s (1 to 8) reads the taps for
+channel s - 1. A pass starts in one of two ways:
+
+* ``start_idle``: with the array enabled and ``array_busy`` low, at the
+  first edge at which the backlog is at least LANES. The pass begins with
+  slot 0, which only preloads channel 0 from ``slot_cycle`` =
+  ``PRELOAD_START`` (481 - LANES).
+* ``start_chained``: at ``slot_cycle`` = ``PRELOAD_START`` - 1
+  (480 - LANES) of slot 8 of a running pass, if the array is enabled and
+  the backlog is at least LANES then. The chained pass has no slot 0. It
+  preloads channel 0 in the last LANES - 1 cycles of slot 8, and its slot 1
+  follows slot 8 with no gap, so chained passes start every 3,840 cycles.
+
+``array_busy`` stays high across chained passes and falls at ``pass_done``
+only when no pass is counting. The results of the earlier pass drain while
+the chained pass runs, so each pass's results take their lag and fill flags
+(``result_lag``, ``result_full``) at channel 0's bank load, before a chained
+pass replaces ``pass_lag`` and ``full_at_start``. PASS_LAG
+(``completed_lag``) takes the last written lag at ``pass_done``, and
+PASS_CYCLES loads in the cycle after the last broadcast, before a chained
+pass restarts ``pass_timer``.
+
 Correlator results
 ------------------
 
-During the first LANES cycles of each slot (and after the last slot of a pass)
-the correlator writes the previous channel's results, one lag per cycle in
-ascending lag order, and pulses ``result_valid`` with:
+During the first LANES cycles of each slot (and after the last slot of a
+pass, or in the first cycles of a chained pass's slot 1) the correlator
+writes the previous channel's results, one lag per cycle in ascending lag
+order, and pulses ``result_valid`` with:
 
 ==============  ======  ===============================================
 Signal          Width   Meaning
@@ -146,6 +173,11 @@ Peak read port: ``peak_rd_req`` is held with ``peak_rd_sweep`` (0 up, 1 down)
 and ``peak_rd_addr`` until ``peak_rd_grant`` pulses, which happens only in a
 cycle without a result write. ``peak_rd_valid`` pulses with ``peak_rd_data``
 two cycles after the grant.
+
+The peak unit's interpolator reads the three results of the entry at its
+index while that entry is in READ. It drops its work once the entry leaves
+READ, which a larger maximum does at any step (the cycle that loads the
+index included), and the entry is read again when it is promoted.
 
 Peak to phase
 -------------
@@ -167,8 +199,9 @@ mask. Engine order: 0 to 7 rings, 8 replica, 9 result up, 10 result down.
 An engine raises ``busy`` until it finishes, then ``done`` (level) and
 ``fail`` (level, 1 on any miscompare), both cleared by its next start.
 ``bist_busy`` is high while any engine is busy; ``bist_clear`` pulses once
-when the last engine finishes and clears fill counts, peak state, the ready
-flag and the replica-loaded flag.
+when the last engine finishes. It clears the fill counts, the replica-loaded
+flag, the peak state and the ready flag, and aborts an armed search, which
+sets ``result_aborted``.
 
 Engine to wrapper: ``bist_sel`` selects the BIST port (the wrapper delays
 ``A_BIST_EN`` and guards the enables by one cycle each side, so the engine

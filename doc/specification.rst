@@ -39,10 +39,13 @@ A pass takes 8 x 480 tap cycles for LANES input samples, so each input
 sample costs 3,840 / LANES cycles. The block is built with three lanes
 (LANES = 3, chosen from the first cell count, see the run records): 1,280
 cycles per sample, or 89.8 kS/s of capacity per channel at 115 MHz against
-the 80 kS/s required. Four lanes would give 960 cycles and 119.8 kS/s. The LANES - 1
-preload cycles at the start of a pass and the pipeline drain add about 0.2%.
+the 80 kS/s required. Four lanes would give 960 cycles and 119.8 kS/s.
+
+.. throughput figures follow from the next run
+
 An input sample arrives every 1,437.5 clk_core cycles, so the array is busy
-about 89% of the time at three lanes.
+about 89% of the time at three lanes. The sample index advances at most
+110 ns after the clk_adc edge that captured the frame's channel 7 sample.
 
 Memories
 --------
@@ -178,11 +181,11 @@ Correlator clock gates ``u_answer_gate``,                       node 2          
 Replica SRAM ``A_DIN``, ``A_WEN``, ``A_REN``                    node 2                      ``request_sync`` of node 2
 Result SRAMs (up and down) ``A_ADDR``, ``A_MEN``, ``A_REN``,    node 2                      ``request_sync`` of node 2
 and each wrapper's ``macro_read_q``
-Peak unit ``armed``, ``closed``, ``seen``, ``lag_break``,       node 3                      ``request_sync`` of node 3
-``result_ready``, ``result_aborted``, ``phase_clear``,
-``window_start``, ``window_length``, ``threshold``,
-``time_down``, ``declared_down``, and ``state`` and
-``declared`` of entries 0 to 15
+Peak unit ``armed``, ``closed``, ``result_ready``,              node 3                      ``request_sync`` of node 3
+``result_aborted``, ``phase_clear``, ``window_start``,
+``window_length``, ``threshold``, ``time_down``,
+``declared_down``, and ``state`` and ``declared`` of
+entries 0 to 15
 Peak clock gates ``u_clock_gate``, ``u_closed_gate``,           node 3                      ``request_sync`` of node 3
 ``u_window_start_gate``, ``u_window_length_gate``,
 ``u_threshold_gate``
@@ -303,20 +306,38 @@ sign-extended to 32 bits: a result word has I in 31:0 and Q in 63:32.
 
 A pass processes channels 0 to 7 in slots of exactly 480 cycles; tap k of
 every slot is broadcast to all lanes in cycle k of the slot. The first tap of
-slot 0 follows LANES - 1 preload cycles and the slots follow each other with
-no gap.
+slot 0 follows LANES - 1 preload cycles, which a chained pass takes from the
+last slot of the pass before, and the slots follow each other with no gap.
 
 Pass scheduling
 ~~~~~~~~~~~~~~~
 
 The correlator keeps the newest lag of its last pass, T. A pass may start when
-the array is enabled, no pass runs, and the backlog b = sample_index - T
-(modulo 2^16) is at least LANES. The pass then has newest lag
-t = T + LANES, except when b > 16: then t = sample_index and the lags in
-between are skipped. When the array is enabled (ARRAY_CONTROL 0 to 1), T is
-set to sample_index, so the first pass starts once LANES new samples exist.
+the array is enabled and the backlog b = sample_index - T (modulo 2^16) is
+at least LANES. The pass then has newest lag t = T + LANES, except when
+b > 16: then t = sample_index and the lags in between are skipped. When the
+array is enabled (ARRAY_CONTROL 0 to 1), T is set to sample_index, so the
+first pass starts once LANES new samples exist.
+
+A pass starts in one of two ways:
+
+* When no pass runs, it starts at the next clk_core edge after the sample
+  index advance that allows it, and its LANES - 1 preload cycles come first.
+* When a pass runs, the backlog is checked once, in the cycle before the
+  preload of a next channel would begin in the running pass's last slot
+  (cycle 480 - LANES of the slot counter). If the backlog is at least LANES
+  then, the new pass starts in that cycle and is chained: it preloads its
+  channel 0 in the last LANES - 1 cycles of that slot, and its slot 0
+  follows with no gap while the results of the pass before drain. Chained
+  passes therefore start every 3,840 cycles. A pass allowed after that
+  check starts at the next clk_core edge after the running pass has written
+  its last result.
+
 A result is valid (``result_ok``) when its channel's fill count was full at
-the start of the pass.
+the start of the pass. The results of each pass keep that pass's lags and
+fill flags, PASS_LAG gives the newest lag of the last pass whose results are
+all written, and PASS_CYCLES takes a pass's length in the cycle after its
+last broadcast, before a chained pass starts the count again.
 
 Peak unit
 ---------
@@ -336,7 +357,9 @@ window: a result replaces the maximum when its magnitude is strictly
 greater. The maximum at lag n becomes a candidate once lag n + 32 of that
 channel has been written; the unit then reads the results at lags n - 1, n
 and n + 1 from the result SRAM and keeps them. A later, strictly greater
-maximum replaces the candidate.
+maximum replaces the candidate, whose reads are dropped at whatever step
+they are. The new maximum is read when it becomes a candidate or at the
+close.
 
 The window of channel c closes when a result of channel c with
 d >= WINDOW_LENGTH is written. At the close the maximum is final: if it has
@@ -344,17 +367,23 @@ not yet become a candidate its three results are read at once (lag n + 1 has
 been written by then). An entry whose final maximum does not exceed
 THRESHOLD, or that saw no valid result in the window, gets the no-peak flag.
 
-A search needs an unbroken lag sequence. The unit keeps the lag after the
-last result it saw while armed, and when channel 0's first result of a pass
-has another lag, that pass has skipped lags and the search is aborted as on
-a stream restart. Lags are skipped when the array is enabled again after new
-samples arrived (T is set to sample_index) and when a backlog over 16 is
-skipped. A skip before the search's first result is not checked, because no
-maximum is held then. Without the abort, a pass that skips more than about
-31 lags could promote a waiting candidate at lag n, or close its window, and
-write lags n + 63 to n + 65 over the addresses of n - 1 to n + 1 before the
-unit reads them, because a channel keeps only 64 lags. The skipped lags of
-the window would also never be searched.
+A search needs an unbroken lag sequence. The unit follows the correlator's
+lags whether a search is armed or not, and channel 0's first result of a
+pass must have the lag after the last result written (lag 1 after
+``rst_core_n``). A pass that starts elsewhere has skipped the lags in
+between, also when the array was off when the search was armed. Lags are
+skipped when the array is enabled while samples wait that no pass has taken
+(T is set to sample_index) and when a backlog over 16 is skipped.
+
+A pass that skips lags aborts an armed search, as a stream restart does,
+when the search holds a maximum, or when a skipped lag lies in the window
+(0 <= d < WINDOW_LENGTH) while the window of some channel has not closed. A
+skip that lies wholly before the window, with no maximum held, does not
+abort. The skipped lags of the window would never be searched. With a
+maximum held, a pass that skips more than about 31 lags could promote a
+waiting candidate at lag n, or close its window, and write lags n + 63 to
+n + 65 over the addresses of n - 1 to n + 1 before the unit reads them,
+because a channel keeps only 64 lags.
 
 Interpolation
 ~~~~~~~~~~~~~
@@ -404,6 +433,7 @@ Correction for the integer lag difference between element and reference:
 
 The result set is ready, and ``ring_irq`` raised when enabled, once every
 channel and sweep is final and the phase unit has written every entry.
+Ready follows at most 2,040 clk_core cycles after the last entry is final.
 
 Floorplan
 ---------
@@ -677,9 +707,9 @@ A bank is gated through the ``clock_gate`` wrapper of ``sg13g2_slgcp_1``:
   hold multiplexer goes. An enable stuck high then loads the bank in every
   cycle and one stuck low never loads it, so the bench sees either.
 * The test enable is ``scan_en``, so every gate is open in scan shift.
-* A gate in front of a bank with an asynchronous reset also opens while
-  that reset is low. A reset that is low from power-up has no falling edge,
-  so in simulation such a bank only takes its reset value on a clock edge.
+* A gate in front of a bank with an asynchronous reset either also opens
+  while that reset is low or opens on the load condition alone (table
+  below).
 * An SRAM wrapper's output register opens on a registered strobe of a read
   at the macro's pins, on the port that A_BIST_EN selects and after the
   guard, since the macro changes A_DOUT only on an edge that reads. The
@@ -687,6 +717,31 @@ A bank is gated through the ``clock_gate`` wrapper of ``sg13g2_slgcp_1``:
 * No synchronizer is gated. A register named in a crossing is gated
   only by its synchronized qualifier, as ``time_down`` and
   ``declared_down`` are from release 3.0 (Crossings).
+
+=======================  ======================================================
+Gate opens               Banks with an asynchronous reset
+=======================  ======================================================
+on the load condition    SCRATCH, WINDOW_START, WINDOW_LENGTH, THRESHOLD,
+and while rst_n is low   DELAY_SCALE, PHASE_PER_LAG, the peak unit's closed
+                         flags, the phase unit's index and valid flags, and
+                         the banks behind the unit gates of the lanes, the
+                         peak and phase units, the BIST node and the BIST
+                         engines
+on the load condition    in the correlator ``newest_lag``, ``pass_lag`` and
+alone                    ``full_at_start``, ``completed_lag`` and ``passes``,
+                         the slot counter, the result write registers,
+                         ``result_full``, ``pass_cycles_last``,
+                         ``pass_cycles_longest``, ``replica_address``,
+                         ``result_address``, ``ring_address``, ``result_q``
+                         and ``answer``, and in the peak unit
+                         ``expected_lag``
+=======================  ======================================================
+
+A reset that is low from the start of a simulation has no falling edge. The
+first group then takes its reset values on clock edges during the reset,
+while the second takes them only from the reset's falling edge and otherwise
+keeps its start values until it first loads. Silicon is not affected, since
+these flops are reset asynchronously.
 
 A closed ``sg13g2_slgcp_1`` takes about 11 fJ a cycle at its clock pin.
 A bank of n flops that loads in a share a of the cycles saves
