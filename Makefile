@@ -199,31 +199,36 @@ check-floorplan-bad: $(BUILD)/6_detail_place.odb
 equivalence: $(BUILD)/6_detail_place.odb
 	$(PROVE_EQUIVALENCE) $(BUILD)/equivalence $(BUILD)/6_detail_place.v $(RTL)
 
-# RTL AGAINST REVISION 2
-# The reference is revision 2's RTL, taken from the repository's history, so a shallow checkout cannot
-# run the proof.
-REVISION_2 := 8ecb289
+# RTL AGAINST RELEASE 3.0
+# The reference is release 3.0's RTL, the last one signed off, taken from the repository's history, so
+# a shallow checkout cannot run the proof.
+RELEASE_3_0 := 17f8a2b
 EQUIVALENCE_RTL := build/equivalence_rtl
 ADDED_REGISTERS := tests/cases/equivalence/added_registers.txt
+REMOVED_REGISTERS := tests/cases/equivalence/removed_registers.txt
 CHANGED_REGISTERS := tests/cases/equivalence/changed_registers.txt
+REGISTER_LISTS := $(ADDED_REGISTERS) $(REMOVED_REGISTERS) $(CHANGED_REGISTERS)
 
-$(EQUIVALENCE_RTL)/golden/rtl:
+# The folder is named by the commit, so a reference from an earlier target is never reused.
+GOLDEN_RTL := $(EQUIVALENCE_RTL)/golden_$(RELEASE_3_0)/rtl
+
+$(GOLDEN_RTL):
 	mkdir -p $(@D)
-	git archive -o $(@D)/rtl.tar $(REVISION_2) rtl
+	git archive -o $(@D)/rtl.tar $(RELEASE_3_0) rtl
 	tar -xf $(@D)/rtl.tar -C $(@D)
 
-equivalence-rtl: $(EQUIVALENCE_RTL)/golden/rtl $(RTL)
-	$(PROVE_EQUIVALENCE_RTL) $(EQUIVALENCE_RTL)/proof $< rtl $(ADDED_REGISTERS) $(CHANGED_REGISTERS)
+equivalence-rtl: $(GOLDEN_RTL) $(RTL)
+	$(PROVE_EQUIVALENCE_RTL) $(EQUIVALENCE_RTL)/proof $< rtl $(REGISTER_LISTS)
 
 # The case ties the enable of the peak value gate high, so the bank loads in every cycle.
 equivalence-rtl-bad: CHECKS := $(EQUIVALENCE_RTL)/bad
-equivalence-rtl-bad: $(EQUIVALENCE_RTL)/golden/rtl $(RTL)
+equivalence-rtl-bad: $(GOLDEN_RTL) $(RTL)
 	rm -rf $(CHECKS)/rtl
 	mkdir -p $(CHECKS)
 	cp -r rtl $(CHECKS)/rtl
 	sed -i -f tests/cases/equivalence/value_enable_high.sed $(CHECKS)/rtl/peak_entry.v
 	@! cmp -s rtl/peak_entry.v $(CHECKS)/rtl/peak_entry.v || { echo "value_enable_high: no value gate to tie high"; exit 1; }
-	$(call expect_failure,$(PROVE_EQUIVALENCE_RTL) $(CHECKS)/proof $< $(CHECKS)/rtl $(ADDED_REGISTERS) $(CHANGED_REGISTERS),value_enable_high,FAIL changed: .*value differs from revision 2 and is not listed)
+	$(call expect_failure,$(PROVE_EQUIVALENCE_RTL) $(CHECKS)/proof $< $(CHECKS)/rtl $(REGISTER_LISTS),value_enable_high,FAIL changed: .*value differs from release 3.0 and is not listed)
 
 clean-flow:
 	rm -rf $(BUILD)
