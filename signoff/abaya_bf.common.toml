@@ -160,11 +160,9 @@ to = [
     "u_core.u_peak_unit.declared_down",
     "u_core.u_peak_unit.entry[*].u_entry.declared",
     "u_core.u_peak_unit.entry[*].u_entry.state",
-    "u_core.u_peak_unit.lag_break",
     "u_core.u_peak_unit.phase_clear",
     "u_core.u_peak_unit.result_aborted",
     "u_core.u_peak_unit.result_ready",
-    "u_core.u_peak_unit.seen",
     "u_core.u_peak_unit.threshold",
     "u_core.u_peak_unit.time_down",
     "u_core.u_peak_unit.u_clock_gate.u_cell*.GATE",
