@@ -25,10 +25,12 @@ stage = "layout"
 reason = "scan chains are stitched after global placement, and each chain end reaches scan_out through an AND gate with test_mode"
 
 # POWER
-# The bench's power-up reads every reset value twice, around a reset of the core alone, which takes
-# about 1.5 ms of light ring traffic. The window starts after it, at the time that the bench prints.
+# The window holds the workload's correlation alone, from its first completed pass to the end of its ADC
+# stream, at the times that the bench prints. Power-up before it and the throughput measurement after it,
+# which replays the stream faster than the array can take it, are left out.
 [power]
 from_ns = "power_from_ns"
+to_ns = "power_to_ns"
 
 # Release 2.0's core power target, which release 3.0 keeps: at most 80% of release 1.1's 26.064 mW
 # (power_mw 26.176 less pad_power_mw 0.112, run r16, slow_1p08V_125C).

@@ -954,9 +954,6 @@ module abaya_bf_tb;
         reg_refused(1'b0, NODE_BIST, 63, 32'hFFFFFFFF, "data field of ones before rst_core_n");
         core_reset_pulse(CORE_RESET_NS);
         check_reset_values();
-
-        // Power is taken from here on, so that the reads above do not dilute the workload's average
-        $display("FIGURE power_from_ns %0.0f", $realtime);
     endtask
 
     task automatic core_reset_pulse(input real length_ns);
@@ -1166,26 +1163,26 @@ module abaya_bf_tb;
         int passes;
         int pass_lag;
         int first_lag;
-        int figure;
 
         watchdog_ns = 30.0e6;
         load_case("workload");
         read_lanes();
         start_case();
+
+        // The power window opens at the first read that shows a completed pass, within one poll of that
+        // pass, so that the replica load and the wait for the first samples stay out of the average.
+        wait_passes(1, 40, "first pass of the workload");
+        $display("FIGURE power_from_ns %0.0f", $realtime);
         wait_ready("workload");
 
-        // Throughput
+        // Pass length
         reg_read(NODE_CORRELATOR, REG_PASS_CYCLES, value);
         longest = int'(value[31:16]);
         last = int'(value[15:0]);
-        figure = longest / lanes;
-        $display("FIGURE sample_cycles %0d", figure);
         if (longest != 8 * 480)
             error($sformatf("longest pass %0d cycles, expected %0d", longest, 8 * 480));
         if (last != 8 * 480)
             error($sformatf("last pass %0d cycles, expected %0d", last, 8 * 480));
-        if (figure > 8 * 480 / lanes)
-            error($sformatf("sample_cycles %0d over %0d", figure, 8 * 480 / lanes));
 
         // PASS_CYCLES clear
         reg_write(NODE_CORRELATOR, REG_PASS_CYCLES, 32'h0);
@@ -1201,6 +1198,7 @@ module abaya_bf_tb;
 
         // Correlator kept up
         stream_wait_end();
+        $display("FIGURE power_to_ns %0.0f", $realtime);
         ring_idle(800);
         sample_index(index, restarts);
         reg_read(NODE_CORRELATOR, REG_ARRAY_STATUS, value);
@@ -1238,6 +1236,262 @@ module abaya_bf_tb;
         for (int s = 0; s < 8; s++)
             check_ring_sample(index - 1 - 61 * s, s, 0);
         check_ring_sample(index - 511, 7, 0);
+
+        run_throughput();
+    endtask
+
+    // THROUGHPUT
+    // The case's stream is replayed after a core reset, so that every sample keeps its index and the case's
+    // results still hold. The first samples go out at once with the array off, and the rest a little faster
+    // than the array takes them, so that every pass of the stretch starts with a backlog of LANES to 16.
+    localparam int THROUGHPUT_CUSHION    = 8;       // samples sent at once after the enable
+    localparam int THROUGHPUT_MIN_PASSES = 16;
+    localparam int THROUGHPUT_MAX_PASSES = 45;
+    localparam int THROUGHPUT_LEAD       = 400;     // clk_adc cycles of frames queued ahead
+
+    logic   feed_on;
+    int     feed_next;
+    int     feed_end;
+    int     feed_first;
+    int     feed_cushion;
+    int     feed_frame_cycles;
+    longint feed_base;
+
+    // clk_adc cycle of the first word of a frame
+    function automatic longint feed_cycle(input int frame);
+        int i;
+        i = frame - feed_first;
+        if (i < feed_cushion)
+            return feed_base + 8 * i;
+        return feed_base + 8 * feed_cushion + longint'(feed_frame_cycles) * (i - feed_cushion);
+    endfunction
+
+    task automatic feed_frames();
+        logic [20:0] word;
+        while (feed_next < feed_end && feed_cycle(feed_next) <= adc_cycle + THROUGHPUT_LEAD) begin
+            for (int c = 0; c < 8; c++) begin
+                word = case_adc[8 * feed_next + c];
+                adc_queue_at(feed_cycle(feed_next) + c, int'(word[18:16]), word[15:0], word[19]);
+            end
+            feed_next++;
+        end
+    endtask
+
+    // A read whose frame starts at r takes the completed pass count between r + d and r + d + T, where d is
+    // fixed but unknown and T is the clk_core period that the synchronizer adds. A read that shows k passes
+    // therefore puts pass k at or before r + d + T and pass k + 1 after r + d. With every pass of one length,
+    // each pair of passes bounds that length. Each read is aimed at the middle of the window left for the
+    // next pass that it can reach, and the period is exact once the bounds hold one whole number of cycles.
+    task automatic measure_pass_period(output int period, output int last_pass);
+        real         low_ns [0:63];
+        real         high_ns [0:63];
+        logic        low_set [0:63];
+        logic        high_set [0:63];
+        logic [31:0] value;
+        logic        ack;
+        real         edge_ns;
+        real         core_ns;
+        real         lower;
+        real         upper;
+        real         window_low;
+        real         window_high;
+        real         target;
+        logic        bounded;
+        int          first_pass;
+        int          count;
+        int          reads;
+        int          shortest;
+        int          longest;
+        int          idle;
+
+        @(posedge clk_core);
+        edge_ns = $realtime;
+        @(posedge clk_core);
+        core_ns = $realtime - edge_ns;
+
+        for (int k = 0; k < 64; k++) begin
+            low_set[k] = 1'b0;
+            high_set[k] = 1'b0;
+        end
+        lower = -1.0e12;
+        upper = 1.0e12;
+        bounded = 1'b0;
+        first_pass = -1;
+        count = 0;
+        reads = 0;
+        shortest = 0;
+        longest = 0;
+        idle = 1;
+        period = -1;
+
+        forever begin
+            ring_idle(idle);
+            host_access(1'b0, NODE_CORRELATOR, REG_ARRAY_STATUS, 32'h0, 1'b1, ack, value);
+            reads++;
+            if (ack !== 1'b1) begin
+                error("throughput: a read of ARRAY_STATUS was refused");
+                break;
+            end
+            count = int'(value[31:16]);
+
+            // Pass windows
+            if (count >= 1) begin
+                if (first_pass < 0)
+                    first_pass = count;
+                if (!high_set[count] || tx_start_ns + core_ns < high_ns[count])
+                    high_ns[count] = tx_start_ns + core_ns;
+                high_set[count] = 1'b1;
+                if (!low_set[count + 1] || tx_start_ns > low_ns[count + 1])
+                    low_ns[count + 1] = tx_start_ns;
+                low_set[count + 1] = 1'b1;
+            end
+
+            // Period bounds
+            if (first_pass >= 0) begin
+                for (int a = first_pass; a <= count; a++)
+                    for (int b = a + 1; b <= count + 1; b++) begin
+                        if (high_set[a] && low_set[b] && (low_ns[b] - high_ns[a]) / (b - a) > lower)
+                            lower = (low_ns[b] - high_ns[a]) / (b - a);
+                        if (low_set[a] && high_set[b] && (high_ns[b] - low_ns[a]) / (b - a) < upper)
+                            upper = (high_ns[b] - low_ns[a]) / (b - a);
+                    end
+                bounded = lower > -1.0e11 && upper < 1.0e11;
+                if (bounded) begin
+                    shortest = int'($ceil(lower / core_ns - 1.0e-6));
+                    longest = int'($floor(upper / core_ns + 1.0e-6));
+                end
+            end
+
+            if (bounded && shortest > longest)
+                break;
+            if (bounded && shortest == longest && count - first_pass >= THROUGHPUT_MIN_PASSES)
+                break;
+            if (first_pass >= 0 && count - first_pass >= THROUGHPUT_MAX_PASSES)
+                break;
+            if (count >= 62 || reads >= 20 * THROUGHPUT_MAX_PASSES)
+                break;
+
+            // Next read
+            idle = 1;
+            if (bounded) begin
+                for (int k = count + 1; k <= count + 8; k++) begin
+                    window_low = -1.0e12;
+                    window_high = 1.0e12;
+                    for (int j = first_pass; j <= count + 1; j++) begin
+                        if (low_set[j] && low_ns[j] + (k - j) * lower > window_low)
+                            window_low = low_ns[j] + (k - j) * lower;
+                        if (high_set[j] && high_ns[j] + (k - j) * upper < window_high)
+                            window_high = high_ns[j] + (k - j) * upper;
+                    end
+                    target = (window_low + window_high - core_ns) / 2.0;
+                    if (target >= $realtime + RING_PERIOD_NS / 2.0) begin
+                        idle = int'((target - $realtime) / RING_PERIOD_NS);
+                        break;
+                    end
+                end
+            end
+        end
+
+        last_pass = count;
+        if (!bounded) begin
+            error($sformatf("throughput: no pass period bounded after %0d reads", reads));
+            return;
+        end
+        $display("throughput: %0d reads over passes %0d to %0d bound the pass period to %0.3f .. %0.3f cycles",
+                 reads, first_pass, count, lower / core_ns, upper / core_ns);
+        $display("throughput: clk_core period %0.3f ns", core_ns);
+        if (shortest > longest)
+            error("throughput: no single pass period fits every read, so the passes differ in length");
+        else if (shortest != longest)
+            error($sformatf("throughput: the bounds still hold %0d to %0d cycles after %0d passes", shortest, longest,
+                            count - first_pass));
+        else
+            period = shortest;
+    endtask
+
+    task automatic run_throughput();
+        logic [31:0] value;
+        int last_sample;
+        int first_sample;
+        int index;
+        int restarts;
+        int period;
+        int last_pass;
+        int passes;
+        int pass_lag;
+        int lag;
+        int figure;
+
+        // Replay with the array off
+        // Sample s is complete with raw frame 4 s + 11.
+        last_sample = (adc_count / 8 - 12) / 4;
+        first_sample = last_sample - lanes * (THROUGHPUT_MAX_PASSES + 2) - THROUGHPUT_CUSHION - 4;
+        core_reset_pulse(CORE_RESET_NS);
+        reg_write(NODE_CORRELATOR, REG_REPLICA_ADDRESS, 32'd478);
+        reg_write(NODE_CORRELATOR, REG_REPLICA_DATA, {case_replica[479][15:0], case_replica[478][15:0]});
+        reg_write(NODE_CAPTURE, REG_CAPTURE_CONTROL, 32'h1);
+        stream_start(0, 8 * (4 * first_sample + 12), 1'b1);
+        stream_wait_end();
+        sample_index(index, restarts);
+        if (index != first_sample)
+            error($sformatf("throughput: the replay ends at sample %0d, not %0d", index, first_sample));
+
+        // Chained passes
+        // The frame spacing is rounded down, so the stream runs faster than the array by less than one
+        // clk_adc cycle a frame.
+        reg_write(NODE_CORRELATOR, REG_ARRAY_CONTROL, 32'h1);
+        feed_first = 4 * first_sample + 12;
+        feed_next = feed_first;
+        feed_end = adc_count / 8;
+        feed_cushion = 4 * THROUGHPUT_CUSHION;
+        feed_frame_cycles = int'($floor(8.0 * 480.0 / lanes * core_period_ns / (4.0 * ADC_PERIOD_NS)));
+        feed_base = adc_cycle + 4;
+        feed_on = 1'b1;
+        fork
+            while (feed_on && feed_next < feed_end) begin
+                feed_frames();
+                repeat (100) @(negedge clk_adc);
+            end
+        join_none
+        measure_pass_period(period, last_pass);
+        feed_on = 1'b0;
+
+        // Drain
+        repeat (100) @(negedge clk_adc);
+        adc_drain();
+        ring_idle(40);
+        reg_write(NODE_CORRELATOR, REG_ARRAY_CONTROL, 32'h0);
+        wait_array_idle("throughput");
+
+        // Sample cycles
+        // The figure is rounded up, so that a single cycle added to every pass raises it.
+        if (period > 0) begin
+            figure = (period + lanes - 1) / lanes;
+            $display("throughput: pass period %0d clk_core cycles, %0d lanes", period, lanes);
+            $display("FIGURE sample_cycles %0d", figure);
+            if (figure > 8 * 480 / lanes)
+                error($sformatf("sample_cycles %0d over %0d", figure, 8 * 480 / lanes));
+        end
+
+        // No lag skipped
+        reg_read(NODE_CORRELATOR, REG_ARRAY_STATUS, value);
+        passes = int'(value[31:16]);
+        reg_read(NODE_CORRELATOR, REG_PASS_LAG, value);
+        pass_lag = int'(value[15:0]);
+        if (pass_lag != (first_sample + lanes * passes) % 65536)
+            error($sformatf("throughput: %0d passes from lag %0d end at lag %0d", passes, first_sample, pass_lag));
+        reg_expect(NODE_CORRELATOR, REG_PASS_CYCLES, {16'(8 * 480), 16'(8 * 480)}, 32'hFFFFFFFF,
+                   "PASS_CYCLES after chained passes");
+
+        // Results of chained passes
+        lag = first_sample + lanes * last_pass;
+        for (int sweep = 0; sweep < 2; sweep++)
+            for (int j = 0; j < lanes; j++) begin
+                check_result(0, sweep, lag - j);
+                check_result(7, sweep, lag - j);
+            end
+        check_result(3, 1, lag - 2 * lanes);
+        check_result(4, 0, lag - 2 * lanes - 1);
     endtask
 
     // PHASE MODEL
