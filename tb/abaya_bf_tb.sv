@@ -1688,6 +1688,151 @@ module abaya_bf_tb;
         for (int i = 0; i < 16; i++)
             if (!model_declared[i])
                 error($sformatf("tone: entry %0d has no peak", i));
+
+        // IMPULSE CASES AFTER RST_CORE_N
+        // The reset brings SAMPLE_INDEX and the correlator's last lag back to 0.
+        core_reset_pulse(CORE_RESET_NS);
+        impulse_setup();
+        late_enable();
+        replaced_candidate();
+        skip_after_window();
+    endtask
+
+    // IMPULSE CASES
+    // One full-scale raw sample per channel c, at frame 4 (300 + c) + 3 of a stream that starts at
+    // SAMPLE_INDEX 0, against a replica that is zero but for taps 200 and 233. The decimator gives Q
+    // samples of -7, 100, 389 and 28 at samples 298 + c to 301 + c, so the results of channel c
+    // reach 1,945 at lag 500 + c and jump to 2,723 at lag 533 + c, with 700 at lag 532 + c and 196
+    // at lag 534 + c.
+    localparam int IMPULSE_LAST_SAMPLE = 600;
+
+    // Case words that bring SAMPLE_INDEX to index
+    function automatic int words_to_sample(input int index);
+        return 8 * (4 * index + 12);
+    endfunction
+
+    task automatic stream_to_sample(input int first_word, input int index, input logic fast);
+        int reached;
+        int restarts;
+        stream_start(first_word, words_to_sample(index), fast);
+        stream_wait_end();
+        ring_idle(2);
+        sample_index(reached, restarts);
+        if (reached != index)
+            error($sformatf("stream stopped at sample %0d, not %0d", reached, index));
+    endtask
+
+    task automatic impulse_setup();
+        for (int k = 0; k < 480; k++)
+            case_replica[k] = {1'b0, 16'h0};
+        case_replica[200] = {1'b0, 16'h0505};
+        case_replica[233] = {1'b0, 16'h0707};
+        for (int i = 0; i < words_to_sample(IMPULSE_LAST_SAMPLE); i++)
+            case_adc[i] = {2'b00, 3'(i % 8), 16'h0};
+        for (int c = 0; c < 8; c++)
+            case_adc[8 * (4 * (300 + c) + 3) + c][15:0] = 16'h7FFF;
+        load_replica();
+        reg_write(NODE_CAPTURE, REG_CAPTURE_CONTROL, 32'h1);
+    endtask
+
+    // The search is armed with the array off, and the array is enabled at sample 306, so its first
+    // pass skips lags 1 to 306, of which 288 to 306 lie in the window.
+    task automatic late_enable();
+        reg_write(NODE_PEAK, REG_WINDOW_START, 32'd288);
+        reg_write(NODE_PEAK, REG_WINDOW_LENGTH, 32'd40);
+        reg_write(NODE_PEAK, REG_THRESHOLD, 32'd1000);
+        arm("armed after rst_core_n with the array off");
+        stream_to_sample(0, 306, 1'b1);
+        reg_write(NODE_CORRELATOR, REG_ARRAY_CONTROL, 32'h1);
+        stream_to_sample(stream_next, 306 + lanes, 1'b1);
+        wait_passes(1, 100, "first pass after the enable at sample 306");
+        check_pass_lag(306, 0, "first pass after the enable at sample 306");
+        expect_aborted("array enabled at sample 306 with lags 288 to 306 in the window");
+    endtask
+
+    // The array starts at sample 467, so every pass ends on a lag 467 + k * LANES. In a channel c
+    // whose lag 533 + c ends a pass, lag 532 + c makes the maximum at 500 + c a candidate, and the
+    // next result replaces it in the cycle in which the interpolator takes the entry up, while lag
+    // 534 + c is not yet written and its address holds lag 470 + c. The new maximum must be read at
+    // the close, at lag 551.
+    task automatic replaced_candidate();
+        logic [31:0] expected [0:47];
+        logic [23:0] peak_time;
+        string       name [0:47];
+        int          channel;
+        int          last;
+
+        channel = 0;
+        for (int c = 7; c > 0; c--)
+            if ((533 + c - 467) % lanes == 0)
+                channel = c;
+        if (channel == 0)
+            error($sformatf("replaced candidate: no new maximum on the last lag of a pass at %0d lanes", lanes));
+        else
+            $display("replaced candidate: channel %0d takes its new maximum on the last lag of a pass", channel);
+
+        reg_write(NODE_CORRELATOR, REG_ARRAY_CONTROL, 32'h0);
+        wait_array_idle("before the replaced candidate");
+        stream_to_sample(stream_next, 467, 1'b1);
+        reg_write(NODE_CORRELATOR, REG_ARRAY_CONTROL, 32'h1);
+        reg_write(NODE_PEAK, REG_WINDOW_START, 32'd494);
+        reg_write(NODE_PEAK, REG_WINDOW_LENGTH, 32'd57);
+        reg_write(NODE_PEAK, REG_THRESHOLD, 32'd100);
+        arm("armed before the replaced candidate");
+        last = 467 + lanes * ((551 - 467 + lanes - 1) / lanes);
+        stream_to_sample(stream_next, last, 1'b0);
+        wait_ready("replaced candidate");
+
+        // Every entry peaks at lag 533 + c with f = trunc(128 (196 - 700) / (2 x 2,723 - 700 - 196)) = -14
+        for (int i = 0; i < 16; i++) begin
+            peak_time = 24'((533 + i / 2) * 256 - 14);
+            burst_sent[i] = frame_bits(1'b0, NODE_PEAK, REG_PEAK_TIME + i, 32'h0);
+            name[i] = $sformatf("PEAK_TIME %0d", i);
+            expected[i] = {8'h80, peak_time};
+            burst_sent[16 + i] = frame_bits(1'b0, NODE_PEAK, REG_PEAK_LEVEL + i, 32'h0);
+            name[16 + i] = $sformatf("PEAK_LEVEL %0d", i);
+            expected[16 + i] = 32'h80000000 | 32'd2723;
+        end
+        for (int c = 0; c < 8; c++) begin
+            peak_time = 24'((533 + c) * 256 - 14);
+            burst_sent[32 + c] = frame_bits(1'b0, NODE_PEAK, REG_ARRIVAL + c, 32'h0);
+            name[32 + c] = $sformatf("ARRIVAL %0d", c);
+            expected[32 + c] = {8'h80, peak_time};
+            burst_sent[40 + c] = frame_bits(1'b0, NODE_PEAK, REG_TIME_SCALE + c, 32'h0);
+            name[40 + c] = $sformatf("TIME_SCALE %0d", c);
+            expected[40 + c] = 32'h80000000;
+        end
+        host_burst(48, "results of the replaced candidate");
+        for (int i = 0; i < 48; i++)
+            if (burst_ack[i] !== 1'b1 || burst_value[i] !== expected[i])
+                error($sformatf("replaced candidate: %s reads %h, expected %h", name[i], burst_value[i],
+                                expected[i]));
+    endtask
+
+    // Every entry takes a maximum from a window that ends on the last lag of a pass, so no channel
+    // has closed. The array is then off for 10 samples, and the skip that follows lies wholly after
+    // the window, so only the maximum held aborts the search.
+    task automatic skip_after_window();
+        logic [31:0] value;
+        int lag;
+
+        reg_read(NODE_CORRELATOR, REG_PASS_LAG, value);
+        lag = int'(value[15:0]);
+        reg_write(NODE_PEAK, REG_WINDOW_START, 32'(lag + 1));
+        reg_write(NODE_PEAK, REG_WINDOW_LENGTH, 32'(lanes));
+        arm("armed over the next pass");
+        stream_to_sample(stream_next, lag + lanes, 1'b1);
+        wait_array_idle("pass over the window");
+        reg_expect(NODE_PEAK, REG_SEARCH_STATUS, 32'h1, 32'hFFFF0007, "window over one pass: armed, none closed");
+
+        reg_write(NODE_CORRELATOR, REG_ARRAY_CONTROL, 32'h0);
+        stream_to_sample(stream_next, lag + lanes + 10, 1'b1);
+        reg_write(NODE_CORRELATOR, REG_ARRAY_CONTROL, 32'h1);
+        stream_to_sample(stream_next, lag + 2 * lanes + 10, 1'b1);
+        wait_array_idle("first pass after the skip");
+        reg_expect(NODE_CORRELATOR, REG_PASS_LAG, 32'(lag + 2 * lanes + 10), 32'hFFFF,
+                   "first pass after the enable at the window's end plus 10");
+        expect_aborted("skip after the window with a maximum held");
     endtask
 
     // RUN: RING
@@ -1918,6 +2063,35 @@ module abaya_bf_tb;
     endtask
 
     // RUN: BIST
+    task automatic bist_with_search_armed();
+        logic [31:0] value;
+        realtime started;
+        int index;
+        int restarts;
+
+        reg_write(NODE_CAPTURE, REG_CAPTURE_CONTROL, 32'h1);
+        reg_write(NODE_CORRELATOR, REG_ARRAY_CONTROL, 32'h1);
+        sample_index(index, restarts);
+        reg_write(NODE_PEAK, REG_WINDOW_START, 32'(index + 2000));
+        reg_write(NODE_PEAK, REG_WINDOW_LENGTH, 32'd20);
+        reg_write(NODE_PEAK, REG_SEARCH_CONTROL, 32'h1);
+        reg_expect(NODE_PEAK, REG_SEARCH_STATUS, 32'h1, 32'hFFFFFFFF, "search armed before BIST");
+        reg_write(NODE_CORRELATOR, REG_ARRAY_CONTROL, 32'h0);
+        reg_write(NODE_CAPTURE, REG_CAPTURE_CONTROL, 32'h0);
+        wait_array_idle("before BIST with a search armed");
+
+        started = $realtime;
+        reg_write(NODE_BIST, REG_BIST_START, 32'h001);
+        wait_bist(11'h001, started, "BIST of ring 0 with a search armed", value);
+        if (value !== 32'h00000001)
+            error($sformatf("BIST_STATUS after the run of ring 0 %h, expected 00000001", value));
+        expect_aborted("end of a BIST run with a search armed");
+
+        reg_write(NODE_CAPTURE, REG_CAPTURE_CONTROL, 32'h1);
+        reg_expect(NODE_PEAK, REG_SEARCH_STATUS, 32'h4, 32'h7, "capture enabled after the BIST run: still aborted");
+        reg_write(NODE_CAPTURE, REG_CAPTURE_CONTROL, 32'h0);
+    endtask
+
     task automatic run_bist();
         logic [31:0] value;
         realtime started;
@@ -1937,6 +2111,9 @@ module abaya_bf_tb;
         reg_write(NODE_CORRELATOR, REG_ARRAY_CONTROL, 32'h0);
         wait_array_idle("before BIST");
         reg_expect(NODE_BIST, REG_BIST_STATUS, 32'h0, 32'hFFFFFFFF, "BIST_STATUS after the second refusal");
+
+        // A search armed at the start of a run is aborted at its end
+        bist_with_search_armed();
 
         // All engines
         started = $realtime;
@@ -3262,8 +3439,8 @@ module abaya_bf_tb;
         host_burst(n, what);
         for (int i = 0; i < n; i++)
             if (burst_ack[i] !== 1'b1 || burst_value[i][31] !== 1'b0)
-                error($sformatf("%s: result register %0d of node %0d valid (%h)", what, burst_sent[i][9:4],
-                                burst_sent[i][3:1], burst_value[i]));
+                error($sformatf("%s: result register %0d of node %0d valid (%h)", what,
+                                {<<{burst_sent[i][9:4]}}, {<<{burst_sent[i][3:1]}}, burst_value[i]));
     endtask
 
     task automatic arm(input string what);
@@ -3316,13 +3493,75 @@ module abaya_bf_tb;
             end
     endtask
 
+    // The array is off for 60 us, so its first pass after the enable skips lags. They all lie
+    // before the window and no maximum is held, so the search goes on and ends ready.
+    task automatic skip_before_window();
+        logic [31:0] value;
+        int index;
+        int restarts;
+        int window_start;
+        int last_lag;
+
+        sample_index(index, restarts);
+        window_start = index + 40;
+        reg_write(NODE_PEAK, REG_WINDOW_START, 32'(window_start));
+        reg_write(NODE_PEAK, REG_WINDOW_LENGTH, 32'd10);
+        arm("armed 40 samples before the window");
+        ring_idle(1000);
+
+        reg_write(NODE_CORRELATOR, REG_ARRAY_CONTROL, 32'h0);
+        ring_idle(600);
+        wait_array_idle("array off before the window");
+        reg_read(NODE_CORRELATOR, REG_PASS_LAG, value);
+        last_lag = int'(value[15:0]);
+        sample_index(index, restarts);
+        if (index == last_lag)
+            error($sformatf("no sample after the last lag %0d while the array was off", last_lag));
+        reg_write(NODE_CORRELATOR, REG_ARRAY_CONTROL, 32'h1);
+        sample_index(index, restarts);
+        if (16'(window_start - index) == 16'd0 || 16'(window_start - index) > 16'd40)
+            error($sformatf("array enabled at sample %0d, not before the window at lag %0d", index, window_start));
+
+        ring_idle(1000);
+        reg_expect(NODE_PEAK, REG_SEARCH_STATUS, 32'h1, 32'h7, "skip before the window: armed");
+        expect_irq_level(1'b0, "skip before the window");
+        wait_ready("skip before the window");
+    endtask
+
+    // Streams 48 samples at one word a cycle and checks that a pass skipped to the newest sample.
+    task automatic backlog_burst(input int lag_before, input string what);
+        logic [31:0] value;
+        int passes_before;
+        int passes;
+        int pass_lag;
+        int index;
+        int restarts;
+
+        reg_read(NODE_CORRELATOR, REG_ARRAY_STATUS, value);
+        passes_before = int'(value[31:16]);
+        if (stream_next + 8 * 4 * 48 > adc_count)
+            error($sformatf("%s: the case ends before the burst", what));
+        stream_resume(stream_next + 8 * 4 * 48, 1'b1);
+        stream_wait_end();
+        ring_idle(400);
+        wait_array_idle(what);
+        sample_index(index, restarts);
+        reg_read(NODE_CORRELATOR, REG_PASS_LAG, value);
+        pass_lag = int'(value[15:0]);
+        reg_read(NODE_CORRELATOR, REG_ARRAY_STATUS, value);
+        passes = int'(value[31:16]) - passes_before;
+        $display("%s: %0d passes, lag %0d to %0d, newest sample %0d", what, passes, lag_before, pass_lag, index);
+        if (index - pass_lag < 0 || index - pass_lag >= lanes)
+            error($sformatf("%s: the newest lag %0d trails sample %0d", what, pass_lag, index));
+        if (pass_lag - lag_before <= lanes * passes)
+            error($sformatf("%s: no pass skipped to the newest sample", what));
+    endtask
+
     task automatic run_restart();
         logic [31:0] value;
         int index;
         int restarts;
         int restarts_before;
-        int passes;
-        int pass_lag;
         int lag_before;
         int passes_before;
         int log_first;
@@ -3445,20 +3684,28 @@ module abaya_bf_tb;
         reg_write(NODE_PEAK, REG_SEARCH_CONTROL, 32'h2);
         expect_aborted("abort command");
 
-        // Enable after a long disable starts from the newest sample. The search has taken a
-        // pass before the disable, and the first pass after the enable skips lags, which must
-        // abort it.
-        arm("armed before the array is disabled");
-        reg_read(NODE_CORRELATOR, REG_ARRAY_STATUS, value);
-        wait_passes(int'(value[31:16]) + 1, 100, "a pass of the armed search");
+        // Skip before the window
+        skip_before_window();
+
+        // Enable after a long disable starts from the newest sample. The search is armed with the
+        // array off, and its window runs from the last two lags of the last pass over every lag
+        // that the first pass after the enable skips, so that pass must abort it although the
+        // search has taken no result.
         reg_write(NODE_CORRELATOR, REG_ARRAY_CONTROL, 32'h0);
         ring_idle(4000);
         stream_pause();
         wait_array_idle("disabled array");
         ring_idle(4);
         sample_index(index, restarts);
+        reg_read(NODE_CORRELATOR, REG_PASS_LAG, value);
+        lag_before = int'(value[15:0]);
         reg_read(NODE_CORRELATOR, REG_ARRAY_STATUS, value);
         passes_before = int'(value[31:16]);
+        if (16'(index - lag_before) < 16'd2 || 16'(index - lag_before) > 16'd100)
+            error($sformatf("after the disable, sample %0d against the last lag %0d", index, lag_before));
+        reg_write(NODE_PEAK, REG_WINDOW_START, 32'(lag_before - 1));
+        reg_write(NODE_PEAK, REG_WINDOW_LENGTH, 32'(16'(index - lag_before + 2)));
+        arm("armed with the array off");
         reg_write(NODE_CORRELATOR, REG_ARRAY_CONTROL, 32'h1);
         stream_resume(adc_count, 1'b0);
         wait_passes(passes_before + 1, 100, "first pass after the enable");
@@ -3467,30 +3714,27 @@ module abaya_bf_tb;
         check_pass_lag(index, passes_before, $sformatf("second pass after an enable at sample %0d", index));
         expect_aborted("array enabled again after a long disable");
 
-        // Backlog over 16 samples skips to the newest. The first passes of the burst follow
-        // each other, so the search takes them before the skip aborts it.
+        // Backlog over 16 samples skips to the newest. A burst's first pass follows the last lag,
+        // and its second skips about 20 lags. The first burst skips lags before the window, with no
+        // maximum held, and the search stays armed.
         stream_pause();
         wait_array_idle("before the burst");
-        arm("armed before the burst");
         reg_read(NODE_CORRELATOR, REG_PASS_LAG, value);
         lag_before = int'(value[15:0]);
-        reg_read(NODE_CORRELATOR, REG_ARRAY_STATUS, value);
-        passes_before = int'(value[31:16]);
-        stream_resume(stream_next + 8 * 4 * 48, 1'b1);
-        stream_wait_end();
-        ring_idle(400);
-        wait_array_idle("after the burst");
-        sample_index(index, restarts);
+        reg_write(NODE_PEAK, REG_WINDOW_START, 32'(lag_before + 200));
+        reg_write(NODE_PEAK, REG_WINDOW_LENGTH, 32'd16);
+        arm("armed before the burst");
+        backlog_burst(lag_before, "burst before the window");
+        reg_expect(NODE_PEAK, REG_SEARCH_STATUS, 32'h1, 32'h7, "backlog skip before the window: armed");
+        expect_irq_level(1'b0, "backlog skip before the window");
+
+        // The second burst skips the window, which starts after the lags of its first pass
         reg_read(NODE_CORRELATOR, REG_PASS_LAG, value);
-        pass_lag = int'(value[15:0]);
-        reg_read(NODE_CORRELATOR, REG_ARRAY_STATUS, value);
-        passes = int'(value[31:16]) - passes_before;
-        $display("burst of 48 samples: %0d passes, lag %0d to %0d, newest sample %0d", passes, lag_before,
-                 pass_lag, index);
-        if (index - pass_lag < 0 || index - pass_lag >= lanes)
-            error($sformatf("after the burst the newest lag %0d trails sample %0d", pass_lag, index));
-        if (pass_lag - lag_before <= lanes * passes)
-            error("no pass skipped to the newest sample during the burst");
+        lag_before = int'(value[15:0]);
+        reg_write(NODE_PEAK, REG_WINDOW_START, 32'(lag_before + lanes + 1));
+        reg_write(NODE_PEAK, REG_WINDOW_LENGTH, 32'd4);
+        arm("armed before the second burst");
+        backlog_burst(lag_before, "burst into the window");
         expect_aborted("backlog skip");
     endtask
 
