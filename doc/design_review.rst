@@ -15,10 +15,10 @@ First review
 Case  Severity  Failing case                           Fix                                   Covered by
 ====  ========  =====================================  ====================================  ==========================
 O1    serious   Slots needed 480 + L - 1 cycles, so    A second channel mux preloads the     bench ``workload``
-                a pass cost 966 cycles per sample at   next channel into a shadow delay      (``FIGURE sample_cycles``
-                four lanes, not 960.                   line. Slots are exactly 480 cycles.   equal to 3,840 / LANES,
-                                                                                             PASS_CYCLES checked
-                                                                                             against 3,840)
+                a pass cost 966 cycles per sample at   next channel into a shadow delay      (PASS_CYCLES checked
+                four lanes, not 960.                   line. Slots are exactly 480 cycles.   against 3,840; the pass
+                                                                                             period with a backlog
+                                                                                             measured, K5)
 O2    serious   A ring write could not report its      Frame of command, gap, data, gap of   bench ``ring``
                 acknowledge in its own frame.          eight bits and acknowledge bit.
 O3    minor     A capture write could meet a           One-word write buffer per ring; the   bench ``workload`` (ring
@@ -104,13 +104,13 @@ Cases found later, while verifying the RTL, are kept in the same form.
 ====  ========  =====================================  ====================================  ==========================
 Case  Severity  Failing case                           Fix                                   Covered by
 ====  ========  =====================================  ====================================  ==========================
-V1    serious   A search stayed armed while the array  The peak unit aborts an armed search  bench ``restart`` (array
-                was enabled again after new samples,   when channel 0's first result of a    enabled again after a
-                or while a backlog over 16 was         pass does not follow the last lag it  long disable, backlog
-                skipped. A pass that skipped more      took, as on a stream restart          skip, both aborting)
-                than about 31 lags could write lags    (specification, Search).
-                n + 63 to n + 65 over a waiting
-                candidate's n - 1 to n + 1 before
+V1    serious   A search stayed armed while the array  A pass that skips lags aborts an      bench restart (array
+                was enabled again after new samples,   armed search, as a stream restart     enabled again after a long
+                or while a backlog over 16 was         does, while the search holds a        disable, backlog skips
+                skipped. A pass that skipped more      maximum or when a skipped lag lies    before and over the
+                than about 31 lags could write lags n  in its window (specification,         window)
+                + 63 to n + 65 over a waiting          Search; from release 3.1, K2 and
+                candidate's n - 1 to n + 1 before      K3).
                 they were read, and report them as
                 valid.
 ====  ========  =====================================  ====================================  ==========================
@@ -378,4 +378,56 @@ T3    serious   A check that a crossing's destination  Every qualified crossing 
                 list, and sign-off's crossings check   and release 3.0's with
                 already fails an unlisted crossing     ``time_down``'s enable tied high,
                 but does not judge data stability.     each by name.
+====  ========  =====================================  ====================================  ==========================
+
+Release 3.1
+-----------
+
+Release 3.1 is a new mask set that mends four faults of release 3.0's peak
+unit (K1 to K4) and measures two figures honestly (K5, K6). Each fault was
+worked through at the pins on release 3.0's RTL before the change.
+
+====  ========  =====================================  ====================================  ==========================
+Case  Severity  Failing case                           Fix                                   Covered by
+====  ========  =====================================  ====================================  ==========================
+K1    serious   A maximum that replaces a candidate    The interpolator drops its work once  bench peak
+                in the cycle in which the              the entry at its index leaves READ,   replaced_candidate, which
+                interpolator takes that candidate up   at any step, the load cycle           fails on release 3.0's RTL
+                was missed by the abort, which         included; the entry waits to be       (r32)
+                compared with the interpolator's       promoted again (specification,
+                previous index. The new lag was read   Search).
+                with lag n + 1 unwritten and marked
+                valid (PEAK_TIME 6 0x800217EE for
+                0x800217F2 at three lanes).
+K2    moderate  A skip wholly before the window        A skip aborts only with a maximum     bench restart
+                aborted a search that held no          held or with a skipped lag in the     skip_before_window and the
+                maximum, since any result after the    window of a channel that has not      first backlog burst (r32)
+                arm enabled the check.                 closed.
+K3    serious   The first pass after an arm was never  The unit follows the correlator's     bench peak late_enable,
+                compared with the correlator's last    lags whether armed or not (lag 1      restart array enable after
+                lag, so a window that the array never  expected after rst_core_n), so every  a long disable (r32)
+                computed ended ready with valid peaks  pass is compared.
+                on the tail of the pulse.
+K4    serious   The end of a BIST run cleared an       An armed search is aborted at the     bench bist
+                armed search with neither ready nor    end of the run as on a stream         bist_with_search_armed
+                aborted, and ring_irq never rose for   restart (interface, node 5).          (r32)
+                a driver that waits for it.
+K5    moderate  The throughput figure was PASS_CYCLES  A pass with a backlog at the end of   bench workload
+                / LANES, 1,280 by construction. With   the pass before chains on from its    (sample_cycles 1280; 1284
+                a backlog a pass started every 3,852   slot 8, so such passes start every    on release 3.0's RTL), r32
+                cycles (1,284 per sample).             3,840 cycles; the bench measures the
+                                                       period from pass start to pass
+                                                       start.
+K6    moderate  The power window ran from power-up to  The window runs from the first        sign-off power and ir
+                the end of the run, 30% of it without  completed pass to the stream's end,   (r32)
+                correlation, so power and the IR drop  at times that the bench prints.
+                at the workload were not the
+                sustained workload's.
+K7    minor     Found while writing the interface: a   None in the RTL: the interface        no bench run (a unit
+                sample ring's one-word write buffer    states the supported rate (ADC        simulation of one ring
+                loses a word when two words of one     port).                                showed the lost word; not
+                channel come within a read window of                                         kept)
+                that ring, so input faster than one
+                frame in 27 clk_adc cycles is lost,
+                not eight samples in nine cycles.
 ====  ========  =====================================  ====================================  ==========================

@@ -41,7 +41,14 @@ sample costs 3,840 / LANES cycles. The block is built with three lanes
 cycles per sample, or 89.8 kS/s of capacity per channel at 115 MHz against
 the 80 kS/s required. Four lanes would give 960 cycles and 119.8 kS/s.
 
-.. throughput figures follow from the next run
+While a backlog waits, each pass chains on from the one before (Pass
+scheduling), so the LANES - 1 preload cycles and the drain of the results
+overlap the passes on either side and passes start every 3,840 cycles. The
+workload run measures that period from pass start to pass start, with the
+input 0.8% above capacity: 3,840 cycles, bounds 3,839.2 to 3,840.9, so
+1,280 cycles per input sample and 89.8 kS/s of capacity per channel (run
+r32). A pass that starts with no pass running still spends its preload
+cycles first, which happens only when no sample waits.
 
 An input sample arrives every 1,437.5 clk_core cycles, so the array is busy
 about 89% of the time at three lanes. The sample index advances at most

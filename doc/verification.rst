@@ -18,13 +18,20 @@ Run          What it checks
 ===========  ==============================================================
 workload     the full workload case: samples, correlator results lag by
              lag, peaks, delays and phases against the model, and
-             PASS_CYCLES against 3,840 / LANES
+             PASS_CYCLES against 3,840 / LANES; then the throughput, as the
+             pass period with a backlog (below)
 peak         a peak that a window close and a late maximum meet (late_peak
-             case), and the phase arithmetic at other integer lags
+             case), and the phase arithmetic at other integer lags; then,
+             after a core reset, on an impulse stream: an array enabled
+             under an armed window (aborted), a maximum replaced in the
+             cycle in which the interpolator takes up the old candidate
+             (every peak, level, arrival and time scale against the rule),
+             and a held maximum with a skip after the window (aborted)
 ring         the registers of nodes 0 to 5, requests that meet, and the
              frame bit by bit
-bist         every SRAM's BIST by mask, and the array refused until the
-             replica is loaded again
+bist         every SRAM's BIST by mask, the array refused until the
+             replica is loaded again, and an armed search aborted by the
+             end of a run, with ``ring_irq``
 gain         the automatic gain loop and manual codes (gain and gain_manual
              cases), and the clk_adc edge at which a GAIN_CONFIG write is
              loaded, against its transfer and against its broadcast
@@ -36,8 +43,10 @@ resets       each reset alone and together at its minimum length, in every
 restart      a stream restart in mid-search, backlogs and the aborted flag,
              words sent while capture is disabled, channel 0 words that
              break the stream, and a resync word after a FIFO overflow
-             (clk_core is stopped for 0.8 us to cause it), and an array
-             enable and a backlog skip that skip lags and abort a search
+             (clk_core is stopped for 0.8 us to cause it), and lag skips
+             by an array enable and by backlog bursts: wholly before the
+             window (the search stays armed, then ends ready) and over it
+             (aborted)
 ===========  ==============================================================
 
 The bench of revision 2 is the source from release 2.0 on. It expects ID
@@ -65,6 +74,38 @@ The reset sweeps start from random stream states (a fixed seed, so that a
 failing state comes back). Random flop contents at power-up are left to the
 sign-off command's gate-level runs, which start from three random states and
 from all ones.
+
+Throughput and the power window
+-------------------------------
+
+The workload run gives sign-off's power window as two figures: it prints
+``power_from_ns`` at the first read that shows a completed pass and
+``power_to_ns`` after the case's last ADC frame, so that the window holds
+the sustained correlation alone.
+
+After the window the run measures the throughput from the pins and
+registers. It resets the core, which sets the sample index to 0, replays
+the case's frames with the array off up to sample 449, enables the array
+and then feeds one frame in 69 clk_adc cycles, 0.8% above the array's
+capacity at three lanes, so that every pass starts with a backlog of LANES
+to 16 samples and passes follow each other. Each ARRAY_STATUS read starts
+at a known clk_ring edge, and the core samples the pass count at a fixed
+unknown offset from it, within one clk_core period. A count seen to change
+between two reads bounds the end of a pass, and every pair of passes bounds
+the pass period; each read is timed for the middle of the window still
+open. The run stops once the bounds hold one whole number of cycles over at
+least 16 passes and fails when no whole number fits or the bounds are still
+wider after 45 passes. ``sample_cycles`` is that period divided by LANES,
+rounded up. The run also checks that no lag was skipped (PASS_LAG against
+the passes counted) and compares results of chained passes (channels 0 and
+7, both sweeps, and channels 3 and 4 two passes earlier) with the model.
+
+The measurement sees any cycle added to a pass: release 3.0's RTL gives
+3,852 cycles (1,284 per sample, an error), and a copy of the present RTL
+with three cycles added to every chained pass gives 3,843 (1,281, an error),
+while PASS_CYCLES reads 3,840 in both. It assumes that every pass has the
+same length: a single pass 12 cycles longer among about 25 can still fit
+3,840 at some phases.
 
 Surviving mutants
 -----------------
@@ -134,29 +175,28 @@ that the specification allows. Mutant 16 needs a reset pulse far below the
 minimum. The other three change only when an idle engine or the replica
 is clocked or read, which is power.
 
-Equivalence with revision 2
----------------------------
+Equivalence with release 3.0
+----------------------------
 
-``make equivalence-rtl`` proves the RTL equal to revision 2's (the RTL of
-the commit that folded revision 2 in), register by register and with each
-clock gate taken as the enable of its registers. All 856 registers of
-revision 2 are paired, and the ten SRAM read strobes that release 2.0 adds
-are listed in ``tests/cases/equivalence/added_registers.txt``, each with its
-reason. Release 3.0 changes three next states on purpose, and
-``tests/cases/equivalence/changed_registers.txt`` lists them with their
-reasons: ``time_down`` (24 bits) and ``declared_down`` load only in the
-request cycle, and the replica SRAM's write data (16 bits at the array's
-pins) is 0 outside the host write steps. The checker then has to find
-exactly these points different and every other one equal, with none left
-undecided. The proof assumes the following:
+``make equivalence-rtl`` proves the RTL equal to release 3.0's, the last RTL
+signed off, register by register and with each clock gate taken as the
+enable of its registers. It pairs 864 registers; the lists in
+``tests/cases/equivalence`` give, each with its reason, the 4 registers
+added (``chained``, ``result_full``, ``pass_last_mark`` bit 4 and
+``expected_lag``), the 2 removed (``seen`` and ``next_lag``) and the 16
+whose next state changes on purpose (the correlator's pass schedule, result
+lag, fill flags, PASS_LAG and PASS_CYCLES; the peak unit's lag-skip check,
+aborted flag and interpolator state). The checker then has to find exactly
+these points different and every other one equal, with none left undecided.
+A register without a partner is cut into an input that both sides share, so
+a next state that reads an added register is either equal for every value
+of it or must be listed. The proof assumes the following:
 
 * ``scan_en`` is held low. With it high, every gate is open and a bank
   without its hold multiplexer loads in every cycle, which is scan shift.
 * The SRAMs are abstract models whose array is compared at its pins and
   whose output changes only on an edge that reads, as the PDK's model does.
-  Each gated output register keeps its own value until the first read,
-  where revision 2's copied the macro's unknown output, so each wrapper is
-  proved equal from its first read on, in a job of its own.
+  Release 3.0's SRAM wrappers are the present ones.
 * A new gate in front of a bank with an asynchronous reset also opens while
   that reset is low, so that a simulation that starts in reset loads the
   reset value. The checker counts that term as a difference, because it
@@ -164,10 +204,17 @@ undecided. The proof assumes the following:
   drops the term, and the script refuses a gate whose registers are not all
   cleared by that same reset.
 * Glitches and crossings are not checked, because three clocks are named.
+* Each next state is compared one step at a time; the new behaviour over
+  time is the bench's to check. With listed changes the checker reports a
+  difference and the script judges its points against the lists, so the
+  equality of the rest rests on the checker's comparison without its
+  certificate, which only a run with no change gives.
 
 ``make equivalence-rtl-bad`` ties the enable of the peak value gate high and
-must fail on the peak value bank, a difference that is not listed. The reference comes from the
-repository's history, so a shallow checkout cannot run the proof.
+must fail on the peak value bank, a difference that is not listed; the
+check also fails when a changed register is taken off its list. The
+reference comes from the repository's history, so a shallow checkout cannot
+run the proof.
 
 The capture unit's banks and the ring nodes' command and data registers
 were gated in a first version as well. The checker could not pair the gated
@@ -196,9 +243,24 @@ the resets run fails unless it has seen the first code leave both after edge
 Working through the peak unit showed one more weakness. A waiting candidate
 could read results that were already overwritten when the lag sequence
 skipped more than about 31 lags, which an array enable after new samples or
-a backlog skip can cause. The peak unit now aborts the search on any skip
-after its first result (specification, Search), and the restart run checks
-both causes. Both checks fail on the RTL before the change.
+a backlog skip can cause. The peak unit aborts the search on a skip while it
+holds a maximum or over its window (specification, Search), and the restart
+and peak runs check both causes and both sides of the rule.
+
+Release 3.1 mends four faults of the peak unit that release 3.0's bench did
+not reach: a maximum replaced in the cycle in which the interpolator takes
+up the old candidate was interpolated around its new lag with lag n + 1
+unwritten; a skip wholly before the window aborted; the first pass after an
+arm was never compared with the correlator's last lag, so a window that the
+array never computed went unnoticed; and the end of a BIST run dropped an
+armed search with neither ready nor aborted. Each has a bench test that
+fails on release 3.0's RTL (replaced_candidate, skip_before_window and the
+backlog burst before the window, late_enable and the array enable after a
+long disable, bist_with_search_armed) and passes on the present RTL, also
+on copies of it built with 4, 5 and 6 lanes. The expected lag after a core
+reset (1, not 0) and the term for a channel whose window has closed are not
+told apart by any test, and the end of a BIST run is checked to clear a
+search that is not armed through the status bits only.
 
 Timing-annotated netlist runs
 -----------------------------
