@@ -407,6 +407,9 @@ check-bist-netlist-bad: $(FINAL_DEF) tb/bist_netlist_tb.sv
 # Sign-off extracts the database, which holds no density fill. Each net gets the fill's capacitance for
 # its routed length on each layer in a copy of each corner's SPEF, and both modes are timed again. The
 # layout and parasitics are those of the sign-off folder, so a new whole sign-off run is checked as is.
+# OpenROAD times it, as sign-off does: the layout tool's timer read the slew of one net on the replica
+# SRAM's A_MEN hold path as 0.089 ns against sign-off's 0.041, and missed sign-off's worst hold by 3.7 ps.
+FILL_TIMER := openroad -no_splash -exit
 FILL_SIGNOFF ?= build/signoff/abaya_bf
 FILL_TIMING ?= build/fill_timing
 FILL_CAPACITANCE ?= flow/fill_capacitance.txt
@@ -425,7 +428,7 @@ check-fill-timing: $(FILL_SIGNOFF)/layout/final.def flow/fill_timing.tcl scripts
 	@status=0; for mode in func shift; do for corner in $(FILL_CORNERS); do \
 		log=$(FILL_TIMING)/$${mode}_$$corner.log; \
 		FILL_MODE=$$mode FILL_CORNER=$$corner FILL_SIGNOFF=$(FILL_SIGNOFF) FILL_SPEF=$(FILL_TIMING)/$$corner.spef \
-			$(RUN_LAYOUT) flow/fill_timing.tcl > $$log 2>&1 || status=1; \
+			$(FILL_TIMER) flow/fill_timing.tcl > $$log 2>&1 || status=1; \
 		grep -E '^FILL (func|shift|MISS|ERROR|NOTE) ' $$log || { tail -20 $$log; status=1; }; \
 	done; done; exit $$status
 

@@ -29,10 +29,16 @@ set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 
 # Worst slack of each path group, and of the design under the name "all".
+# The worst slack of all ends, and of the ends that each clock captures.
 proc slacks {side} {
     set worst [dict create all [sta::worst_slack_cmd $side]]
     foreach end [sta::find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
-        dict set worst [$end path_group_name] [$end slack]
+        set clock [$end target_clk]
+        set group [expr {$clock eq "NULL" ? "unclocked" : [get_name $clock]}]
+        set slack [$end slack]
+        if {![dict exists $worst $group] || $slack < [dict get $worst $group]} {
+            dict set worst $group $slack
+        }
     }
     return $worst
 }
@@ -46,7 +52,9 @@ proc net_load {net load} {
     sta::redirect_string_begin
     report_net -digits 5 $net
     regexp {Total capacitance: ([0-9.]+)} [sta::redirect_string_end] -> total
-    format "%.2f fF, arrival %.4f ns" [expr {$total * 1000}] [get_property [get_pins $load] arrival_max]
+    set pin [get_pins $load]
+    set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+    format "%.2f fF, arrival %.4f ns" [expr {$total * 1000}] $arrival
 }
 
 # WITHOUT FILL
