@@ -1,7 +1,7 @@
 Release history
 ===============
 
-Before release 3.0 the block was signed off as four releases. Release 1.0
+Before release 3.1 the block was signed off as five releases. Release 1.0
 (revision 1, run r10) and release 1.1 (revision 2 by a change in metal
 alone, run r14) share one mask set below Metal1. Release 2.0 is a new mask
 set with revision 2's function and 48% less core power on the sustained
@@ -11,11 +11,123 @@ clean clone of the release commit placed beside the locked files, reads
 in metal alone, so that the scan_out pads stay low in function, and adds
 netlist runs with the layout's delays: run r26, the same ``make signoff``,
 reads **SIGNOFF PASS** for both releases' configurations. Commit 3058f60
-builds releases 2.0 and 2.1.
+builds releases 2.0 and 2.1. Release 3.0 is a new mask set with release
+2.1's function, signed off by run r31 at commit 17f8a2b.
 
 The sections below keep each release's figures as they were recorded. File
 names and make targets in them are those of the release's own commit, since
-main builds release 3.0 alone (README, Building each release).
+main builds release 3.1 alone (README, Building each release).
+
+Release 3.0
+-----------
+
+Release 3.0 is commit 17f8a2b, at which run r31, ``make signoff
+SIGNOFF_FLAGS=--release`` in a clean clone beside the locked files, read
+**SIGNOFF PASS** (30 passed), and every own check passed and refused its bad
+input, so ``make signoff`` ended with status 0. It is a new mask set with
+revision 2's function and release 2.1's quiet scan outputs. Release 2.1's
+timing-annotated workload run failed (design review, E6 to E8), and release
+3.0 removed the causes in the RTL and in the checks: the peak unit's read
+registers load only in the request cycle, the replica SRAM sees the ring's
+write data only in its write steps, and the scan stage holds every
+``scan_out`` pad low while ``test_mode`` is low. Release 3.1 mends four
+faults of its peak unit (design review, K1 to K4). Its throughput figure
+was PASS_CYCLES / LANES, which cannot show the pass overhead, and its power
+window held power-up (K5, K6); the figures below are kept as recorded.
+
+Release 3.0 targets and results
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure is release 3.0's, from run r31 unless the run column says
+otherwise.
+
+======================================  ========================  ==============================  =======
+Target                                  Required                  Measured                        Run
+======================================  ========================  ==============================  =======
+core power (power less pads), workload  at most 20.85 mW          13.428 mW (release 2.1:         r31
+at slow_1p08V_125C                                                13.512 mW)
+clk_core at the slow corner             8.695 ns (115 MHz)        +0.517 ns worst setup slack     r31
+                                                                  (clk_ring to clk_core bound);
+                                                                  clk_core's own paths +0.719 ns
+setup and hold, every mode and corner   no negative slack         setup +0.517 ns, hold +0.055    r31
+                                                                  ns, TNS 0
+timing with the density fill's load     no negative slack         setup +0.250 ns, hold +0.073    r31
+                                                                  ns (bound)
+ADC port budget, 10 pF                  26 ns of 40 ns, at pin    in +10.988 ns, out +6.543 ns    r31
+register ring port budget, 10 pF        45 ns of 100 ns, at pin   in +47.452 ns, out +44.567 ns   r31
+cells (planned 32,000, ceiling 64,000)  32,000                    34,217                          r31
+LANES                                   3 to 6                    3                               r01
+throughput, cycles per input sample     3,840 / LANES, 1,280      1,280                           r31
+die area                                6,864,400 um2             6,728,836 um2 (2,594 um side)   r31
+core utilization (routed)               53%                       53.34%                          r31
+static IR drop at workload power        1.6% per rail             0.219% VDD, 0.187% VSS          r31
+static IR drop in scan shift, 25 MHz    2% per rail               0.37% VDD, 0.33% VSS (0101)     r31
+total power at the workload             -                         13.504 mW (pads 0.076 mW)       r31
+spare cells                             1.5%, 250 um reach        1.91%, 219.8 um                 r31
+decap                                   4% of row area            61.17%                          r31
+TopMetal2 spacing (TM2.bR)              5 um                      5.00 um                         r31
+antenna, DRC and density, LVS           clean                     clean                           r31
+DRC, the kit's extra rules              clean                     clean (863 rules)               r29
+scan shift through four chains          every chain               2058, 2057, 2057, 2053 flops    r31
+BIST of 11 SRAMs on the final netlist   pass, catch a fault, and  12 of 12 cases, ``ring_irq``    r31
+                                        raise ``ring_irq``        set
+no control output or clock gate         RTL and netlist           known (142 and 220 gates)       r31
+unknown after reset
+``scan_out`` with ``test_mode`` low     0 (equivalence, reset)    0 (proved, and 0000 in the      r31
+                                                                  reset run)
+timing-annotated runs, slow corner      every check met outside   scan, BIST, reset and workload  r31
+                                        the exempt groups         pass
+timing-annotated runs, fast corner      every check met outside   scan, BIST, reset and workload  r31
+                                        the exempt groups         pass
+data stability of qualified crossings   every destination holds   140 destinations, none takes    r31
+                                        with its qualifier low    the source
+RTL equal to revision 2's               every register matched,   856 matched, 3 listed changes   r31
+                                        or listed with a reason
+mutants caught, all / control           85% / 70%, and no lower   96.7% / 85.0%                   r31
+                                        than release 2.0's
+line and branch coverage                90% / 90%, and no lower   99.83% / 99.17%                 r31
+                                        than release 2.0's
+hand-off views read back                within 1% of the period   within 9 ps (slow), 1 ps        r28
+                                                                  (typical, fast)
+======================================  ========================  ==============================  =======
+
+The timing-annotated runs are scan shift, BIST (12 cases), the reset run
+and the workload at each corner, with the clocks running from time 0. Each
+run is described in ``runs/``, with the table of runs in ``runs/runs.rst``.
+Runs r28 (the first layout, recorded) and r29 (the extra DRC rules) were
+made on the layout that r31 rebuilt byte for byte.
+
+Release 3.0: closed, open and not checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Closed by run r31: rows E6 to E8 and T1 to T3 of the design review. Every
+  timed run starts its clocks at time 0, and the reset group takes the
+  checks of a reset's own domain until its synchronizer releases (E6, T2).
+  ``time_down`` and ``declared_down`` load only in the request cycle (E7),
+  and the crossing stability check refuses release 2.1's netlist by that
+  name (T3). In timed runs the bench accepts a change of the ``adc_gain``
+  pins up to 14 ns after the clk_adc edge (E8). The bench reads every reset
+  value after power-up and after a core reset over registers and node data
+  that hold ones (T1).
+* Open and listed: the four surviving mutants (16, 100, 101 and 106,
+  verification notes). The capture unit's banks and the ring nodes'
+  registers keep their hold multiplexers (about 0.5 mW). The bench stops
+  clk_core for 0.8 us to overflow the FIFO, which normal operation cannot
+  do. ``ring_sdi`` and ``ring_sfr`` pass through gates of ring node 0
+  before their first register. The design has 34,217 cells against the
+  planned 32,000. The core resets in the middle of the resets, gain and irq
+  runs are not each followed by a read of every reset value.
+* Not checked: timing with the fill extracted (a bound only), dynamic IR
+  drop, the pad ring's IOVDD and IOVSS rails, and scan capture timing and
+  test patterns beyond shift. Decap fills every row gap (61.17% of the row
+  area), and its effect within a cycle is estimated from charge alone.
+  Sign-off's extraction gives the nets to the bond pads no parasitics. The
+  layout tool's flop power, which the shift IR figures use, is about half
+  sign-off's. The Liberty views hold the ``func`` mode only. In the timed
+  runs the SRAM models ignore their notifier, the SDF carries no on-chip
+  variation and no fill load, and group 3 tells a scan input from a data
+  input by its limit alone. The crossing stability check runs at zero
+  delay, and sees only the states that the bench reaches.
 
 Release 2.1
 -----------

@@ -465,8 +465,10 @@ fell to 770,799 um2 (825,967 um2 before), and the floorplan gives a core of
 1,867.20 x 1,867.32 um (494 rows) in a die of 2,594 um square, which read
 53.17% routed (release run r22). Release 3.0's core is derived the same
 way and comes out the same, 1,867.20 x 1,867.32 um in a 2,594 um die, at
-53.34% routed (run r31). The sides, pad order and macro arrangement are
-those of release 1.x, placed by query relative to the core:
+53.34% routed (run r31). Release 3.1's netlist gives a core of 1,871.04 x
+1,871.10 um in a 2,597 um die, at 53.19% routed (run r35). The sides, pad
+order and macro arrangement are those of release 1.x, placed by query
+relative to the core:
 
 * Sample rings 0 to 3 lie along the north edge (R0, pins facing south) and
   rings 4 to 7 along the south edge (MX, pins facing north), 20 um apart. A
@@ -895,6 +897,25 @@ Every timing-annotated run must pass on release 3.0's final netlist at the
 slow and fast corners, the workload included (verification notes,
 Timing-annotated netlist runs). All eight pass (run r31).
 
+Release 3.1 is a new mask set, built by the whole flow, whose RTL mends four
+faults of release 3.0's peak unit and chains passes with a backlog
+(design review, K1 to K5):
+
+* The interpolator drops its work once the entry at its index leaves READ,
+  at any step (Search).
+* The peak unit follows the correlator's lags whether armed or not, and a
+  skip aborts an armed search only with a maximum held or over the window
+  of a channel that has not closed (Search).
+* The end of a BIST run aborts an armed search (interface, node 5).
+* A pass with a backlog at the end of the pass before starts in that
+  pass's last slot (Pass scheduling).
+* The core is sized again from the netlist for 53%, with the same sides,
+  pad order and macro arrangement: a 2,597 um die (run r35), within the
+  locked area.
+* Pads, pin order, clocks, modes, port budgets, the register map, the ring
+  protocol and the ID (0xABAF0302) are kept, so the package marking tells
+  the dies apart.
+
 Budgets
 -------
 
@@ -909,12 +930,14 @@ cells, release 1.0           41,019 after the peak unit's lag-skip abort
 cells, release 2.0           34,310 synthesized, the hold multiplexers of
                              the gated banks gone (run r21)
 cells, release 3.0           34,217 synthesized (run r31)
+cells, release 3.1           34,964 synthesized, the lag-skip check and the
+                             chained pass added (run r35)
 flops                        8,303, all scan, 78 of them spares (run r21)
 macro area                   983,276 um2
 standard-cell area           release 2.0: 0.77 mm2 after scan, 0.87 mm2
                              routed (run r21)
-core power, workload         at most 20.85 mW at slow_1p08V_125C; 13.51 mW
-                             (runs r21 and r22)
+core power, workload         at most 20.85 mW at slow_1p08V_125C; 16.99 mW
+                             over the sustained correlation (run r35)
 ADC output path              window of 14 ns less 1.2 ns uncertainty is
                              12.8 ns; pad 0.3, tree 1.0, clock-to-output 0.4,
                              wire 0.5 and a 16 mA pad into 10 pF 4.2, so
