@@ -651,14 +651,16 @@ timed-bist-bad: $(TIMED_SDF)/abaya_bf_slow.sdf
 	$(call expect_failure,$(call timed_run,bist,slow,$(CHECKS)/sram_output_late.sdf,$(CHECKS)/sram_output_late),sram_output_late,u_ring_3 failed on a good memory)
 
 # The case takes the delay out of one scan link at the fast corner (the launching flop's clock-to-output and the
-# wire) and gives the capturing flop's clock wire 100 ps, so the shifted bit reaches the scan input inside its
-# setup and hold window. The kit's hold limit there is negative, so the data edge comes before the clock edge and
-# the simulator names the violation a setup one.
-timed-scan-bad: $(TIMED_SDF)/abaya_bf_fast.sdf
+# wire) and gives both flops' clock wires from their shared buffer 100 ps, so the shifted bit reaches the scan
+# input at the capturing edge, inside its setup and hold window. The link is found in the SDF, so the case
+# follows the chain order of each layout. The kit's hold limit there is negative, so the simulator names the
+# violation a setup one.
+timed-scan-bad: $(TIMED_SDF)/abaya_bf_fast.sdf scripts/scan_link_case.py
 	@mkdir -p $(CHECKS)
-	sed -f tests/cases/timed/scan_link_short.sed $< > $(CHECKS)/scan_link_short.sdf
-	@! cmp -s $< $(CHECKS)/scan_link_short.sdf || { echo "scan_link_short: no delay changed"; exit 1; }
-	$(call expect_failure,$(call timed_run,scan,fast,$(CHECKS)/scan_link_short.sdf,$(CHECKS)/scan_link_short),scan_link_short,TIMED VIOLATION .* setup .*gen_node.2..u_port.rdata.4.)
+	python3 scripts/scan_link_case.py $< $(CHECKS)/scan_link_short.sdf > $(CHECKS)/scan_link_short.flop
+	$(call expect_failure,$(call timed_run,scan,fast,$(CHECKS)/scan_link_short.sdf,$(CHECKS)/scan_link_short),scan_link_short,TIMED VIOLATION .* setup )
+	@grep 'TIMED VIOLATION .* setup ' $(CHECKS)/scan_link_short.log | grep -qF "$$(cat $(CHECKS)/scan_link_short.flop)" \
+		|| { echo "scan_link_short: no setup violation at $$(cat $(CHECKS)/scan_link_short.flop)"; exit 1; }
 
 # The case renames one spare flop in the SDF, so that its entries reach no instance.
 timed-missing-bad: $(TIMED_SDF)/abaya_bf_slow.sdf

@@ -393,7 +393,7 @@ Case  Severity  Failing case                           Fix                      
 K1    serious   A maximum that replaces a candidate    The interpolator drops its work once  bench peak
                 in the cycle in which the              the entry at its index leaves READ,   replaced_candidate, which
                 interpolator takes that candidate up   at any step, the load cycle           fails on release 3.0's RTL
-                was missed by the abort, which         included; the entry waits to be       (r32)
+                was missed by the abort, which         included; the entry waits to be       (r35)
                 compared with the interpolator's       promoted again (specification,
                 previous index. The new lag was read   Search).
                 with lag n + 1 unwritten and marked
@@ -401,25 +401,25 @@ K1    serious   A maximum that replaces a candidate    The interpolator drops it
                 0x800217F2 at three lanes).
 K2    moderate  A skip wholly before the window        A skip aborts only with a maximum     bench restart
                 aborted a search that held no          held or with a skipped lag in the     skip_before_window and the
-                maximum, since any result after the    window of a channel that has not      first backlog burst (r32)
+                maximum, since any result after the    window of a channel that has not      first backlog burst (r35)
                 arm enabled the check.                 closed.
 K3    serious   The first pass after an arm was never  The unit follows the correlator's     bench peak late_enable,
                 compared with the correlator's last    lags whether armed or not (lag 1      restart array enable after
-                lag, so a window that the array never  expected after rst_core_n), so every  a long disable (r32)
+                lag, so a window that the array never  expected after rst_core_n), so every  a long disable (r35)
                 computed ended ready with valid peaks  pass is compared.
                 on the tail of the pulse.
 K4    serious   The end of a BIST run cleared an       An armed search is aborted at the     bench bist
                 armed search with neither ready nor    end of the run as on a stream         bist_with_search_armed
-                aborted, and ring_irq never rose for   restart (interface, node 5).          (r32)
+                aborted, and ring_irq never rose for   restart (interface, node 5).          (r35)
                 a driver that waits for it.
 K5    moderate  The throughput figure was PASS_CYCLES  A pass with a backlog at the end of   bench workload
                 / LANES, 1,280 by construction. With   the pass before chains on from its    (sample_cycles 1280; 1284
-                a backlog a pass started every 3,852   slot 8, so such passes start every    on release 3.0's RTL), r32
+                a backlog a pass started every 3,852   slot 8, so such passes start every    on release 3.0's RTL), r35
                 cycles (1,284 per sample).             3,840 cycles; the bench measures the
                                                        period from pass start to pass
                                                        start.
 K6    moderate  The power window ran from power-up to  The window runs from the first        sign-off power and ir
-                the end of the run, 30% of it without  completed pass to the stream's end,   (r32)
+                the end of the run, 30% of it without  completed pass to the stream's end,   (r35)
                 correlation, so power and the IR drop  at times that the bench prints.
                 at the workload were not the
                 sustained workload's.

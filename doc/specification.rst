@@ -47,7 +47,7 @@ overlap the passes on either side and passes start every 3,840 cycles. The
 workload run measures that period from pass start to pass start, with the
 input 0.8% above capacity: 3,840 cycles, bounds 3,839.2 to 3,840.9, so
 1,280 cycles per input sample and 89.8 kS/s of capacity per channel (run
-r32). A pass that starts with no pass running still spends its preload
+r35). A pass that starts with no pass running still spends its preload
 cycles first, which happens only when no sample waits.
 
 An input sample arrives every 1,437.5 clk_core cycles, so the array is busy

@@ -416,14 +416,15 @@ registers alone, which release 3.0 loads in the request cycle only.
 Bad inputs
 ~~~~~~~~~~
 
-Each check refuses its bad input (``make timed-runs-bad`` on release 3.0):
+Each check refuses its bad input (``make timed-runs-bad``, run r35):
 
 ==============================  ===================================================  ==========================================
 Target                          Bad input                                            Refused with
 ==============================  ===================================================  ==========================================
 ``timed-bist-bad``              slow SDF with u_ring_3's clock-to-output at 10 ns    ``u_ring_3 failed on a good memory``
-``timed-scan-bad``              fast SDF with one scan link at zero delay and its    a setup violation at
-                                capture clock wire at 100 ps                         ``gen_node[2].u_port.rdata[4]``
+``timed-scan-bad``              fast SDF with one scan link at zero delay, and the   a setup violation at the capturing flop
+                                capturing flop's clock wire set so that the bit      (``u_adc_frontend.adc_gain[1]`` on
+                                changes inside its scan-input window                 release 3.1)
 ``timed-missing-bad``           SDF with one spare flop renamed                      ``22 SDF entries not applied``
 ``timed-reset-window-bad``      slow SDF with an 8 ns setup limit on the D input     a setup violation at ``config_req``
                                 of the core's ``config_req`` flop, which changes     inside the ``rst_ring_n`` window
@@ -447,11 +448,16 @@ Notes
   the simulator reports the violation as a setup one, or none at all when
   the bit arrives before the setup window opens. The scan check's bit
   comparison catches the second case.
-* The failing self-test of a scan link at the fast corner needs the
-  capture clock wire at 100 ps as well as the link's delay at 0, because
-  the kit's hold limit there is negative. With 160 ps or more the bit races
-  through before the window opens, and only the scan check's comparison
-  fails. The bad input is therefore stronger than a short delay alone.
+* The failing self-test of a scan link at the fast corner
+  (``scripts/scan_link_case.py``) takes the first link in the SDF whose two
+  flops share a clock buffer. It sets the launching flop's clock-to-output
+  paths and the link's wire to 0, its clock wire to 100 ps, and the
+  capturing flop's clock wire to 100 ps plus the middle of the window that
+  the capturing flop's scan-input setup and hold limits leave, because the
+  kit's hold limit there is negative and a bit that merely races arrives
+  after the window. The bad input is therefore stronger than a short delay
+  alone. A case that named one link by hand stopped failing when release
+  3.1's chain order changed.
 * The SDF has no on-chip variation derate, and the simulator reports a few
   pairs of negative setup and hold limits as infeasible, which were not
   looked into.
