@@ -23,42 +23,60 @@ with every ring frame, while those of releases 2.1 and 3.0 stay low.
 Releases 2.1 and 3.0 look the same at every pin, and only the marking tells
 them apart.
 
-===========================  ====================  ====================  =========================
-Item                         Release 2.0           Release 2.1           Release 3.0
-===========================  ====================  ====================  =========================
-``scan_out`` in function     last flop of each     0 (multiplexer)       0 (AND gate with
-                             chain                                       ``test_mode``)
-``scan_out`` in shift        last flop of each     last flop of each     last flop of each chain
-                             chain                 chain
-die side                     2,594 um              2,594 um              2,594 um (run r31)
-pad power at the workload    0.377 mW (run r22)    0.074 mW (run r24)    0.076 mW (run r31)
-core power at the workload   13.512 mW (run r22)   13.512 mW (run r24)   13.428 mW (run r31)
-func SDC of the hand-off     ``func.sdc`` with     ``func.sdc`` without  ``func.sdc`` without them
-                             the ``scan_out``      them
+Release 3.1 is a new mask set with the same pads, pin order, clocks, timing
+budgets, register map, ring protocol and ID, and a die of 2,597 um (run
+r35). Firmware sees four changes of the peak unit and the correlator
+(specification, Releases): a lag skip aborts an armed search only with a
+maximum held or over the window, also on the first pass after the arm; the
+end of a BIST run aborts an armed search; a maximum replaced while its
+neighbours are read gives the right fractional lag; and with a backlog,
+passes follow each other every 3,840 cycles. A driver that waits for
+``ring_irq`` after a BIST run with a search armed needs release 3.1. The ID
+cannot tell it from release 3.0, so the marking must.
+
+===========================  ====================  ====================  ====================  ======================
+Item                         Release 2.0           Release 2.1           Release 3.0           Release 3.1
+===========================  ====================  ====================  ====================  ======================
+``scan_out`` in function     last flop of each     0 (multiplexer)       0 (AND gate with      0 (AND gate with
+                             chain                                       ``test_mode``)        ``test_mode``)
+``scan_out`` in shift        last flop of each     last flop of each     last flop of each     last flop of each
+                             chain                 chain                 chain                 chain
+die side                     2,594 um              2,594 um              2,594 um (run r31)    2,597 um (run r35)
+pad power at the workload    0.377 mW (run r22)    0.074 mW (run r24)    0.076 mW (run r31)    0.026 mW (run r35)
+core power at the workload   13.512 mW (run r22)   13.512 mW (run r24)   13.428 mW (run r31)   16.987 mW (run r35)
+func SDC of the hand-off     ``func.sdc`` with     ``func.sdc`` without  ``func.sdc`` without  ``func.sdc`` without
+                             the ``scan_out``      them                  them                  them
                              exceptions
-===========================  ====================  ====================  =========================
+===========================  ====================  ====================  ====================  ======================
+
+Release 3.1's power is taken over the sustained correlation alone, from the
+workload's first completed pass to its last ADC frame. The earlier releases'
+windows also held power-up and, up to release 2.1, ring traffic without
+correlation, so their figures are lower than the workload's own.
 
 Pads
 ----
 
-The die is 2,594 um square with 72 pads, each with a 70 x 70 um bond pad on
+The die is 2,597 um square (release 3.1) with 72 pads, each with a 70 x 70 um bond pad on
 its outer side. Signal ports are drawn on their bond pads in Metal5, the
 supply ports in TopMetal2. Pads are listed west and east from the south
 corner, north and south from the west corner, and the pitches are those of
-run r21's DEF (release 2.0). Release 1.x had a 2,620 um die with the same
+run r35's DEF (release 3.1). Release 1.x had a 2,620 um die with the same
 pads in the same order. Release 3.0's core is sized again from its netlist
 for 53% (a die of 2,594 um again, run r31), with the same pads in the same order.
+Release 3.1's netlist gives a die of 2,597 um (run r35), with the same pads in
+the same order.
 
 =====  =====  ==========  ==================================================
 Side   Pads   Pitch (um)  Pads in order
 =====  =====  ==========  ==================================================
-west   21     93.0        VSS, adc_ovr, adc_valid, adc_chan[0:2], IOVSS,
+west   21     93, 94      VSS, adc_ovr, adc_valid, adc_chan[0:2], IOVSS,
                           adc_gain[0:1], adc_gain_ch[0], clk_adc,
                           adc_gain_ch[1:2], adc_gain_stb, IOVDD,
                           adc_data[15:11], VDD
 north  17     89, 163     adc_data[10:0] in the west half, then VDD, VSS,
                           IOVDD, IOVSS, VDD, VSS in the east half
-east   21     93.0        scan_in[0:3], scan_en, test_mode, scan_out[0:3],
+east   21     93, 94      scan_in[0:3], scan_en, test_mode, scan_out[0:3],
                           IOVSS, rst_core_n, rst_adc_n, rst_ring_n,
                           ring_sdi, ring_sfr, clk_ring, ring_sdo, ring_sfo,
                           ring_irq, IOVDD
@@ -215,7 +233,11 @@ the slow corner). Release 1.x's margins were within 0.4 ns of these
 6.543 and 2.021 ns on the gain outputs, 47.452 and 0.118 ns on the ring
 inputs, 44.567 and 2.162 ns on the ring outputs, and in shift 26.647 and
 0.142 ns on the scan inputs and 20.783 and 2.323 ns on the scan outputs
-(setup at slow, hold at fast).
+(setup at slow, hold at fast). Release 3.1's, from run r35
+(``runs/r35_timing.rst``), are 11.005 and 0.165 ns on the ADC inputs, 6.296
+and 1.998 ns on the gain outputs, 46.803 and 0.100 ns on the ring inputs,
+44.328 and 2.319 ns on the ring outputs, and in shift 26.704 and 0.140 ns on
+the scan inputs and 21.063 and 2.340 ns on the scan outputs.
 
 Clock insertion delay at the slow corner, over every clock sink of the final
 database (``runs/r22_clocks.txt``), is 2.04 to 2.38 ns at the clk_core
@@ -238,7 +260,11 @@ operation. Release 2.1 holds them low in function and draws 13.59 mW, of
 which the pads take 0.074 mW (run r24). Release 3.0 holds them low too, and
 it draws 13.50 mW, of which the core takes 13.43 mW and the pads
 0.076 mW (run r31), against a core goal of 20.85 mW. Its static drop at
-the workload is 0.219% on VDD and 0.187% on VSS.
+the workload is 0.219% on VDD and 0.187% on VSS. Release 3.1's figures are
+taken over the sustained correlation alone, from the workload's first
+completed pass to its last ADC frame: 17.01 mW, of which the core takes
+16.99 mW and the pads 0.026 mW, with a static drop of 0.284% on VDD
+(3.07 mV) and 0.244% on VSS (2.64 mV) (run r35).
 
 The static drop at the workload power, fed only at the six VDD and six VSS
 pads, is 0.221% on VDD (2.39 mV) and 0.19% on VSS (2.10 mV), against the
@@ -347,7 +373,10 @@ and ``test_mode`` on its inputs, so each ``scan_out`` pad is 0 while
 ``test_mode`` is low and follows its chain in shift. The chains keep their
 lengths (2058, 2057, 2057 and 2053 flops), and the gate and its wires put
 the arrival at the ``scan_out`` pins in shift at 8.02 ns at the slow corner
-(required 28.8 ns), with a hold margin of 5.99 ns (run r31).
+(required 28.8 ns), with a hold margin of 5.99 ns (run r31). Release 3.1's
+chains hold 2,060, 2,060, 2,059 and 2,055 flops, and the arrival at the
+``scan_out`` pins in shift is 7.74 ns at the slow corner, with a hold margin
+of 6.08 ns (run r35).
 
 Hand-off views
 --------------
@@ -359,7 +388,9 @@ from commit 3058f60 (runs r21 and r25). Release 2.0's views have the same
 pins as release 1.1's, on a smaller LEF outline. Release 3.0's views have
 the same pins again. Its ``func.sdc``, like release 2.1's, has no
 ``scan_out`` exceptions, so the check finds no ``scan_out`` path in that
-mode.
+mode. Release 3.1's views (run r34) have the same pins on a 2,597 um
+outline, and read back within 9 ps at the slow corner and 1 ps at the
+typical and fast ones.
 
 ======================  ====================================  ==================================
 View                    File                                  Read back by make handoff-check
@@ -438,14 +469,14 @@ Known limitations
   netlist also runs with SDF delays at the slow and fast corners, on the
   kit's timed cell and SRAM models: scan shift, BIST and the reset run at
   both corners, and the workload at the slow corner (verification notes,
-  Timing-annotated netlist runs). Release 3.0's final netlist runs all four
-  at both corners, the workload included. The SDF leaves out the fill's
+  Timing-annotated netlist runs). The final netlists of releases 3.0 and
+  3.1 run all four at both corners, the workload included. The SDF leaves out the fill's
   load, like sign-off's extraction, so the slow runs are about 0.3 ns
   optimistic at the worst path, and the fill-load bound stays the timing
   figure. The SDF carries no on-chip variation derate either.
 * In release 2.0 the scan chains end on ring-node counters that toggle in
   operation, so the scan_out pads draw about 0.27 mW into the board's load
-  while ``test_mode`` is low. Releases 2.1 and 3.0 hold them low.
+  while ``test_mode`` is low. Releases 2.1, 3.0 and 3.1 hold them low.
 * The density fill's load on timing is a bound from the fill rules and the
   drawn density, counting floating fill as grounded, since sign-off's
   extraction reads no fill (specification, Metal fill).

@@ -776,8 +776,12 @@ result SRAMs                      2      128      SRAM output registers
 ================================  =====  =======  ==========================================
 
 These 115 gates add to release 1.1's 26 unit gates (lanes, decimator, peak
-and phase units, BIST engines and answers), and release 3.0 adds the peak
-unit's ``u_time_down_gate``. The replica SRAM's output
+and phase units, BIST engines and answers). Release 3.0 adds the peak
+unit's ``u_time_down_gate``, and release 3.1 the peak unit's
+``u_expected_gate`` (its ``expected_lag``, which takes the place of the
+next lag) and the correlator's ``u_result_full_gate``; run r35's gating
+report counts 203 gate cells with their copies, 6,879 gated flops and 1,439
+ungated. The replica SRAM's output
 register stays ungated because the replica is read in most cycles of a
 pass. The capture unit's banks and the ring nodes' command and data
 registers were gated in a first version too, but the equivalence checker

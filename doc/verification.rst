@@ -175,6 +175,11 @@ that the specification allows. Mutant 16 needs a reset pulse far below the
 minimum. The other three change only when an idle engine or the replica
 is clocked or read, which is power.
 
+Release 3.1's release run r35 drew from its own RTL and caught 29 of 30
+mutants of all kinds and 17 of 20 control mutants, with one more proved
+equivalent; the survivors are these four again. The bench reached 99.83% of
+the lines and 99.18% of the branches.
+
 Equivalence with release 3.0
 ----------------------------
 
