@@ -378,6 +378,17 @@ read. On the RTL with the registered reset term of the first draft, every
 run fails at the first read of WINDOW_LENGTH, and the second read finds ones
 in all six banks.
 
+Results on release 3.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+On release 3.1's RTL and final netlist (release run r35) no destination
+differs from the reference in any of the eight runs, and every destination
+was seen with its qualifier low. The check traces 138 destinations:
+release 3.0's but the peak unit's ``seen``, which is gone, and
+``lag_break``, which now follows the result stream and the window
+registers alone. ``runs/r35_crossing_destinations.txt`` holds the table.
+The whole target took 576 s.
+
 Results on release 3.0
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -532,6 +543,17 @@ The check lists each destination with the number of samples in which its
 qualifier was low while the reference knew at least one of its bits, and
 lists every destination with none as not exercised. The table is written
 to ``build/checks/crossing_stability/release/destinations.txt``.
+
+Results on release 3.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+On release 3.1's RTL and final netlist (release run r35) no destination
+differs from the reference in any of the eight runs, and every destination
+was seen with its qualifier low. The check traces 138 destinations:
+release 3.0's but the peak unit's ``seen``, which is gone, and
+``lag_break``, which now follows the result stream and the window
+registers alone. ``runs/r35_crossing_destinations.txt`` holds the table.
+The whole target took 576 s.
 
 Results on release 3.0
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -44,4 +44,7 @@ r31   2026-12-26  GDS         3      +0.517     0          +0.055  0         0  
 r32   2026-12-26  GDS         3      -          -          -       -         0           -
 r33   2026-12-26  record      3      +0.476     0          +0.069  -         -           34,964 (878,953)
 r34   2026-12-26  views       3      -          -          -       -         -           -
+r35   2026-12-26  GDS         3      +0.476     0          +0.069  0         0           34,964 (878,953)
+r36   2026-12-26  DRC         3      -          -          -       -         0           -
+r37   2026-12-26  timed sim   3      -          -          -       -         -           -
 ====  ==========  ==========  =====  =========  =========  ======  ========  ==========  =====================
