@@ -325,6 +325,10 @@ module peak_unit (
     // skipped lags aborts the search when it holds a maximum, since a waiting candidate could then
     // read lags already overwritten, or when a skipped lag lies in the window of a channel that
     // has not closed, since those lags would never be searched.
+    // A pass whose first lag has offset d skipped the lags d - 1 down to d - skip_count, counted
+    // without wrapping, so a lag of an earlier lap never stands for a lag of the window. A window
+    // lag was skipped only when 0 < d, and then when d < WINDOW_LENGTH or skip_count >
+    // d - WINDOW_LENGTH; only the 32,767 lags before the pass can count.
     reg  [15:0] expected_lag;
     wire        expected_clk;
 
@@ -344,12 +348,11 @@ module peak_unit (
     end
 
     wire [15:0] skip_count = result_lag - expected_lag;
-    wire [15:0] skip_offset = expected_lag - window_start;
-    wire [15:0] skip_to_start = window_start - expected_lag;
-    wire        skip_from_inside = ~skip_offset[15] & (skip_offset[14:0] < window_length[14:0]);
-    wire        skip_over_start = (skip_to_start < skip_count) & (window_length[14:0] != 15'd0);
+    wire [14:0] skip_past_end = offset[14:0] - window_length[14:0];
+    wire        skip_after_start = ~offset[15] & (offset[14:0] != 15'd0) & (window_length[14:0] != 15'd0);
+    wire        skip_in_window = skip_after_start & (below_length | (skip_count > {1'b0, skip_past_end}));
     wire        skip = result_valid & (result_channel == 3'd0) & (result_lag != expected_lag);
-    wire        skip_hit = skip & ((|held) | ((skip_from_inside | skip_over_start) & ~&closed));
+    wire        skip_hit = skip & ((|held) | (skip_in_window & ~&closed));
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
