@@ -101,10 +101,10 @@ recovery count still restarts.
 
 A step-up is on the pins right after edge 5, counted from the R-th sample as
 for a step-down, and one edge later for each edge at which a step-down is due
-instead. A step-up that is still waiting at the edge after its own channel's
-over-range sample is captured is dropped, because the step-down already
-carries the channel's code. One issued at the edge of that capture still
-goes out.
+instead. A waiting step-up of a channel whose over-range sample is captured
+at edge 0 goes out only if it is on the pins by right after edge 3;
+otherwise it is dropped, because the step-down right after edge 4 carries
+the channel's code.
 
 In manual mode the codes are the manual codes and over-range is ignored. The
 recovery counts hold while manual mode is on, and a configuration transfer
