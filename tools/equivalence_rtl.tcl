@@ -422,7 +422,7 @@ foreach name [lsort [dict keys $changed]] {
     if {[dict exists $expected $name]} {
         puts "EQUIVALENCE changed $name ([dict get $changed $name] bits): [dict get $expected $name]"
     } else {
-        puts stderr "EQUIVALENCE FAIL changed: $name differs from release 3.0 and is not listed"
+        puts stderr "EQUIVALENCE FAIL changed: $name differs from the reference and is not listed"
         set failed 1
     }
 }
@@ -432,7 +432,7 @@ foreach name [lsort [dict keys $changed]] {
 if {$complete} {
     foreach name [dict keys $expected] {
         if {![dict exists $changed $name]} {
-            puts stderr "EQUIVALENCE FAIL changed: $name is listed but equal to release 3.0"
+            puts stderr "EQUIVALENCE FAIL changed: $name is listed but equal to the reference"
             set failed 1
         }
     }
