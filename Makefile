@@ -237,6 +237,10 @@ clean-flow:
 # The kit's cell and pad models do not compile in Verilator, so tb/kit_cells.sv stands in for them here;
 # sign-off brings its own models of kit cells.
 TB_RUNS := workload peak ring bist gain resets restart irq
+
+# Runs that sign-off's list leaves out, because its gate-level runs repeat every listed run many times.
+# They run on the RTL here and in CI.
+TB_LONG_RUNS := lap
 SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 TB_SRAMS := $(foreach size,512x16 512x32 512x64,$(SRAM_VERILOG)/RM_IHPSG13_1P_$(size)_c2_bm_bist.v) \
 	$(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
@@ -248,7 +252,14 @@ build/tb/obj/Vabaya_bf_tb: tb/abaya_bf_tb.sv tb/kit_cells.sv $(RTL)
 		tb/abaya_bf_tb.sv tb/kit_cells.sv $(RTL) $(TB_SRAMS) > build/tb/build.log 2>&1 || { tail -30 build/tb/build.log; exit 1; }
 
 bench: build/tb/obj/Vabaya_bf_tb
-	@fail=0; for run in $(TB_RUNS); do \
+	@fail=0; for run in $(TB_RUNS) $(TB_LONG_RUNS); do \
+		build/tb/obj/Vabaya_bf_tb +test=$$run +period_ns=8.695 > build/tb/$$run.log 2>&1; \
+		echo "$$run: $$(grep '^BENCH' build/tb/$$run.log | tail -1)"; \
+		grep -q '^BENCH PASS' build/tb/$$run.log || fail=1; \
+	done; exit $$fail
+
+bench-long: build/tb/obj/Vabaya_bf_tb
+	@fail=0; for run in $(TB_LONG_RUNS); do \
 		build/tb/obj/Vabaya_bf_tb +test=$$run +period_ns=8.695 > build/tb/$$run.log 2>&1; \
 		echo "$$run: $$(grep '^BENCH' build/tb/$$run.log | tail -1)"; \
 		grep -q '^BENCH PASS' build/tb/$$run.log || fail=1; \
@@ -261,7 +272,7 @@ cases:
 model-test:
 	python3 -m pytest -q -p no:cacheprovider tests/model
 
-.PHONY: bench cases model-test
+.PHONY: bench bench-long cases model-test
 
 # CONTINUOUS INTEGRATION
 ci:

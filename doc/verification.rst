@@ -45,7 +45,8 @@ restart      a stream restart in mid-search, backlogs and the aborted flag,
              break the stream, and a resync word after a FIFO overflow
              (clk_core is stopped for 0.8 us to cause it), and lag skips
              by an array enable and by backlog bursts: wholly before the
-             window (the search stays armed, then ends ready) and over it
+             window (the search stays armed, then ends ready), half a lap
+             before a window of 32,767 lags (stays armed) and over it
              (aborted)
 ===========  ==============================================================
 
@@ -69,6 +70,23 @@ Every change of ``ring_irq`` in the irq run must come right after a clk_ring
 edge. The windows are worked out from the logged clock edges after each
 event, so both ends are exact. On release 1.0's RTL the run fails with 19
 errors, the first being the ID.
+
+One more run is part of ``make bench`` on the RTL but not of sign-off's
+list, because its stream of about 2.1 million ADC words takes 88 ms of
+simulated time. It takes about 130 s on the RTL and would take over an hour
+at gate level:
+
+===========  ==============================================================
+Run          What it checks
+===========  ==============================================================
+lap          a search whose window spans the lap of the 16-bit lag, with the
+             array enabled at sample 65,466 after ``rst_core_n``, so that
+             its first pass skips lags 1 to 65,466 ahead of the window
+             (65,476, 90 lags). The search stays armed until the window
+             closes after lag 29, and impulse peaks at lags 65,533 to 4
+             give every peak, level, arrival and time scale against the
+             rule.
+===========  ==============================================================
 
 The reset sweeps start from random stream states (a fixed seed, so that a
 failing state comes back). Random flop contents at power-up are left to the
@@ -266,6 +284,17 @@ on copies of it built with 4, 5 and 6 lanes. The expected lag after a core
 reset (1, not 0) and the term for a channel whose window has closed are not
 told apart by any test, and the end of a BIST run is checked to clear a
 search that is not armed through the status bits only.
+
+The skip check counts a pass's skipped lags back from its first lag without
+wrapping, so a window that lies wholly ahead of the pass loses nothing, and a
+lag of an earlier lap never stands for a lag of the window. Two tests fail on
+release 3.1's RTL, which compared the lag after the last result written with
+the window modulo 2^16, and pass on the present RTL. In the restart run the
+array is off for six samples and the window of 32,767 lags starts 32,768
+lags after the first lag of the next pass, so the lag after the last result
+lies inside the window modulo 2^16. The lap run is the case of a window
+across the lap after a core reset. On release 3.1's RTL both read aborted
+right after the first pass that skips.
 
 Timing-annotated netlist runs
 -----------------------------

@@ -29,6 +29,7 @@ signoff_step() {
 }
 
 step model make model-test
+step bench_long make bench-long
 step function signoff_step signoff/abaya_bf.toml build/ci/signoff_function --only lock,design,bench,coverage,mutants
 step flow make place
 step floorplan make check-floorplan

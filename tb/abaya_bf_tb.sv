@@ -333,6 +333,7 @@ module abaya_bf_tb;
     int     stream_next;
     int     stream_first;
     int     stream_end;
+    int     stream_lead;                  // silent words ahead of case_adc[0]
     longint stream_base;
 
     longint queue_cycle [0:1023];
@@ -351,6 +352,7 @@ module abaya_bf_tb;
         stream_next = 0;
         stream_first = 0;
         stream_end = 0;
+        stream_lead = 0;
         stream_base = 0;
         queue_head = 0;
         queue_tail = 0;
@@ -368,6 +370,13 @@ module abaya_bf_tb;
         return (longint'(k) * 625) / 64;
     endfunction
 
+    // Word k of the stream. The silent words let a stream run far longer than case_adc holds.
+    function automatic logic [19:0] stream_word(input int k);
+        if (k < stream_lead)
+            return {1'b0, 3'(k % 8), 16'h0};
+        return case_adc[k - stream_lead][19:0];
+    endfunction
+
     always @(negedge clk_adc) begin
         logic [19:0] word;
         logic        send;
@@ -376,7 +385,7 @@ module abaya_bf_tb;
         adc_cycle <= adc_cycle + 1;
         if (stream_on && stream_next < stream_end &&
             adc_cycle >= stream_base + stream_offset(stream_next - stream_first)) begin
-            word = case_adc[stream_next][19:0];
+            word = stream_word(stream_next);
             send = 1'b1;
             stream_next <= stream_next + 1;
         end else if (queue_head != queue_tail && adc_cycle >= queue_cycle[queue_head % 1024]) begin
@@ -3528,6 +3537,51 @@ module abaya_bf_tb;
         wait_ready("skip before the window");
     endtask
 
+    // The array is off for about six samples, and the stream is paused at sample I while the
+    // search is armed. The window of 32,767 lags starts at I + 32,769, so the first pass after
+    // the enable starts at lag I + 1 with d = -32,768 and skips the K lags after the last lag
+    // written. None of them belongs to the window. Taken modulo 2^16, though, the lag after the
+    // last one written has d = 32,768 - K, which lies in the window for any K from 2 on.
+    task automatic skip_half_lap_before_window();
+        logic [31:0] value;
+        int index;
+        int restarts;
+        int last_lag;
+        int passes_before;
+
+        reg_write(NODE_CORRELATOR, REG_ARRAY_CONTROL, 32'h0);
+        ring_idle(600);
+        stream_pause();
+        wait_array_idle("array off half a lap before the window");
+        reg_read(NODE_CORRELATOR, REG_PASS_LAG, value);
+        last_lag = int'(value[15:0]);
+        reg_read(NODE_CORRELATOR, REG_ARRAY_STATUS, value);
+        passes_before = int'(value[31:16]);
+        sample_index(index, restarts);
+        $display("half a lap before the window: last lag %0d, array enabled at sample %0d", last_lag, index);
+        if (16'(index - last_lag) < 16'd2 || 16'(index - last_lag) > 16'd16)
+            error($sformatf("half a lap before the window: sample %0d against the last lag %0d", index, last_lag));
+
+        reg_write(NODE_PEAK, REG_WINDOW_START, 32'(16'(index + 32769)));
+        reg_write(NODE_PEAK, REG_WINDOW_LENGTH, 32'd32767);
+        arm("armed half a lap before the window");
+        reg_write(NODE_CORRELATOR, REG_ARRAY_CONTROL, 32'h1);
+        stream_resume(adc_count, 1'b0);
+
+        wait_passes(passes_before + 1, 100, "first pass half a lap before the window");
+        check_pass_lag(index, passes_before, "first pass half a lap before the window");
+        reg_expect(NODE_PEAK, REG_SEARCH_STATUS, 32'h1, 32'hFFFFFFFF, "skip half a lap before the window: armed");
+        expect_irq_level(1'b0, "skip half a lap before the window");
+
+        wait_passes(passes_before + 4, 100, "fourth pass half a lap before the window");
+        check_pass_lag(index, passes_before, "fourth pass half a lap before the window");
+        reg_expect(NODE_PEAK, REG_SEARCH_STATUS, 32'h1, 32'hFFFFFFFF, "four passes after the skip: armed");
+        expect_irq_level(1'b0, "four passes after the skip");
+
+        reg_write(NODE_PEAK, REG_SEARCH_CONTROL, 32'h2);
+        expect_aborted("abort half a lap before the window");
+    endtask
+
     // Streams 48 samples at one word a cycle and checks that a pass skipped to the newest sample.
     task automatic backlog_burst(input int lag_before, input string what);
         logic [31:0] value;
@@ -3686,6 +3740,7 @@ module abaya_bf_tb;
 
         // Skip before the window
         skip_before_window();
+        skip_half_lap_before_window();
 
         // Enable after a long disable starts from the newest sample. The search is armed with the
         // array off, and its window runs from the last two lags of the last pass over every lag
@@ -4107,6 +4162,95 @@ module abaya_bf_tb;
         reg_expect(NODE_CHIP, REG_IRQ_ENABLE, 32'h2, 32'hFFFFFFFF, "IRQ_ENABLE after rst_ring_n");
     endtask
 
+    // RUN: LAP
+    // The impulse case of the peak run follows 65,000 samples of silence, so the peak of channel c
+    // lies at lag 65,533 + c modulo 2^16, and channel 3 peaks at lag 0. No pass runs before the
+    // enable, so the lag expected after rst_core_n is still 1 when the first pass starts at lag
+    // 65,467 (d = -9).
+    localparam int LAP_SILENT_SAMPLES = 65000;
+    localparam int LAP_ENABLE_SAMPLE  = 65466;
+    localparam int LAP_WINDOW_START   = 65476;
+    localparam int LAP_WINDOW_LENGTH  = 90;     // lags 65,476 to 65,535 and 0 to 29
+
+    task automatic run_lap();
+        logic [31:0] expected [0:47];
+        logic [23:0] peak_time;
+        string       name [0:47];
+        logic [31:0] value;
+        int          index;
+        int          restarts;
+        int          lap_pass;
+
+        watchdog_ns = 100.0e6;
+        read_lanes();
+        impulse_setup();
+        stream_lead = 32 * LAP_SILENT_SAMPLES;
+
+        // Silence at one word a cycle, array off
+        stream_to_sample(0, LAP_ENABLE_SAMPLE, 1'b1);
+        reg_expect(NODE_CORRELATOR, REG_ARRAY_STATUS, 32'h4, 32'hFFFF0007,
+                   "before the enable: no pass since the reset");
+        reg_write(NODE_PEAK, REG_WINDOW_START, LAP_WINDOW_START);
+        reg_write(NODE_PEAK, REG_WINDOW_LENGTH, LAP_WINDOW_LENGTH);
+        reg_write(NODE_PEAK, REG_THRESHOLD, 32'd1000);
+
+        // Enable and arm at the nominal cadence
+        // The next sample is 12.5 us away and the first pass three samples later, so the enable
+        // takes T = 65,466 and the arm comes ahead of the first result.
+        stream_start(stream_next, 32 * LAP_SILENT_SAMPLES + words_to_sample(IMPULSE_LAST_SAMPLE), 1'b0);
+        reg_write(NODE_CORRELATOR, REG_ARRAY_CONTROL, 32'h1);
+        arm("armed after the enable at sample 65,466");
+        sample_index(index, restarts);
+        if (index - LAP_ENABLE_SAMPLE >= lanes)
+            error($sformatf("search armed at sample %0d, after the first pass could start", index));
+
+        // First pass
+        wait_passes(1, 100, "first pass after the enable at sample 65,466");
+        check_pass_lag(LAP_ENABLE_SAMPLE, 0, "first pass after the enable at sample 65,466");
+        reg_expect(NODE_PEAK, REG_SEARCH_STATUS, 32'h1, 32'hFFFFFFFF, "first pass ahead of the window: armed");
+        expect_irq_level(1'b0, "first pass ahead of the window");
+
+        // Pass across the lap
+        lap_pass = (65536 - LAP_ENABLE_SAMPLE + lanes - 1) / lanes;
+        wait_passes(lap_pass, 200, "pass across the lap");
+        check_pass_lag(LAP_ENABLE_SAMPLE, 0, "pass across the lap");
+        reg_expect(NODE_PEAK, REG_SEARCH_STATUS, 32'h1, 32'hFFFFFFFF, "pass across the lap: armed, none closed");
+        expect_irq_level(1'b0, "pass across the lap");
+
+        // Close after lag 29
+        wait_ready("search across the lap");
+        reg_read(NODE_CORRELATOR, REG_PASS_LAG, value);
+        if (16'(value[15:0] - 16'd30) > 16'd32)
+            error($sformatf("search across the lap: ready with PASS_LAG %0d, before lag 30", value[15:0]));
+        reg_expect(NODE_PEAK, REG_SEARCH_STATUS, 32'hFFFF0002, 32'hFFFF0006, "search across the lap: all closed");
+        check_pass_lag(LAP_ENABLE_SAMPLE, 0, "search across the lap, after ready");
+
+        // Peaks, each at f = -14 as in the replaced candidate
+        for (int i = 0; i < 16; i++) begin
+            peak_time = 24'(16'(65533 + i / 2) * 256 - 14);
+            burst_sent[i] = frame_bits(1'b0, NODE_PEAK, REG_PEAK_TIME + i, 32'h0);
+            name[i] = $sformatf("PEAK_TIME %0d", i);
+            expected[i] = {8'h80, peak_time};
+            burst_sent[16 + i] = frame_bits(1'b0, NODE_PEAK, REG_PEAK_LEVEL + i, 32'h0);
+            name[16 + i] = $sformatf("PEAK_LEVEL %0d", i);
+            expected[16 + i] = 32'h80000000 | 32'd2723;
+        end
+        for (int c = 0; c < 8; c++) begin
+            peak_time = 24'(16'(65533 + c) * 256 - 14);
+            burst_sent[32 + c] = frame_bits(1'b0, NODE_PEAK, REG_ARRIVAL + c, 32'h0);
+            name[32 + c] = $sformatf("ARRIVAL %0d", c);
+            expected[32 + c] = {8'h80, peak_time};
+            burst_sent[40 + c] = frame_bits(1'b0, NODE_PEAK, REG_TIME_SCALE + c, 32'h0);
+            name[40 + c] = $sformatf("TIME_SCALE %0d", c);
+            expected[40 + c] = 32'h80000000;
+        end
+        host_burst(48, "results across the lap");
+        for (int i = 0; i < 48; i++)
+            if (burst_ack[i] !== 1'b1 || burst_value[i] !== expected[i])
+                error($sformatf("search across the lap: %s reads %h, expected %h", name[i], burst_value[i],
+                                expected[i]));
+    endtask
+
     // MAIN
     // Each run has its own initial block, which keeps the simulator's code for each
     // scenario apart.
@@ -4123,7 +4267,8 @@ module abaya_bf_tb;
         power_up();
         started = 1'b1;
         if (test_name != "workload" && test_name != "peak" && test_name != "ring" && test_name != "bist" &&
-            test_name != "gain" && test_name != "resets" && test_name != "restart" && test_name != "irq") begin
+            test_name != "gain" && test_name != "resets" && test_name != "restart" && test_name != "irq" &&
+            test_name != "lap") begin
             error($sformatf("unknown test %s", test_name));
             finish_run();
         end
@@ -4189,6 +4334,14 @@ module abaya_bf_tb;
         wait (started);
         if (test_name == "irq") begin
             run_irq();
+            finish_run();
+        end
+    end
+
+    initial begin
+        wait (started);
+        if (test_name == "lap") begin
+            run_lap();
             finish_run();
         end
     end
