@@ -431,3 +431,31 @@ K7    minor     Found while writing the interface: a   None in the RTL: the inte
                 frame in 27 clk_adc cycles is lost,
                 not eight samples in nine cycles.
 ====  ========  =====================================  ====================================  ==========================
+
+Release 3.2
+-----------
+
+Release 3.2 is a new mask set that mends one fault of release 3.1's lag
+skip check (L1). The interface's rule for a dropped step-up is now stated
+at the pins (L2), with no change to the design.
+
+====  ========  =====================================  ====================================  ==========================
+Case  Severity  Failing case                           Fix                                   Covered by
+====  ========  =====================================  ====================================  ==========================
+L1    serious   The skip check compared the lag        The skipped lags are counted back     bench restart
+                expected after the last result with    from the pass's first lag without     skip_half_lap_before_window
+                the window modulo 2^16. With the       wrapping, so only the 32,767 lags     and bench lap, each failing
+                array off for most of a lap since the  before it can count and a window      on release 3.1's RTL
+                last result or ``rst_core_n``, or a    that lies wholly ahead loses none     (r40)
+                long window far ahead, a lag of an     (specification, Search).
+                earlier lap stood for a window lag
+                still to come, and a search that had
+                lost nothing was aborted (window
+                65,476 to 29 after an enable at
+                sample 65,466).
+L2    minor     The interface counted the edges at     The rule is given at the pins: with   documents only
+                which a step-up enters the command     the capture at edge 0, a waiting
+                stages, three edges before the pins,   step-up goes out only if it is on
+                while the paragraph gives a step-up's  the pins by right after edge 3.
+                timing at the pins.
+====  ========  =====================================  ====================================  ==========================

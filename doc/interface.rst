@@ -414,7 +414,11 @@ armed                                          lag lies in the window while the 
                                                abort. The skipped lags are those after
                                                the last result written, also when the
                                                array was off at the arm, and the lag
-                                               expected after ``rst_core_n`` is 1
+                                               expected after ``rst_core_n`` is 1. They
+                                               are counted back from the pass's first lag
+                                               without wrapping: only the 32,767 lags
+                                               before it count, and a window that lies
+                                               wholly ahead of the pass loses none
 end of a BIST run while a search is armed      aborted as on a stream restart (Node 5)
 WINDOW_START, WINDOW_LENGTH or THRESHOLD       taken at once. The window applies to the
 written while a search is armed                results written after it, THRESHOLD to

@@ -386,7 +386,12 @@ A pass that skips lags aborts an armed search, as a stream restart does,
 when the search holds a maximum, or when a skipped lag lies in the window
 (0 <= d < WINDOW_LENGTH) while the window of some channel has not closed. A
 skip that lies wholly before the window, with no maximum held, does not
-abort. The skipped lags of the window would never be searched. With a
+abort. The skipped lags of the window would never be searched. With d0 the
+d of the pass's first lag and K the number of lags skipped (a 16-bit
+difference, like the lags), the skipped lags have d0 - 1 down to d0 - K,
+counted without wrapping. Only the 32,767 lags before the pass's first lag
+can count as skipped, and a window that still lies wholly ahead (d0 <= 0)
+has lost none, however long the array was off. With a
 maximum held, a pass that skips more than about 31 lags could promote a
 waiting candidate at lag n, or close its window, and write lags n + 63 to
 n + 65 over the addresses of n - 1 to n + 1 before the unit reads them,
