@@ -1,7 +1,7 @@
 Release history
 ===============
 
-Before release 3.1 the block was signed off as five releases. Release 1.0
+Before release 3.2 the block was signed off as six releases. Release 1.0
 (revision 1, run r10) and release 1.1 (revision 2 by a change in metal
 alone, run r14) share one mask set below Metal1. Release 2.0 is a new mask
 set with revision 2's function and 48% less core power on the sustained
@@ -12,11 +12,150 @@ in metal alone, so that the scan_out pads stay low in function, and adds
 netlist runs with the layout's delays: run r26, the same ``make signoff``,
 reads **SIGNOFF PASS** for both releases' configurations. Commit 3058f60
 builds releases 2.0 and 2.1. Release 3.0 is a new mask set with release
-2.1's function, signed off by run r31 at commit 17f8a2b.
+2.1's function, signed off by run r31 at commit 17f8a2b. Release 3.1 is a
+new mask set that mends four faults of the peak unit and chains passes with
+a backlog, signed off by run r35.
 
 The sections below keep each release's figures as they were recorded. File
 names and make targets in them are those of the release's own commit, since
-main builds release 3.1 alone (README, Building each release).
+main builds release 3.2 alone (README, Building each release).
+
+Release 3.1
+-----------
+
+Release 3.1 is commit f235a0c, whose layout run r35 signed off at commit
+ee329dc; the commits between change only checks and records.
+
+Release 3.1 is a new mask set that mends four faults of release
+3.0's peak unit and lets a pass with a backlog chain on from the one before
+(design review, K1 to K5). A maximum replaced while the interpolator takes
+up the old candidate is no longer read with an unwritten neighbour, a lag
+skip aborts a search only when it holds a maximum or skips lags of the
+window, the first pass after an arm is checked as well, and the end of a
+BIST run aborts an armed search. Passes with a backlog start every 3,840
+clk_core cycles, so the preload and the drain add no cycle and the array
+takes 89.8 kS/s per channel against the 80 kS/s required (run r35). The
+bench measures the throughput from pass start to pass
+start and gives power over the sustained correlation alone (K5, K6). Pads,
+pin order, clocks, modes, port budgets, the register map, the ring protocol
+and the ID (0xABAF0302) are those of release 3.0, and the package marking
+tells the dies apart (integration notes, Releases).
+
+Release 3.1 is signed off. Run r35 was ``make signoff
+SIGNOFF_FLAGS=--release`` in a clean clone of commit ee329dc beside the
+locked limits: **SIGNOFF PASS** (30 passed, record 19 of 19). Of the own
+checks that followed, one refused nothing: the timed scan run's bad case
+named a scan link that the new chain order no longer has, so ``make
+signoff`` ended in error. The case now finds its link in the SDF
+(commit aade6c8), and on r35's build it is refused (run r37). Every other
+own check passed and refused its bad input. Release 3.2 mends its lag skip check
+(design review, L1).
+
+Release 3.1 targets and results
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure is release 3.1's, from run r35 unless the run column says
+otherwise.
+
+======================================  ========================  ==============================  =======
+Target                                  Required                  Measured                        Run
+======================================  ========================  ==============================  =======
+core power (power less pads),           at most 20.85 mW          16.987 mW                       r35
+sustained correlation at
+slow_1p08V_125C
+clk_core at the slow corner             8.695 ns (115 MHz)        +0.476 ns worst setup slack     r35
+                                                                  (clk_ring to clk_core bound);
+                                                                  clk_core's own paths +0.575 ns
+setup and hold, every mode and corner   no negative slack         setup +0.476 ns, hold +0.069    r35
+                                                                  ns, TNS 0
+timing with the density fill's load     no negative slack         setup +0.123 ns, hold +0.074    r35
+                                                                  ns (bound)
+ADC port budget, 10 pF                  26 ns of 40 ns, at pin    in +11.005 ns, out +6.296 ns    r35
+register ring port budget, 10 pF        45 ns of 100 ns, at pin   in +46.803 ns, out +44.328 ns   r35
+cells (planned 32,000, ceiling 64,000)  32,000                    34,964                          r35
+LANES                                   3 to 6                    3                               r01
+throughput, cycles per input sample     3,840 / LANES, 1,280      1,280 (passes with a backlog    r35
+                                                                  every 3,840 cycles)
+die area                                6,864,400 um2             6,744,409 um2 (2,597 um side)   r35
+core utilization (routed)               53%                       53.19%                          r35
+static IR drop at workload power        1.6% per rail             0.284% VDD, 0.244% VSS          r35
+static IR drop in scan shift, 25 MHz    2% per rail               0.37% VDD, 0.34% VSS (0101)     r35
+total power, sustained correlation      -                         17.013 mW (pads 0.026 mW)       r35
+spare cells                             1.5%, 250 um reach        1.61%, 219.4 um                 r35
+decap                                   4% of row area            61.19%                          r35
+TopMetal2 spacing (TM2.bR)              5 um                      5.00 um                         r35
+antenna, DRC and density, LVS           clean                     clean                           r35
+DRC, the kit's extra rules              clean                     clean (863 rules)               r36
+scan shift through four chains          every chain               2060, 2060, 2059, 2055 flops    r35
+BIST of 11 SRAMs on the final netlist   pass, catch a fault, and  12 of 12 cases, ``ring_irq``    r35
+                                        raise ``ring_irq``        set
+no control output or clock gate         RTL and netlist           known (143 and 203 gates)       r35
+unknown after reset
+``scan_out`` with ``test_mode`` low     0 (equivalence, reset)    0 (proved, and 0000 in the      r35
+                                                                  reset run)
+timing-annotated runs, slow corner      every check met outside   scan, BIST, reset and workload  r35
+                                        the exempt groups         pass
+timing-annotated runs, fast corner      every check met outside   scan, BIST, reset and workload  r35
+                                        the exempt groups         pass
+data stability of qualified crossings   every destination holds   138 destinations, none takes    r35
+                                        with its qualifier low    the source
+RTL equal to release 3.0's              every register matched,   864 matched; 4 added, 2         r35
+                                        or listed with a reason   removed, 16 changed, listed
+peak unit faults of release 3.0 (K1 to  a test each that fails    four tests pass; each fails on  r35
+K4)                                     on release 3.0's RTL      release 3.0's RTL
+                                                                  (verification notes)
+mutants caught, all / control           85% / 70%, and no lower   96.7% / 85.0%                   r35
+                                        than release 2.0's
+line and branch coverage                90% / 90%, and no lower   99.83% / 99.18%                 r35
+                                        than release 2.0's
+hand-off views read back                within 1% of the period   within 9 ps (slow), 1 ps        r34
+                                                                  (typical, fast)
+======================================  ========================  ==============================  =======
+
+The timing-annotated runs are scan shift, BIST (12 cases), the reset run
+and the workload at each corner, with the clocks running from time 0. Each
+run is described in ``runs/``, with the table of runs in ``runs/runs.rst``.
+Runs r32 (the first layout, whose sign-off ended without a verdict), r33
+(the record), r34 (the hand-off views) and r36 (the kit's extra DRC rules)
+were made on the layout that r35 rebuilt byte for byte.
+
+Release 3.1: closed, open and not checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Closed by run r35: rows K1 to K6 of the design review. Each of the four
+  peak unit faults has a bench test that fails on release 3.0's RTL; the
+  workload run measures the pass period with a backlog (1,284 cycles per
+  sample on release 3.0's RTL, 1,280 now), and power and the IR drop at the
+  workload are taken from the first completed pass to the end of the stream.
+* Open and listed: the input rate that a sample ring's one-word write
+  buffer allows is one frame in 27 clk_adc cycles, not the eight samples in
+  nine cycles that were asked to be stated, and no bench run covers it (K7).
+  The four surviving mutants (16, 100, 101 and 106, verification notes). The
+  capture unit's banks and the ring nodes' registers keep their hold
+  multiplexers (about 0.5 mW). The bench stops clk_core for 0.8 us to
+  overflow the FIFO, which normal operation cannot do. ``ring_sdi`` and
+  ``ring_sfr`` pass through gates of ring node 0 before their first
+  register. The design has 34,964 cells against the planned 32,000. The
+  core resets in the middle of the resets, gain and irq runs are not each
+  followed by a read of every reset value. The bench runs take about 77 s
+  together, over the 40 s that sign-off asks for. The throughput
+  measurement assumes that every pass with a backlog has the same length.
+  The tests do not tell the expected lag 1 after a core reset from 0, do not
+  reach the term for a channel whose window has closed, and see the end of
+  a BIST run clear a search that is not armed through the status bits only.
+  The RTL check against release 3.0 rests on the checker's comparison
+  without its certificate, since the designs differ by the listed changes.
+* Not checked: timing with the fill extracted (a bound only), dynamic IR
+  drop, the pad ring's IOVDD and IOVSS rails, and scan capture timing and
+  test patterns beyond shift. Decap fills every row gap (61.19% of the row
+  area), and its effect within a cycle is estimated from charge alone.
+  Sign-off's extraction gives the nets to the bond pads no parasitics. The
+  layout tool's flop power, which the shift IR figures use, is about half
+  sign-off's. The Liberty views hold the ``func`` mode only. In the timed
+  runs the SRAM models ignore their notifier, the SDF carries no on-chip
+  variation and no fill load, and group 3 tells a scan input from a data
+  input by its limit alone. The crossing stability check runs at zero
+  delay, and sees only the states that the bench reaches.
 
 Release 3.0
 -----------

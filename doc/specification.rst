@@ -925,6 +925,19 @@ faults of release 3.0's peak unit and chains passes with a backlog
   protocol and the ID (0xABAF0302) are kept, so the package marking tells
   the dies apart.
 
+Release 3.2 is a new mask set, built by the whole flow, whose RTL mends
+release 3.1's lag skip check (design review, L1). The skipped lags of a
+pass are counted back from its first lag without wrapping, so a window
+that lies wholly ahead of the pass is never taken as skipped (Search). The
+RTL differs from release 3.1's in the next state of the peak unit's
+``lag_break`` alone. The flow's ECO stage also takes hold delay cells off
+setup paths where hold keeps its margin, and helps slow drivers on
+near-critical paths, for the timing with the fill's load. The core is sized
+again from the netlist for 53%, with the same sides, pad order and macro
+arrangement (a 2,594 um die, run r42). Pads, pin order, clocks, modes, port
+budgets, the register map, the ring protocol and the ID (0xABAF0302) are
+kept.
+
 Budgets
 -------
 
@@ -941,6 +954,7 @@ cells, release 2.0           34,310 synthesized, the hold multiplexers of
 cells, release 3.0           34,217 synthesized (run r31)
 cells, release 3.1           34,964 synthesized, the lag-skip check and the
                              chained pass added (run r35)
+cells, release 3.2           33,990 synthesized (run r42)
 flops                        8,303, all scan, 78 of them spares (run r21)
 macro area                   983,276 um2
 standard-cell area           release 2.0: 0.77 mm2 after scan, 0.87 mm2

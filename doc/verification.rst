@@ -198,28 +198,25 @@ mutants of all kinds and 17 of 20 control mutants, with one more proved
 equivalent; the survivors are these four again. The bench reached 99.83% of
 the lines and 99.18% of the branches.
 
-Equivalence with release 3.0
+Equivalence with release 3.1
 ----------------------------
 
-``make equivalence-rtl`` proves the RTL equal to release 3.0's, the last RTL
-signed off, register by register and with each clock gate taken as the
-enable of its registers. It pairs 864 registers; the lists in
-``tests/cases/equivalence`` give, each with its reason, the 4 registers
-added (``chained``, ``result_full``, ``pass_last_mark`` bit 4 and
-``expected_lag``), the 2 removed (``seen`` and ``next_lag``) and the 16
-whose next state changes on purpose (the correlator's pass schedule, result
-lag, fill flags, PASS_LAG and PASS_CYCLES; the peak unit's lag-skip check,
-aborted flag and interpolator state). The checker then has to find exactly
-these points different and every other one equal, with none left undecided.
-A register without a partner is cut into an input that both sides share, so
-a next state that reads an added register is either equal for every value
-of it or must be listed. The proof assumes the following:
+``make equivalence-rtl`` proves the RTL equal to release 3.1's (commit
+ee329dc), the last RTL signed off, register by register and with each clock
+gate taken as the enable of its registers. It pairs 867 registers, with
+none added or removed. The list in ``tests/cases/equivalence`` gives one
+next state that changes on purpose, the peak unit's ``lag_break`` (the skip
+check). The checker then has to find exactly that point different and every
+other one equal, with none left undecided. A register without a partner is
+cut into an input that both sides share, so a next state that reads an
+added register is either equal for every value of it or must be listed.
+The proof assumes the following:
 
 * ``scan_en`` is held low. With it high, every gate is open and a bank
   without its hold multiplexer loads in every cycle, which is scan shift.
 * The SRAMs are abstract models whose array is compared at its pins and
   whose output changes only on an edge that reads, as the PDK's model does.
-  Release 3.0's SRAM wrappers are the present ones.
+  Release 3.1's SRAM wrappers are the present ones.
 * A new gate in front of a bank with an asynchronous reset also opens while
   that reset is low, so that a simulation that starts in reset loads the
   reset value. The checker counts that term as a difference, because it
