@@ -47,4 +47,12 @@ r34   2026-12-26  views       3      -          -          -       -         -  
 r35   2026-12-26  GDS         3      +0.476     0          +0.069  0         0           34,964 (878,953)
 r36   2026-12-26  DRC         3      -          -          -       -         0           -
 r37   2026-12-26  timed sim   3      -          -          -       -         -           -
+r38   2026-12-27  GDS         3      +0.196     0          +0.059  0         -           33,990
+r39   2026-12-27  views       3      -          -          -       -         -           -
+r40   2026-12-27  GDS         3      +0.294     0          +0.059  0         -           33,990 (869,426)
+r41   2026-12-27  GDS         3      +0.316     0          +0.059  0         -           33,990
+r42   2026-12-27  record      3      +0.316     0          +0.059  -         -           33,990 (869,626)
+r43   2026-12-27  views       3      -          -          -       -         -           -
+r44   2026-12-27  DRC         3      -          -          -       -         0           -
+r45   2026-12-27  GDS         3      +0.316     0          +0.059  0         0           33,990 (869,626)
 ====  ==========  ==========  =====  =========  =========  ======  ========  ==========  =====================
