@@ -446,7 +446,7 @@ L1    serious   The skip check compared the lag        The skipped lags are coun
                 expected after the last result with    from the pass's first lag without     skip_half_lap_before_window
                 the window modulo 2^16. With the       wrapping, so only the 32,767 lags     and bench lap, each failing
                 array off for most of a lap since the  before it can count and a window      on release 3.1's RTL
-                last result or ``rst_core_n``, or a    that lies wholly ahead loses none     (r40)
+                last result or ``rst_core_n``, or a    that lies wholly ahead loses none     (r45)
                 long window far ahead, a lag of an     (specification, Search).
                 earlier lap stood for a window lag
                 still to come, and a search that had

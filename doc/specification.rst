@@ -471,7 +471,9 @@ fell to 770,799 um2 (825,967 um2 before), and the floorplan gives a core of
 53.17% routed (release run r22). Release 3.0's core is derived the same
 way and comes out the same, 1,867.20 x 1,867.32 um in a 2,594 um die, at
 53.34% routed (run r31). Release 3.1's netlist gives a core of 1,871.04 x
-1,871.10 um in a 2,597 um die, at 53.19% routed (run r35). The sides, pad
+1,871.10 um in a 2,597 um die, at 53.19% routed (run r35), and release
+3.2's a core of 1,867.20 x 1,867.32 um in a 2,594 um die, at 53.14% routed
+(run r45). The sides, pad
 order and macro arrangement are those of release 1.x, placed by query
 relative to the core:
 
@@ -786,7 +788,8 @@ unit's ``u_time_down_gate``, and release 3.1 the peak unit's
 ``u_expected_gate`` (its ``expected_lag``, which takes the place of the
 next lag) and the correlator's ``u_result_full_gate``; run r35's gating
 report counts 203 gate cells with their copies, 6,879 gated flops and 1,439
-ungated. The replica SRAM's output
+ungated, and release 3.2's (run r45) 193 gate cells, 6,874 gated flops and
+1,438 ungated, with fewer copies of the same gates. The replica SRAM's output
 register stays ungated because the replica is read in most cycles of a
 pass. The capture unit's banks and the ring nodes' command and data
 registers were gated in a first version too, but the equivalence checker
@@ -934,7 +937,7 @@ RTL differs from release 3.1's in the next state of the peak unit's
 setup paths where hold keeps its margin, and helps slow drivers on
 near-critical paths, for the timing with the fill's load. The core is sized
 again from the netlist for 53%, with the same sides, pad order and macro
-arrangement (a 2,594 um die, run r42). Pads, pin order, clocks, modes, port
+arrangement (a 2,594 um die, run r45). Pads, pin order, clocks, modes, port
 budgets, the register map, the ring protocol and the ID (0xABAF0302) are
 kept.
 
@@ -954,13 +957,13 @@ cells, release 2.0           34,310 synthesized, the hold multiplexers of
 cells, release 3.0           34,217 synthesized (run r31)
 cells, release 3.1           34,964 synthesized, the lag-skip check and the
                              chained pass added (run r35)
-cells, release 3.2           33,990 synthesized (run r42)
+cells, release 3.2           33,990 synthesized (run r45)
 flops                        8,303, all scan, 78 of them spares (run r21)
 macro area                   983,276 um2
 standard-cell area           release 2.0: 0.77 mm2 after scan, 0.87 mm2
                              routed (run r21)
-core power, workload         at most 20.85 mW at slow_1p08V_125C; 16.99 mW
-                             over the sustained correlation (run r35)
+core power, workload         at most 20.85 mW at slow_1p08V_125C; 16.80 mW
+                             over the sustained correlation (run r45)
 ADC output path              window of 14 ns less 1.2 ns uncertainty is
                              12.8 ns; pad 0.3, tree 1.0, clock-to-output 0.4,
                              wire 0.5 and a 16 mA pad into 10 pF 4.2, so

@@ -198,6 +198,11 @@ mutants of all kinds and 17 of 20 control mutants, with one more proved
 equivalent; the survivors are these four again. The bench reached 99.83% of
 the lines and 99.18% of the branches.
 
+Release 3.2's release run r45 gave the same figures on its own RTL: 29 of
+30 and 17 of 20 caught, one more proved equivalent, the same four
+survivors, and 99.83% of lines and 99.18% of branches. No mutant of that
+draw lies in the new skip terms.
+
 Equivalence with release 3.1
 ----------------------------
 
