@@ -542,6 +542,8 @@ module abaya_core #(
         .rd_grant       (peak_rd_grant),
         .rd_valid       (peak_rd_valid),
         .rd_data        (peak_rd_data),
+        .sample_index   (sample_index),
+        .sample_strobe  (sample_strobe),
         .stream_restart (stream_restart),
         .bist_clear     (bist_clear),
         .phase_start    (phase_start),

@@ -22,6 +22,8 @@ module peak_unit (
     input  wire        rd_grant,
     input  wire        rd_valid,
     input  wire [63:0] rd_data,
+    input  wire [15:0] sample_index,
+    input  wire        sample_strobe,
     input  wire        stream_restart,
     input  wire        bist_clear,
     output reg         phase_start,
@@ -325,10 +327,10 @@ module peak_unit (
     // skipped lags aborts the search when it holds a maximum, since a waiting candidate could then
     // read lags already overwritten, or when a skipped lag lies in the window of a channel that
     // has not closed, since those lags would never be searched.
-    // A pass whose first lag has offset d skipped the lags d - 1 down to d - skip_count, counted
-    // without wrapping, so a lag of an earlier lap never stands for a lag of the window. A window
-    // lag was skipped only when 0 < d, and then when d < WINDOW_LENGTH or skip_count >
-    // d - WINDOW_LENGTH; only the 32,767 lags before the pass can count.
+    // A pass whose first lag has offset d skipped the lags d - 1 down to d - K, counted without
+    // wrapping, so a lag of an earlier lap never stands for a lag of the window. A window lag was
+    // skipped only when 0 < d, and then when d < WINDOW_LENGTH or K > d - WINDOW_LENGTH; only the
+    // 32,767 lags before the pass can count.
     reg  [15:0] expected_lag;
     wire        expected_clk;
 
@@ -347,11 +349,27 @@ module peak_unit (
         end
     end
 
+    // K is a 16-bit difference, which loses whole laps. The sample index never trails the last
+    // result's lag, so its return to that lag marks a lap, and from then on every lag before the
+    // pass counts as skipped.
+    reg         lapped;
+    wire        lap_reached = sample_strobe & (sample_index == expected_lag - 16'd1);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lapped <= 1'b0;
+        end else if (result_valid) begin
+            lapped <= 1'b0;
+        end else if (lap_reached) begin
+            lapped <= 1'b1;
+        end
+    end
+
     wire [15:0] skip_count = result_lag - expected_lag;
     wire [14:0] skip_past_end = offset[14:0] - window_length[14:0];
     wire        skip_after_start = ~offset[15] & (offset[14:0] != 15'd0) & (window_length[14:0] != 15'd0);
-    wire        skip_in_window = skip_after_start & (below_length | (skip_count > {1'b0, skip_past_end}));
-    wire        skip = result_valid & (result_channel == 3'd0) & (result_lag != expected_lag);
+    wire        skip_in_window = skip_after_start & (below_length | lapped | (skip_count > {1'b0, skip_past_end}));
+    wire        skip = result_valid & (result_channel == 3'd0) & ((result_lag != expected_lag) | lapped);
     wire        skip_hit = skip & ((|held) | (skip_in_window & ~&closed));
 
     always @(posedge clk or negedge rst_n) begin
