@@ -199,10 +199,10 @@ check-floorplan-bad: $(BUILD)/6_detail_place.odb
 equivalence: $(BUILD)/6_detail_place.odb
 	$(PROVE_EQUIVALENCE) $(BUILD)/equivalence $(BUILD)/6_detail_place.v $(RTL)
 
-# RTL AGAINST RELEASE 3.1
-# The reference is release 3.1's RTL, the last one signed off, taken from the repository's history, so
+# RTL AGAINST RELEASE 3.2
+# The reference is release 3.2's RTL, the last one signed off, taken from the repository's history, so
 # a shallow checkout cannot run the proof.
-RELEASE_3_1 := ee329dc
+RELEASE_3_2 := 3b613ff
 EQUIVALENCE_RTL := build/equivalence_rtl
 ADDED_REGISTERS := tests/cases/equivalence/added_registers.txt
 REMOVED_REGISTERS := tests/cases/equivalence/removed_registers.txt
@@ -210,11 +210,11 @@ CHANGED_REGISTERS := tests/cases/equivalence/changed_registers.txt
 REGISTER_LISTS := $(ADDED_REGISTERS) $(REMOVED_REGISTERS) $(CHANGED_REGISTERS)
 
 # The folder is named by the commit, so a reference from an earlier target is never reused.
-GOLDEN_RTL := $(EQUIVALENCE_RTL)/golden_$(RELEASE_3_1)/rtl
+GOLDEN_RTL := $(EQUIVALENCE_RTL)/golden_$(RELEASE_3_2)/rtl
 
 $(GOLDEN_RTL):
 	mkdir -p $(@D)
-	git archive -o $(@D)/rtl.tar $(RELEASE_3_1) rtl
+	git archive -o $(@D)/rtl.tar $(RELEASE_3_2) rtl
 	tar -xf $(@D)/rtl.tar -C $(@D)
 
 equivalence-rtl: $(GOLDEN_RTL) $(RTL)
