@@ -240,7 +240,7 @@ TB_RUNS := workload peak ring bist gain resets restart irq
 
 # Runs that sign-off's list leaves out, because its gate-level runs repeat every listed run many times.
 # They run on the RTL here and in CI.
-TB_LONG_RUNS := lap
+TB_LONG_RUNS := lap lap_passed
 SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 TB_SRAMS := $(foreach size,512x16 512x32 512x64,$(SRAM_VERILOG)/RM_IHPSG13_1P_$(size)_c2_bm_bist.v) \
 	$(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v

@@ -71,10 +71,10 @@ edge. The windows are worked out from the logged clock edges after each
 event, so both ends are exact. On release 1.0's RTL the run fails with 19
 errors, the first being the ID.
 
-One more run is part of ``make bench`` on the RTL but not of sign-off's
-list, because its stream of about 2.1 million ADC words takes 88 ms of
-simulated time. It takes about 130 s on the RTL and would take over an hour
-at gate level:
+Two more runs are part of ``make bench`` on the RTL but not of sign-off's
+list, because their streams of about 2.1 and 2.2 million ADC words take 88
+and 93 ms of simulated time. They take about 130 s and 145 s on the RTL and
+would take over an hour each at gate level:
 
 ===========  ==============================================================
 Run          What it checks
@@ -86,6 +86,13 @@ lap          a search whose window spans the lap of the 16-bit lag, with the
              closes after lag 29, and impulse peaks at lags 65,533 to 4
              give every peak, level, arrival and time scale against the
              rule.
+lap_passed   a window that goes by with the array off. The search is armed
+             at sample 39,455 under the window 41,455 (1,329 lags), and the
+             array is enabled at sample 4,571 of the next lap, so its first
+             pass skips 65,536 + 4,571 lags after lag 1 and the window lies
+             27,325 to 28,653 lags before that pass. The first pass must
+             abort the search (SEARCH_STATUS 0x00000004, ``ring_irq`` high,
+             no result valid).
 ===========  ==============================================================
 
 The reset sweeps start from random stream states (a fixed seed, so that a
@@ -296,7 +303,11 @@ array is off for six samples and the window of 32,767 lags starts 32,768
 lags after the first lag of the next pass, so the lag after the last result
 lies inside the window modulo 2^16. The lap run is the case of a window
 across the lap after a core reset. On release 3.1's RTL both read aborted
-right after the first pass that skips.
+right after the first pass that skips. The lap_passed run is the case of a
+window that went by while the array was off, a lap before the pass that
+skips it. Counted modulo 2^16 that skip holds only 4,571 lags, all after the
+window, and on release 3.2's RTL the first pass closes every window with no
+peak (SEARCH_STATUS 0xFFFF0002, PEAK_TIME 0xC0000000) instead of aborting.
 
 Timing-annotated netlist runs
 -----------------------------

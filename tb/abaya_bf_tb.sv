@@ -4251,6 +4251,72 @@ module abaya_bf_tb;
                                 expected[i]));
     endtask
 
+    // RUN: LAP PASSED
+    // The search is armed at sample 39,455 and its window, lags 41,455 to 42,783, goes by with the
+    // array off. The array is enabled at sample 4,571 of the next lap, so the first pass takes lags
+    // 4,572 to 4,574 with lag 1 still expected, and skips 65,536 + 4,571 lags. Counted back from the
+    // pass without wrapping, the window lies 27,325 to 28,653 lags behind it, inside the 32,767 that
+    // count, and the pass must abort. Taken modulo 2^16, the skip would hold only 4,571 lags, all
+    // after the window, and every window would close at once with no peak.
+    localparam int LAP_PASSED_ARM_SAMPLE    = 39455;
+    localparam int LAP_PASSED_WINDOW_START  = 41455;
+    localparam int LAP_PASSED_WINDOW_LENGTH = 1329;     // lags 41,455 to 42,783
+    localparam int LAP_PASSED_ENABLE_SAMPLE = 4571;     // 70,107 samples after the reset
+    localparam int LAP_PASSED_LAST_SAMPLE   = 65536 + LAP_PASSED_ENABLE_SAMPLE + 16;
+
+    task automatic run_lap_passed();
+        int index;
+        int restarts;
+        int restarts_at_arm;
+
+        watchdog_ns = 110.0e6;
+        read_lanes();
+        impulse_setup();
+        stream_lead = words_to_sample(LAP_PASSED_LAST_SAMPLE);
+        reg_expect(NODE_CHIP, REG_IRQ_ENABLE, 32'h1, 32'hFFFFFFFF, "IRQ_ENABLE before the arm");
+
+        // Arm 2,000 samples ahead of the window, array off
+        stream_to_sample(0, LAP_PASSED_ARM_SAMPLE, 1'b1);
+        reg_write(NODE_PEAK, REG_WINDOW_START, LAP_PASSED_WINDOW_START);
+        reg_write(NODE_PEAK, REG_WINDOW_LENGTH, LAP_PASSED_WINDOW_LENGTH);
+        arm("armed at sample 39,455 with the array off");
+        reg_expect(NODE_PEAK, REG_SEARCH_STATUS, 32'h1, 32'hFFFFFFFF, "armed at sample 39,455: armed, none closed");
+        sample_index(index, restarts_at_arm);
+        if (index != LAP_PASSED_ARM_SAMPLE)
+            error($sformatf("search armed at sample %0d, not %0d", index, LAP_PASSED_ARM_SAMPLE));
+
+        // Window and lap go by at one word a cycle
+        // A stream restart would abort the search as well, so the restart count must not move.
+        stream_start(stream_next, words_to_sample(65536 + LAP_PASSED_ENABLE_SAMPLE), 1'b1);
+        stream_wait_end();
+        ring_idle(2);
+        sample_index(index, restarts);
+        if (index != LAP_PASSED_ENABLE_SAMPLE)
+            error($sformatf("stream stopped at sample %0d of the next lap, not %0d", index, LAP_PASSED_ENABLE_SAMPLE));
+        if (restarts != restarts_at_arm)
+            error($sformatf("%0d stream restarts while the search was armed", 16'(restarts - restarts_at_arm)));
+        reg_expect(NODE_CORRELATOR, REG_ARRAY_STATUS, 32'h4, 32'hFFFF0007,
+                   "before the enable: no pass since the reset");
+        reg_expect(NODE_PEAK, REG_SEARCH_STATUS, 32'h1, 32'hFFFFFFFF, "window gone by with the array off: armed");
+        expect_irq_level(1'b0, "window gone by with the array off");
+
+        // Enable at the nominal cadence
+        // The next sample is 12.5 us away, so a read after the enable still shows the sample that
+        // the enable took as T.
+        stream_start(stream_next, words_to_sample(LAP_PASSED_LAST_SAMPLE), 1'b0);
+        reg_write(NODE_CORRELATOR, REG_ARRAY_CONTROL, 32'h1);
+        sample_index(index, restarts);
+        if (index != LAP_PASSED_ENABLE_SAMPLE)
+            error($sformatf("array enabled by sample %0d, not at %0d", index, LAP_PASSED_ENABLE_SAMPLE));
+
+        // First pass aborts
+        wait_passes(1, 100, "first pass after the enable at sample 4,571");
+        check_pass_lag(LAP_PASSED_ENABLE_SAMPLE, 0, "first pass after the enable at sample 4,571");
+        reg_expect(NODE_PEAK, REG_SEARCH_STATUS, 32'h4, 32'hFFFFFFFF,
+                   "first pass a lap after the window: aborted, none closed");
+        expect_aborted("first pass a lap after the window");
+    endtask
+
     // MAIN
     // Each run has its own initial block, which keeps the simulator's code for each
     // scenario apart.
@@ -4268,7 +4334,7 @@ module abaya_bf_tb;
         started = 1'b1;
         if (test_name != "workload" && test_name != "peak" && test_name != "ring" && test_name != "bist" &&
             test_name != "gain" && test_name != "resets" && test_name != "restart" && test_name != "irq" &&
-            test_name != "lap") begin
+            test_name != "lap" && test_name != "lap_passed") begin
             error($sformatf("unknown test %s", test_name));
             finish_run();
         end
@@ -4342,6 +4408,14 @@ module abaya_bf_tb;
         wait (started);
         if (test_name == "lap") begin
             run_lap();
+            finish_run();
+        end
+    end
+
+    initial begin
+        wait (started);
+        if (test_name == "lap_passed") begin
+            run_lap_passed();
             finish_run();
         end
     end
