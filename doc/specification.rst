@@ -377,8 +377,9 @@ THRESHOLD, or that saw no valid result in the window, gets the no-peak flag.
 A search needs an unbroken lag sequence. The unit follows the correlator's
 lags whether a search is armed or not, and channel 0's first result of a
 pass must have the lag after the last result written (lag 1 after
-``rst_core_n``). A pass that starts elsewhere has skipped the lags in
-between, also when the array was off when the search was armed. Lags are
+``rst_core_n``), within the same lap of the sample index. A pass that starts
+elsewhere, or a lap or more later, has skipped the lags in between, also
+when the array was off when the search was armed. Lags are
 skipped when the array is enabled while samples wait that no pass has taken
 (T is set to sample_index) and when a backlog over 16 is skipped.
 
@@ -387,11 +388,14 @@ when the search holds a maximum, or when a skipped lag lies in the window
 (0 <= d < WINDOW_LENGTH) while the window of some channel has not closed. A
 skip that lies wholly before the window, with no maximum held, does not
 abort. The skipped lags of the window would never be searched. With d0 the
-d of the pass's first lag and K the number of lags skipped (a 16-bit
-difference, like the lags), the skipped lags have d0 - 1 down to d0 - K,
-counted without wrapping. Only the 32,767 lags before the pass's first lag
-can count as skipped, and a window that still lies wholly ahead (d0 <= 0)
-has lost none, however long the array was off. With a
+d of the pass's first lag and K the number of lags skipped since the last
+result written (not a 16-bit difference), the skipped lags have d0 - 1 down
+to d0 - K, counted without wrapping. Only the 32,767 lags before the pass's
+first lag can count as skipped, so after a lap or more every one of them
+counts. The unit takes a lap from the sample index, which comes round to
+the last result's lag one lap after it was written. A window that still
+lies wholly ahead (d0 <= 0) has lost none, however long the array was off.
+With a
 maximum held, a pass that skips more than about 31 lags could promote a
 waiting candidate at lag n, or close its window, and write lags n + 63 to
 n + 65 over the addresses of n - 1 to n + 1 before the unit reads them,
