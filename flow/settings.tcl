@@ -134,8 +134,8 @@ set sram_clock_early 0.5            ;# ns, earliest it may be before them, again
 set hold_margin 0.1                 ;# ns, which hold into the SRAMs needs at sign-off
 set setup_margin 0.5                ;# ns, kept for the wires to come and for sign-off's maximum RC
 set long_wire 500.0                 ;# um, routed length beyond which a drive-1 or -2 driver is upsized
-set fill_wire 250.0                 ;# um, routed length from which a slow driver on a near-critical path is helped
-set fill_slew 0.5                   ;# ns, output slew at the slow corner above which a driver counts as slow
+set fill_wire 150.0                 ;# um, routed length from which a slow driver on a near-critical path is helped
+set fill_slew 0.3                   ;# ns, output slew at the slow corner above which a driver counts as slow
 set fill_reserve 1.0                ;# ns, setup slack below which its path counts as near-critical
 set clock_gate_master sg13g2_slgcp_1
 set gate_clone_span 400.0           ;# um, widest spread of a clock gate's sinks before the gate is copied
