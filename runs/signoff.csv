@@ -2,20 +2,20 @@ name,figure,value
 abaya_bf,bench_power_from_ns,3.09001e+06
 abaya_bf,bench_power_to_ns,8.97953e+06
 abaya_bf,bench_sample_cycles,1280
-abaya_bf,cell_area_um2,869626
-abaya_bf,core_area_um2,3.48666e+06
-abaya_bf,core_power_mw,16.8021
-abaya_bf,die_area_um2,6.72884e+06
-abaya_bf,excepted_endpoints,1860
+abaya_bf,cell_area_um2,879982
+abaya_bf,core_area_um2,3.5009e+06
+abaya_bf,core_power_mw,17.0637
+abaya_bf,die_area_um2,6.74441e+06
+abaya_bf,excepted_endpoints,1862
 abaya_bf,exceptions,16
-abaya_bf,hold_slack_ns,0.058933
+abaya_bf,hold_slack_ns,0.067589
 abaya_bf,max_delays_ns,16
 abaya_bf,period_ns,8.695
-abaya_bf,power_mw,16.8281
-abaya_bf,setup_slack_ns,0.315768
-abaya_bf,synth_cells,33990
-abaya_bf,timed_endpoints,37196
-abaya_bf,wire_length_um,3.05034e+06
+abaya_bf,power_mw,17.0896
+abaya_bf,setup_slack_ns,0.221588
+abaya_bf,synth_cells,34356
+abaya_bf,timed_endpoints,37222
+abaya_bf,wire_length_um,3.07879e+06
 abaya_bf-rel21,bench_sample_cycles,1280
 abaya_bf-rel21,cell_area_um2,870685
 abaya_bf-rel21,core_area_um2,3.48666e+06
