@@ -459,3 +459,24 @@ L2    minor     The interface counted the edges at     The rule is given at the 
                 while the paragraph gives a step-up's  the pins by right after edge 3.
                 timing at the pins.
 ====  ========  =====================================  ====================================  ==========================
+
+Release 3.3
+-----------
+
+Release 3.3 is a new mask set that mends one more fault of the lag skip
+check (N1).
+
+====  ========  =====================================  ====================================  ==========================
+Case  Severity  Failing case                           Fix                                   Covered by
+====  ========  =====================================  ====================================  ==========================
+N1    serious   The skip count was a 16-bit            A flag set when the sample index      bench ``lap_passed``,
+                difference, so with the array off      comes round to the last result's lag  failing on release 3.2's
+                for 65,536 + K samples it read K. A    and cleared by the next result marks  RTL
+                window that went by more than K lags   a lap, and after it every one of the
+                before the pass was taken as           32,767 lags before the pass counts
+                searched, and the search ended ready   as skipped (specification, Search).
+                with no-peak entries instead of
+                aborted (arm at sample 39,455 under
+                the window 41,455, enable at sample
+                4,571 of the next lap).
+====  ========  =====================================  ====================================  ==========================
