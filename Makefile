@@ -638,7 +638,7 @@ endef
 
 $(foreach run,$(TIMED_RUNS),$(eval $(call timed_target,$(word 1,$(call run_words,$(run))),$(word 2,$(call run_words,$(run))))))
 
-# The two workload runs take about 16 minutes each, so they start first and the others run beside them.
+# The two workload runs take about half an hour each, so they start first and the others run beside them.
 TIMED_JOBS ?= 4
 TIMED_ORDER := workload-slow workload-fast bist-slow bist-fast scan-slow scan-fast reset-slow reset-fast
 

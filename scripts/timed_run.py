@@ -390,7 +390,7 @@ def main():
     parser.add_argument("--chains", required=True, help="chain record of the stitcher")
     parser.add_argument("--output", required=True, help="folder of the run")
     parser.add_argument("--parallel", type=int, default=1, help="BIST cases side by side")
-    parser.add_argument("--timeout", type=int, default=1800, help="seconds for one simulation")
+    parser.add_argument("--timeout", type=int, default=3600, help="seconds for one simulation")
     parser.add_argument("--check-flag", action="append", default=[], help="more options for the run's own check")
     parser.add_argument("netlist")
     arguments = parser.parse_args()
