@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import fnmatch
+import math
 import re
 import shlex
 import subprocess
@@ -153,8 +154,10 @@ def check_limits(sdf, names):
                 raise RunError(f"{sdf}: unparsed timing check of {current}: {line.strip()}")
             kind, pin, first, second = check.groups()
             values = [("setup", first), ("hold", second)] if kind == "SETUPHOLD" else [(kind.lower(), first)]
+            # The simulator rounds a limit of 394.5 ps either way, so both whole picoseconds count.
             for key, value in values:
-                limits[current][key].setdefault(pin, set()).add(abs(round(float(value) * 1000)))
+                picoseconds = abs(float(value) * 1000)
+                limits[current][key].setdefault(pin, set()).update({math.floor(picoseconds), math.ceil(picoseconds)})
     missing = [name for name, table in limits.items() if not table["setup"]]
     if missing:
         raise RunError(f"{sdf}: no setup limits for {', '.join(missing)}")
