@@ -43,22 +43,32 @@ that leaves the array off between pings for most of a lap of the sample
 index (about 0.8 s at 80 kS/s) can see a good search aborted; with release
 3.2 it cannot. The ID cannot tell the two apart, so the marking must.
 
-===========================  ====================  ====================  ====================  ======================  ======================
-Item                         Release 2.0           Release 2.1           Release 3.0           Release 3.1             Release 3.2
-===========================  ====================  ====================  ====================  ======================  ======================
-``scan_out`` in function     last flop of each     0 (multiplexer)       0 (AND gate with      0 (AND gate with        0 (AND gate with
-                             chain                                       ``test_mode``)        ``test_mode``)          ``test_mode``)
-``scan_out`` in shift        last flop of each     last flop of each     last flop of each     last flop of each       last flop of each
-                             chain                 chain                 chain                 chain                   chain
-die side                     2,594 um              2,594 um              2,594 um (run r31)    2,597 um (run r35)      2,594 um (run r42)
-pad power at the workload    0.377 mW (run r22)    0.074 mW (run r24)    0.076 mW (run r31)    0.026 mW (run r35)      0.026 mW (run r42)
-core power at the workload   13.512 mW (run r22)   13.512 mW (run r24)   13.428 mW (run r31)   16.987 mW (run r35)     16.802 mW (run r42)
-func SDC of the hand-off     ``func.sdc`` with     ``func.sdc`` without  ``func.sdc`` without  ``func.sdc`` without    ``func.sdc`` without
-                             the ``scan_out``      them                  them                  them                    them
-                             exceptions
-===========================  ====================  ====================  ====================  ======================  ======================
+Release 3.3 is a new mask set with the same pads, pin order, clocks, timing
+budgets, register map, ring protocol and ID, and a die of 2,597 um (run
+r51). Firmware sees one change of the peak unit (specification, Search): a
+pass that comes a lap or more of the sample index after the last result
+(about 0.8 s at 80 kS/s) aborts a search whose window lies in the 32,767
+lags before it. With release 3.2, a driver that arms a search and leaves
+the array off until its window has gone by and the index has wrapped can
+read the search as ready with no peak in any channel; with release 3.3 it
+reads aborted. The ID cannot tell the two apart, so the marking must.
 
-Release 3.1's and 3.2's power is taken over the sustained correlation alone, from the
+===========================  ====================  ====================  ====================  ======================  ======================  ======================
+Item                         Release 2.0           Release 2.1           Release 3.0           Release 3.1             Release 3.2             Release 3.3
+===========================  ====================  ====================  ====================  ======================  ======================  ======================
+``scan_out`` in function     last flop of each     0 (multiplexer)       0 (AND gate with      0 (AND gate with        0 (AND gate with        0 (AND gate with
+                             chain                                       ``test_mode``)        ``test_mode``)          ``test_mode``)          ``test_mode``)
+``scan_out`` in shift        last flop of each     last flop of each     last flop of each     last flop of each       last flop of each       last flop of each
+                             chain                 chain                 chain                 chain                   chain                   chain
+die side                     2,594 um              2,594 um              2,594 um (run r31)    2,597 um (run r35)      2,594 um (run r42)      2,597 um (run r51)
+pad power at the workload    0.377 mW (run r22)    0.074 mW (run r24)    0.076 mW (run r31)    0.026 mW (run r35)      0.026 mW (run r42)      0.026 mW (run r51)
+core power at the workload   13.512 mW (run r22)   13.512 mW (run r24)   13.428 mW (run r31)   16.987 mW (run r35)     16.802 mW (run r42)     17.064 mW (run r51)
+func SDC of the hand-off     ``func.sdc`` with     ``func.sdc`` without  ``func.sdc`` without  ``func.sdc`` without    ``func.sdc`` without    ``func.sdc`` without
+                             the ``scan_out``      them                  them                  them                    them                    them
+                             exceptions
+===========================  ====================  ====================  ====================  ======================  ======================  ======================
+
+Release 3.1's, 3.2's and 3.3's power is taken over the sustained correlation alone, from the
 workload's first completed pass to its last ADC frame. The earlier releases'
 windows also held power-up and, up to release 2.1, ring traffic without
 correlation, so their figures are lower than the workload's own.
@@ -66,7 +76,7 @@ correlation, so their figures are lower than the workload's own.
 Pads
 ----
 
-The die is 2,594 um square (release 3.2) with 72 pads, each with a 70 x 70 um bond pad on
+The die is 2,597 um square (release 3.3) with 72 pads, each with a 70 x 70 um bond pad on
 its outer side. Signal ports are drawn on their bond pads in Metal5, the
 supply ports in TopMetal2. Pads are listed west and east from the south
 corner, north and south from the west corner, and the pitches are those of
@@ -75,7 +85,8 @@ pads in the same order. Release 3.0's core is sized again from its netlist
 for 53% (a die of 2,594 um again, run r31), with the same pads in the same order.
 Release 3.1's netlist gives a die of 2,597 um (run r35), with the same pads in
 the same order. Release 3.2's gives 2,594 um again (run r45), with the same
-pads in the same order. The pitches below are release 3.1's.
+pads in the same order. Release 3.3's gives 2,597 um (run r51), as release
+3.1's did, with the same pads in the same order. The pitches below are release 3.1's.
 
 =====  =====  ==========  ==================================================
 Side   Pads   Pitch (um)  Pads in order
@@ -252,7 +263,11 @@ from run r45 (``runs/r45_timing.rst``), are 11.089 and 0.148 ns on the ADC
 inputs, 5.906 and 2.005 ns on the gain outputs, 46.267 and 0.100 ns on the
 ring inputs, 44.601 and 2.139 ns on the ring outputs, and in shift 26.819
 and 0.148 ns on the scan inputs and 21.592 and 2.212 ns on the scan
-outputs.
+outputs. Release 3.3's, from run r51 (``runs/r51_timing.rst``), are 11.050
+and 0.182 ns on the ADC inputs, 5.867 and 2.008 ns on the gain outputs,
+46.690 and 0.123 ns on the ring inputs, 44.358 and 2.285 ns on the ring
+outputs, and in shift 26.410 and 0.094 ns on the scan inputs and 21.083
+and 2.301 ns on the scan outputs.
 
 Clock insertion delay at the slow corner, over every clock sink of the final
 database (``runs/r22_clocks.txt``), is 2.04 to 2.38 ns at the clk_core
@@ -282,7 +297,9 @@ completed pass to its last ADC frame: 17.01 mW, of which the core takes
 (3.07 mV) and 0.244% on VSS (2.64 mV) (run r35). Release 3.2 draws 16.83
 mW over the same window, of which the core takes 16.80 mW and the pads
 0.026 mW, with a static drop of 0.273% on VDD (2.94 mV) and 0.237% on VSS
-(2.56 mV) (run r45).
+(2.56 mV) (run r45). Release 3.3 draws 17.09 mW over the same window, of
+which the core takes 17.06 mW and the pads 0.026 mW, with a static drop of
+0.270% on VDD (2.92 mV) and 0.224% on VSS (2.42 mV) (run r51).
 
 The static drop at the workload power, fed only at the six VDD and six VSS
 pads, is 0.221% on VDD (2.39 mV) and 0.19% on VSS (2.10 mV), against the
@@ -396,7 +413,9 @@ chains hold 2,060, 2,060, 2,059 and 2,055 flops, and the arrival at the
 ``scan_out`` pins in shift is 7.74 ns at the slow corner, with a hold margin
 of 6.08 ns (run r35). Release 3.2's chains hold the same numbers of flops,
 and the arrival is 7.21 ns at the slow corner, with a hold margin of 5.72
-ns (run r45).
+ns (run r45). Release 3.3's chains hold 2,060, 2,060, 2,060 and 2,056
+flops (the lap flag and the sample strobe are new), and the arrival is 7.72
+ns at the slow corner, with a hold margin of 5.99 ns (run r51).
 
 Hand-off views
 --------------
@@ -411,7 +430,9 @@ the same pins again. Its ``func.sdc``, like release 2.1's, has no
 mode. Release 3.1's views (run r34) have the same pins on a 2,597 um
 outline, and read back within 9 ps at the slow corner and 1 ps at the
 typical and fast ones. Release 3.2's views (run r43) have the same pins on
-a 2,594 um outline and read back within the same 9 ps and 1 ps.
+a 2,594 um outline and read back within the same 9 ps and 1 ps. Release
+3.3's views (run r49) have the same pins on a 2,597 um outline and read
+back within the same 9 ps and 1 ps.
 
 ======================  ====================================  ==================================
 View                    File                                  Read back by make handoff-check

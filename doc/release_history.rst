@@ -1,7 +1,7 @@
 Release history
 ===============
 
-Before release 3.2 the block was signed off as six releases. Release 1.0
+Before release 3.3 the block was signed off as seven releases. Release 1.0
 (revision 1, run r10) and release 1.1 (revision 2 by a change in metal
 alone, run r14) share one mask set below Metal1. Release 2.0 is a new mask
 set with revision 2's function and 48% less core power on the sustained
@@ -14,11 +14,153 @@ reads **SIGNOFF PASS** for both releases' configurations. Commit 3058f60
 builds releases 2.0 and 2.1. Release 3.0 is a new mask set with release
 2.1's function, signed off by run r31 at commit 17f8a2b. Release 3.1 is a
 new mask set that mends four faults of the peak unit and chains passes with
-a backlog, signed off by run r35.
+a backlog, signed off by run r35. Release 3.2 is a new mask set that counts
+a pass's skipped lags back from its first lag without wrapping, signed off
+by run r45 at commit 3b613ff.
 
 The sections below keep each release's figures as they were recorded. File
 names and make targets in them are those of the release's own commit, since
-main builds release 3.2 alone (README, Building each release).
+main builds release 3.3 alone (README, Building each release).
+
+Release 3.2
+-----------
+
+Release 3.2 is commit cc92daf, whose layout run r45 signed off at commit
+3b613ff; the commits between change only records and documents.
+
+Release 3.2 is a new mask set that mends release 3.1's lag skip
+check (design review, L1). A pass's skipped lags are counted back from its
+first lag without wrapping, so a search whose window lies wholly ahead of
+the pass is no longer aborted when the array has been off for most of a lap
+of the 16-bit lag, or when a long window lies far ahead. Everything else is
+release 3.1's function: the array takes 89.8 kS/s per channel against the
+80 kS/s required, with passes every 3,840 clk_core cycles under a backlog.
+Pads, pin order, clocks, modes, port budgets, the register map, the ring
+protocol and the ID (0xABAF0302) are those of releases 3.0 and 3.1, and the
+package marking tells the dies apart (integration notes, Releases).
+
+Release 3.2 is signed off. Run r45 was ``make signoff
+SIGNOFF_FLAGS=--release`` in a clean clone of commit 3b613ff beside the
+locked limits: **SIGNOFF PASS** (30 passed, record 19 of 19), and every own
+check that followed passed and refused its bad input, so ``make signoff``
+ended with status 0. Release 3.3 counts a skip of a lap or more in full
+(design review, N1).
+
+Release 3.2 targets and results
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure is release 3.2's, from run r45 unless the run column says
+otherwise.
+
+======================================  ========================  ==============================  =======
+Target                                  Required                  Measured                        Run
+======================================  ========================  ==============================  =======
+core power (power less pads),           at most 20.85 mW          16.802 mW                       r45
+sustained correlation at
+slow_1p08V_125C
+clk_core at the slow corner             8.695 ns (115 MHz)        +0.316 ns worst setup slack     r45
+                                                                  (clk_ring to clk_core bound);
+                                                                  clk_core's own paths +0.465 ns
+setup and hold, every mode and corner   no negative slack         setup +0.316 ns, hold +0.059    r45
+                                                                  ns, TNS 0
+timing with the density fill's load     no negative slack         setup +0.044 ns, hold +0.041    r45
+                                                                  ns (bound)
+ADC port budget, 10 pF                  26 ns of 40 ns, at pin    in +11.089 ns, out +5.906 ns    r45
+register ring port budget, 10 pF        45 ns of 100 ns, at pin   in +46.267 ns, out +44.601 ns   r45
+cells (planned 32,000, ceiling 64,000)  32,000                    33,990                          r45
+LANES                                   3 to 6                    3                               r01
+throughput, cycles per input sample     3,840 / LANES, 1,280      1,280 (passes with a backlog    r45
+                                                                  every 3,840 cycles)
+die area                                6,864,400 um2             6,728,836 um2 (2,594 um side)   r45
+core utilization (routed)               53%                       53.14%                          r45
+static IR drop at workload power        1.6% per rail             0.273% VDD, 0.237% VSS          r45
+static IR drop in scan shift, 25 MHz    2% per rail               0.38% VDD, 0.34% VSS (0101)     r45
+total power, sustained correlation      -                         16.828 mW (pads 0.026 mW)       r45
+spare cells                             1.5%, 250 um reach        1.92%, 219.9 um                 r45
+decap                                   4% of row area            61.44%                          r45
+TopMetal2 spacing (TM2.bR)              5 um                      5.00 um                         r45
+antenna, DRC and density, LVS           clean                     clean                           r45
+DRC, the kit's extra rules              clean                     clean (863 rules)               r44
+scan shift through four chains          every chain               2060, 2060, 2059, 2055 flops    r45
+BIST of 11 SRAMs on the final netlist   pass, catch a fault, and  12 of 12 cases, ``ring_irq``    r45
+                                        raise ``ring_irq``        set
+no control output or clock gate         RTL and netlist           known (143 and 193 gates)       r45
+unknown after reset
+``scan_out`` with ``test_mode`` low     0 (equivalence, reset)    0 (proved, and 0000 in the      r45
+                                                                  reset run)
+timing-annotated runs, slow corner      every check met outside   scan, BIST, reset and workload  r45
+                                        the exempt groups         pass
+timing-annotated runs, fast corner      every check met outside   scan, BIST, reset and workload  r45
+                                        the exempt groups         pass
+data stability of qualified crossings   every destination holds   136 destinations, none takes    r45
+                                        with its qualifier low    the source
+RTL equal to release 3.1's              every register matched,   867 matched; 1 changed,         r45
+                                        or listed with a reason   listed
+lag skip across a lap (L1)              a test that fails on      two tests pass; each fails on   r45
+                                        release 3.1's RTL         release 3.1's RTL
+mutants caught, all / control           85% / 70%, and no lower   96.7% / 85.0%                   r45
+                                        than release 2.0's
+line and branch coverage                90% / 90%, and no lower   99.83% / 99.18%                 r45
+                                        than release 2.0's
+hand-off views read back                within 1% of the period   within 9 ps (slow), 1 ps        r43
+                                                                  (typical, fast)
+======================================  ========================  ==============================  =======
+
+The timing-annotated runs are scan shift, BIST (12 cases), the reset run
+and the workload at each corner, with the clocks running from time 0. Each
+run is described in ``runs/``, with the table of runs in ``runs/runs.rst``.
+Runs r41 (the slack and fill check), r42 (the record), r43 (the hand-off
+views) and r44 (the kit's extra DRC rules) were made on the layout that r45
+rebuilt byte for byte. Runs r38 to r40 were earlier layouts of the same RTL,
+whose fill-load bound missed (``runs/r38_release_3_2_layout.rst``).
+
+Release 3.2: closed, open and not checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Closed by run r45: row L1 of the design review. Two bench tests fail on
+  release 3.1's RTL and pass now: a skip of six lags under a window of
+  32,767 lags that starts 32,768 lags ahead (restart run), and the lap run,
+  an enable at sample 65,466 after ``rst_core_n`` under the window 65,476 to
+  29. Row L2 (the step-up rule stated at the pins) changes the interface
+  alone. Rows K1 to K6 stay closed, with their tests passing.
+* Open and listed: the input rate that a sample ring's one-word write
+  buffer allows is one frame in 27 clk_adc cycles, not the eight samples in
+  nine cycles that were asked to be stated, and no bench run covers it (K7).
+  The four surviving mutants (16, 100, 101 and 106, verification notes). The
+  capture unit's banks and the ring nodes' registers keep their hold
+  multiplexers (about 0.5 mW). The bench stops clk_core for 0.8 us to
+  overflow the FIFO, which normal operation cannot do. ``ring_sdi`` and
+  ``ring_sfr`` pass through gates of ring node 0 before their first
+  register. The design has 33,990 cells against the planned 32,000. The
+  core resets in the middle of the resets, gain and irq runs are not each
+  followed by a read of every reset value. Sign-off's eight bench runs take
+  about 63 to 78 s together, over the 40 s that it asks for, and the lap
+  run (about 130 s) runs on the RTL only, in ``make bench`` and CI, not in
+  sign-off's gate-level runs or mutants. The throughput
+  measurement assumes that every pass with a backlog has the same length.
+  The tests do not tell the expected lag 1 after a core reset from 0, do not
+  reach the term for a channel whose window has closed, and see the end of
+  a BIST run clear a search that is not armed through the status bits only.
+  The skip rule is tested at one point each side of the lap (d = -32,768
+  with six lags skipped, and d = -9 with 65,466 skipped), not swept around
+  its edges, and no test has a skip that must abort across the lap. A skip
+  of 65,536 lags or more is counted modulo 65,536, as the lags are, so an
+  array off for over a lap can leave a skipped window behind the pass
+  unreported. The RTL check against release 3.1 rests on the checker's
+  comparison without its certificate, since the designs differ by the
+  listed change. The fill-load bound is the thinnest margin, +0.044 ns on
+  ring node 3's read path (run r45).
+* Not checked: timing with the fill extracted (a bound only), dynamic IR
+  drop, the pad ring's IOVDD and IOVSS rails, and scan capture timing and
+  test patterns beyond shift. Decap fills every row gap (61.19% of the row
+  area), and its effect within a cycle is estimated from charge alone.
+  Sign-off's extraction gives the nets to the bond pads no parasitics. The
+  layout tool's flop power, which the shift IR figures use, is about half
+  sign-off's. The Liberty views hold the ``func`` mode only. In the timed
+  runs the SRAM models ignore their notifier, the SDF carries no on-chip
+  variation and no fill load, and group 3 tells a scan input from a data
+  input by its limit alone. The crossing stability check runs at zero
+  delay, and sees only the states that the bench reaches.
 
 Release 3.1
 -----------

@@ -477,7 +477,8 @@ way and comes out the same, 1,867.20 x 1,867.32 um in a 2,594 um die, at
 53.34% routed (run r31). Release 3.1's netlist gives a core of 1,871.04 x
 1,871.10 um in a 2,597 um die, at 53.19% routed (run r35), and release
 3.2's a core of 1,867.20 x 1,867.32 um in a 2,594 um die, at 53.14% routed
-(run r45). The sides, pad
+(run r45), and release 3.3's release 3.1's core again, at 53.22% routed
+(run r51). The sides, pad
 order and macro arrangement are those of release 1.x, placed by query
 relative to the core:
 
@@ -792,8 +793,9 @@ unit's ``u_time_down_gate``, and release 3.1 the peak unit's
 ``u_expected_gate`` (its ``expected_lag``, which takes the place of the
 next lag) and the correlator's ``u_result_full_gate``; run r35's gating
 report counts 203 gate cells with their copies, 6,879 gated flops and 1,439
-ungated, and release 3.2's (run r45) 193 gate cells, 6,874 gated flops and
-1,438 ungated, with fewer copies of the same gates. The replica SRAM's output
+ungated, release 3.2's (run r45) 193 gate cells, 6,874 gated flops and
+1,438 ungated, with fewer copies of the same gates, and release 3.3's (run
+r51) 200 gate cells, 6,879 gated flops and 1,440 ungated. The replica SRAM's output
 register stays ungated because the replica is read in most cycles of a
 pass. The capture unit's banks and the ring nodes' command and data
 registers were gated in a first version too, but the equivalence checker
@@ -945,6 +947,19 @@ arrangement (a 2,594 um die, run r45). Pads, pin order, clocks, modes, port
 budgets, the register map, the ring protocol and the ID (0xABAF0302) are
 kept.
 
+Release 3.3 is a new mask set, built by the whole flow, whose RTL counts a
+skip of a lap or more in full (design review, N1). The peak unit sets a
+flag when the sample index comes round to the last result's lag, and a
+pass after it counts every one of the 32,767 lags before it as skipped
+(Search). The RTL differs from release 3.2's in the peak unit's
+``lapped`` flag, the next state of its ``lag_break``, and the capture
+unit's ``sample_strobe``, which the peak unit now reads. The ECO stage helps
+slow drivers from 150 um of wire and 0.3 ns of slew, for the timing with
+the fill's load. The core is sized again from the netlist for 53%, with the
+same sides, pad order and macro arrangement (a 2,597 um die, run r51).
+Pads, pin order, clocks, modes, port budgets, the register map, the ring
+protocol and the ID (0xABAF0302) are kept.
+
 Budgets
 -------
 
@@ -962,12 +977,13 @@ cells, release 3.0           34,217 synthesized (run r31)
 cells, release 3.1           34,964 synthesized, the lag-skip check and the
                              chained pass added (run r35)
 cells, release 3.2           33,990 synthesized (run r45)
+cells, release 3.3           34,356 synthesized (run r51)
 flops                        8,303, all scan, 78 of them spares (run r21)
 macro area                   983,276 um2
 standard-cell area           release 2.0: 0.77 mm2 after scan, 0.87 mm2
                              routed (run r21)
-core power, workload         at most 20.85 mW at slow_1p08V_125C; 16.80 mW
-                             over the sustained correlation (run r45)
+core power, workload         at most 20.85 mW at slow_1p08V_125C; 17.06 mW
+                             over the sustained correlation (run r51)
 ADC output path              window of 14 ns less 1.2 ns uncertainty is
                              12.8 ns; pad 0.3, tree 1.0, clock-to-output 0.4,
                              wire 0.5 and a 16 mA pad into 10 pF 4.2, so

@@ -210,15 +210,27 @@ Release 3.2's release run r45 gave the same figures on its own RTL: 29 of
 survivors, and 99.83% of lines and 99.18% of branches. No mutant of that
 draw lies in the new skip terms.
 
-Equivalence with release 3.1
+Release 3.3's release run r51 caught the same 29 of 30 and 17 of 20, with
+one more proved equivalent and the same four survivors. No mutant of that
+draw lies in the lap flag. The bench reached 99.66% of the lines and 99.02%
+of the branches, below release 2.0's 99.8% and 99.2%. The lines and the
+branch that set the lap flag (``peak_unit.v``, lines 363 and 364) are new,
+and only a lap of the sample index reaches them. The lap and lap_passed
+runs do that on the RTL, but sign-off's coverage runs only the eight listed
+runs, so the figure counts them as missed. The other uncovered lines and
+branches are those of release 3.2.
+
+Equivalence with release 3.2
 ----------------------------
 
-``make equivalence-rtl`` proves the RTL equal to release 3.1's (commit
-ee329dc), the last RTL signed off, register by register and with each clock
+``make equivalence-rtl`` proves the RTL equal to release 3.2's (commit
+3b613ff), the last RTL signed off, register by register and with each clock
 gate taken as the enable of its registers. It pairs 867 registers, with
-none added or removed. The list in ``tests/cases/equivalence`` gives one
-next state that changes on purpose, the peak unit's ``lag_break`` (the skip
-check). The checker then has to find exactly that point different and every
+two added and none removed. The lists in ``tests/cases/equivalence`` give
+the added registers, the peak unit's ``lapped`` and the capture unit's
+``sample_strobe`` (which release 3.2 read nowhere, so synthesis of its RTL
+left none), and one next state that changes on purpose, the peak unit's
+``lag_break`` (the skip check). The checker then has to find exactly that point different and every
 other one equal, with none left undecided. A register without a partner is
 cut into an input that both sides share, so a next state that reads an
 added register is either equal for every value of it or must be listed.
@@ -228,7 +240,7 @@ The proof assumes the following:
   without its hold multiplexer loads in every cycle, which is scan shift.
 * The SRAMs are abstract models whose array is compared at its pins and
   whose output changes only on an edge that reads, as the PDK's model does.
-  Release 3.1's SRAM wrappers are the present ones.
+  Release 3.2's SRAM wrappers are the present ones.
 * A new gate in front of a bank with an asynchronous reset also opens while
   that reset is low, so that a simulation that starts in reset loads the
   reset value. The checker counts that term as a difference, because it
@@ -308,6 +320,15 @@ window that went by while the array was off, a lap before the pass that
 skips it. Counted modulo 2^16 that skip holds only 4,571 lags, all after the
 window, and on release 3.2's RTL the first pass closes every window with no
 peak (SEARCH_STATUS 0xFFFF0002, PEAK_TIME 0xC0000000) instead of aborting.
+With the lap flag it reads aborted. The flag stands on two facts of the
+correlator: a pass's lags never run ahead of the sample index, and the
+index moves one sample at a time. So the index reaches the last result's
+lag again only a lap later, and any pass that starts after that has
+skipped at least 65,536 less about 20 lags, more than the 32,767 that
+count. A pass that skips 65,536 lags or more always starts after it. The
+lap_passed run checks one placement. No test has a window ahead of a pass
+that comes after a lap, a skip of two laps or more, or earlier passes
+before the array goes off.
 
 Timing-annotated netlist runs
 -----------------------------
@@ -341,7 +362,9 @@ entry is not applied or a model path keeps its default delay, and when a
 timing check is violated outside the groups below. Each run writes its
 violation reports and a summary (``summary.txt``) with the corner, wall
 time, checks annotated and violated, the exempt count of each group and the
-violations left, each named with the reset windows that it fell in.
+violations left, each named with the reset windows that it fell in. A
+simulation that has not ended after an hour counts as hung, and the run
+fails.
 
 In timed runs the workload bench is given ``+gain_window_ns``, the clk_adc
 period less the output budget of ``adc_gain`` in the specification's limits
@@ -397,7 +420,10 @@ cell but the reset synchronizers. A width check is never exempt.
 The simulator's report names the instance, the kind of check and its limit,
 but not the pin. The SDF gives D and SCD limits of their own, so group 3
 takes a violation only when its limit equals an SCD limit of that flop and
-no D limit. A run prints a note for a flop whose SCD and D limits are equal,
+no D limit. The SDF's limits have a tenth of a picosecond and the report's
+whole picoseconds, which the simulator rounds its own way, so each SDF
+limit stands for the whole picoseconds on both sides of it (0.3945 ns for
+394 and 395 ps). A run prints a note for a flop whose SCD and D limits are equal,
 and a violation with that limit then fails the run.
 
 Bench checks for release 3.0
