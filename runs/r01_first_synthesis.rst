@@ -7,20 +7,20 @@ Placement on a core of 1,885.9 um square reached 53.2% utilization with
 clk_core setup slack of +0.997 ns (ideal clocks, slow corner, 5% derates,
 scan flops and clock gates in), so timing is not what sizes the design.
 
-==================  =======  =======
-Unit                Cells    Plan
-==================  =======  =======
-correlator          13,350   10,500
-peak_unit           10,981   4,500
-phase_unit          5,604    3,000
-capture             4,498    5,000
-register_ring       2,907    3,000
-BIST (11 + control) 2,330    3,500
-sample rings (8)    2,187    -
-async_fifo          718      -
-adc_frontend        569      800
-core glue           626      -
-==================  =======  =======
+====================  =======  =======
+Unit                  Cells    Plan
+====================  =======  =======
+correlator            13,350   10,500
+peak_unit             10,981   4,500
+phase_unit            5,604    3,000
+capture               4,498    5,000
+register_ring         2,907    3,000
+BIST (11 + control)   2,330    3,500
+sample rings (8)      2,187    -
+async_fifo            718      -
+adc_frontend          569      800
+core glue             626      -
+====================  =======  =======
 
 A lane alone costs about 2,650 cells, against 2,200 in the estimate, so the
 count at three lanes is about 41,200 and at four 43,900. Three lanes come
