@@ -55,4 +55,12 @@ r42   2026-12-27  record      3      +0.316     0          +0.059  -         -  
 r43   2026-12-27  views       3      -          -          -       -         -           -
 r44   2026-12-27  DRC         3      -          -          -       -         0           -
 r45   2026-12-27  GDS         3      +0.316     0          +0.059  0         0           33,990 (869,626)
+r46   2026-12-27  GDS         3      +0.231     0          +0.067  0         -           34,356
+r47   2026-12-27  GDS         3      +0.222     0          +0.068  0         -           34,356 (879,982)
+r48   2026-12-27  record      3      +0.222     0          +0.068  -         -           34,356 (879,982)
+r49   2026-12-27  views       3      -          -          -       -         -           -
+r50   2026-12-27  DRC         3      -          -          -       -         0           -
+r51   2026-12-27  GDS         3      +0.222     0          +0.068  0         0           34,356 (879,982)
+r52   2026-12-27  timed sim   3      -          -          -       -         -           -
+r53   2026-12-27  timed sim   3      -          -          -       -         -           -
 ====  ==========  ==========  =====  =========  =========  ======  ========  ==========  =====================
